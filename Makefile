@@ -1,0 +1,37 @@
+# TLS receive engine: build, check and sign-off targets
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+THREADS ?= 4
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+LEVELS := tlsrx_lane tlsrx_top
+
+.PHONY: all help test ci model reference bench-lock signoff views clean
+
+all: help
+
+help:
+	@echo "make test       checks run by CI (README, section Testing)"
+	@echo "make model      ordering protocol models (Murphi)"
+	@echo "make signoff    every level to GDS, then the sign-off command and the project's own checks"
+	@echo "make views      hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+
+-include mk/*.mk
+
+# Reference model against the cryptography package and published GCM cases
+reference:
+	$(PYTHON) -m pytest -q tests
+
+# Specification's limits, design, bench and mutants at both levels
+bench-lock:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$$level.function || exit 1; \
+	done
+
+test: ci
+
+clean:
+	rm -rf build/*
