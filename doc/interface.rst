@@ -423,6 +423,27 @@ beat 2 before it reaches the lane: bit 224 is set when the record is to
 stream, and bits 230:225 hold its completion entry. A lane takes ``C``
 ciphertext bytes into staging as whole 16-byte words, and keeps the partial
 last word and the tag in its record table. A record's result is posted once
-its verdict is known and its last line has been taken, and a streamed or
-unsynced record's lines are offered as soon as they are ready. The lane
-purges a failed record's lines without offering them.
+its verdict is known and its last line has been taken. Lines and results
+leave a lane in record order: a streamed or unsynced record's lines are
+offered as soon as they are ready and every line of the older record in that
+lane has been taken or purged. The lane purges a failed record's lines
+without offering them.
+
+.. list-table:: Lane timing
+   :header-rows: 1
+
+   * - Event
+     - Timing
+   * - ``drn_valid`` after a take
+     - Low in the cycle after the take. A lane offers at most one line every five cycles.
+   * - ``crd_line``
+     - Two cycles after the take of the line that frees it, or one pulse a cycle while a purge frees lines
+   * - ``res_valid`` and ``crd_slot``
+     - Together, two cycles after the record's last ``crd_line``
+   * - ``crd_block``
+     - One cycle after the AES unit returns the block
+   * - Reset
+     - One ``clk`` edge with ``rst_n`` low clears the lane. A beat offered at the first edge with ``rst_n`` high is taken.
+
+A record returns ``ceil(floor(D / 16) / 4)`` line credits, which is one fewer
+than ``res_lines`` when its last write holds only the partial word.

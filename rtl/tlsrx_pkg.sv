@@ -12,7 +12,7 @@ package tlsrx_pkg;
   localparam int RECORD_SLOTS = 2;
 
   // GF(2^128) digit width of the GHASH multiplier (16, 32 or 64)
-  localparam int GHASH_DIGIT = 32;
+  localparam int GHASH_DIGIT = 16;
 
   // Completion queue and write tracker
   localparam int CPL_ENTRIES = 64;
