@@ -1,0 +1,123 @@
+# The project's own checks on what the sign-off command does not measure
+
+.PHONY: checks check-cells check-cells-synth check-reset check-reset-netlist check-scan check-ir check-clock-slew check-cases
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+CHECKS = scripts/checks
+CHECKS_OUT = build/checks
+
+# Netlists, databases and parasitics of each level
+LANE_SYNTH_NETLIST ?= build/tlsrx_lane/synth/1_synth.v
+TOP_SYNTH_NETLIST ?= build/tlsrx_top/synth/1_synth.v
+LANE_FINAL_ODB ?= build/tlsrx_lane/pnr/final.odb
+TOP_FINAL_ODB ?= build/tlsrx_top/pnr/final.odb
+LANE_FINAL_NETLIST ?= build/tlsrx_lane/pnr/final.v
+TOP_FINAL_NETLIST ?= build/tlsrx_top/pnr/final.v
+LANE_SPEF_slow ?= build/signoff/tlsrx_lane/parasitics/slow.spef
+LANE_SPEF_fast ?= build/signoff/tlsrx_lane/parasitics/fast.spef
+TOP_SPEF_slow ?= build/signoff/tlsrx_top/parasitics/slow.spef
+TOP_SPEF_fast ?= build/signoff/tlsrx_top/parasitics/fast.spef
+LANE_LIB_slow ?= build/tlsrx_lane/views/tlsrx_lane_slow.lib
+LANE_LIB_fast ?= build/tlsrx_lane/views/tlsrx_lane_fast.lib
+
+checks: check-cells check-reset check-reset-netlist check-scan check-ir check-clock-slew
+
+# Both levels run before either one fails the target
+both_levels = failed=0; { $(1); } || failed=1; { $(2); } || failed=1; exit $$failed
+
+# Cells by Vt against the approved list
+check-cells:
+	$(call both_levels,$(OPENROAD) -python -no_init -exit $(CHECKS)/cell_report.py tlsrx_lane $(LANE_FINAL_ODB),\
+	  $(OPENROAD) -python -no_init -exit $(CHECKS)/cell_report.py tlsrx_top $(TOP_FINAL_ODB))
+
+# The same report on the synthesized netlists, before any repair
+check-cells-synth:
+	$(call both_levels,$(PYTHON) $(CHECKS)/cell_report.py tlsrx_lane $(LANE_SYNTH_NETLIST) --out $(CHECKS_OUT)/cell_report/synth,\
+	  $(PYTHON) $(CHECKS)/cell_report.py tlsrx_top $(TOP_SYNTH_NETLIST) --out $(CHECKS_OUT)/cell_report/synth)
+
+# Control outputs after reset, four-state
+check-reset:
+	$(PYTHON) $(CHECKS)/reset_xcheck.py
+
+check-reset-netlist:
+	$(PYTHON) $(CHECKS)/reset_xcheck.py --netlist $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST) \
+	  --out $(CHECKS_OUT)/reset_xcheck/netlist --timeout 1800
+
+# Scan shift through every chain
+# The top's chains include the lanes' chains, which pass through its pins.
+check-scan:
+	$(call both_levels,$(PYTHON) $(CHECKS)/scan_shift.py tlsrx_lane $(LANE_FINAL_NETLIST),\
+	  $(PYTHON) $(CHECKS)/scan_shift.py tlsrx_top $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST))
+
+# IR drop shared between the levels
+check-ir:
+	$(PYTHON) $(CHECKS)/ir_split.py
+
+# Clock-tree slew, each level, mode and corner
+CELL_LIBS_slow = $(sort $(wildcard build/cells/lib/*_SS_*.lib*)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+CELL_LIBS_fast = $(sort $(wildcard build/cells/lib/*_FF_*.lib*)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+SDC_func_tlsrx_lane = constraints/tlsrx_lane.sdc
+SDC_shift_tlsrx_lane = constraints/tlsrx_lane_shift.sdc
+SDC_func_tlsrx_top = constraints/tlsrx_top.sdc
+SDC_shift_tlsrx_top = constraints/tlsrx_top_shift.sdc
+
+clock_slew = CLOCK_SLEW_LEVEL=$(1) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3) \
+  CLOCK_SLEW_ODB=$(4) CLOCK_SLEW_SDC=$(SDC_$(2)_$(1)) CLOCK_SLEW_SPEF=$(5) CLOCK_SLEW_LIBS='$(6)' \
+  $(OPENROAD) -no_init -exit $(CHECKS)/clock_slew.tcl > $(CHECKS_OUT)/clock_slew/$(1)_$(2)_$(3).log 2>&1; \
+  status=$$?; grep '^CLOCK_SLEW' $(CHECKS_OUT)/clock_slew/$(1)_$(2)_$(3).log || echo "CLOCK_SLEW FAIL $(1) $(2) $(3): no verdict"; \
+  [ $$status -eq 0 ] || failed=1
+
+check-clock-slew:
+	@mkdir -p $(CHECKS_OUT)/clock_slew
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  $(call clock_slew,tlsrx_lane,$(mode),$(corner),$(LANE_FINAL_ODB),$(LANE_SPEF_$(corner)),$(CELL_LIBS_$(corner))); \
+	  $(call clock_slew,tlsrx_top,$(mode),$(corner),$(TOP_FINAL_ODB),$(TOP_SPEF_$(corner)),$(CELL_LIBS_$(corner)) $(LANE_LIB_$(corner))); )) \
+	exit $$failed
+
+# Bad cases
+# Each check must fail on its own bad case, for the reason given, and the
+# scan shift check must also pass its good case.
+CASES = tests/cases
+CASES_OUT = $(CHECKS_OUT)/cases
+
+expect = @mkdir -p $(CASES_OUT); \
+  if $(2) > $(CASES_OUT)/$(1).log 2>&1; then status=pass; else status=fail; fi; \
+  if [ $$status = $(3) ] && grep -Eq '$(4)' $(CASES_OUT)/$(1).log; then \
+    echo "check-cases: $(1) gave $(3) as expected"; \
+  else \
+    echo "check-cases: $(1) gave $$status, expected $(3) with '$(4)'"; cat $(CASES_OUT)/$(1).log; exit 1; \
+  fi
+
+check-cases:
+	$(call expect,cell_report_excluded,$(PYTHON) $(CHECKS)/cell_report.py excluded_case $(CASES)/cell_report/excluded_cell.v \
+	  --out $(CASES_OUT)/cell_report,fail,CELL_REPORT FAIL excluded_case.*2 excluded instances)
+	$(call expect,cell_report_slvt,$(PYTHON) $(CHECKS)/cell_report.py slvt_case $(CASES)/cell_report/slvt_over.v \
+	  --out $(CASES_OUT)/cell_report,fail,CELL_REPORT FAIL slvt_case.*SLVT 30.00% over 28%)
+	$(call expect,reset_xcheck_unreset,$(PYTHON) $(CHECKS)/reset_xcheck.py --rtl rtl/tlsrx_pkg.sv $(CASES)/reset_xcheck/unreset_valid.sv \
+	  --out $(CASES_OUT)/reset_xcheck,fail,RESET_XCHECK: cpl_valid is x)
+	$(call expect,reset_xcheck_unreset_converted,$(PYTHON) $(CHECKS)/reset_xcheck.py --convert --rtl rtl/tlsrx_pkg.sv \
+	  $(CASES)/reset_xcheck/unreset_valid.sv --out $(CASES_OUT)/reset_xcheck/converted,fail,unknown samples.*converted by yosys)
+	yosys -q -c $(CASES)/reset_xcheck/synth_case.tcl > $(CASES_OUT)/reset_xcheck_synth.log 2>&1 \
+	  || { tail -20 $(CASES_OUT)/reset_xcheck_synth.log; exit 1; }
+	$(call expect,reset_xcheck_unreset_netlist,$(PYTHON) $(CHECKS)/reset_xcheck.py \
+	  --netlist $(CASES_OUT)/reset_xcheck/unreset_valid_netlist.v --out $(CASES_OUT)/reset_xcheck/netlist,fail,RESET_XCHECK: cpl_valid is x)
+	$(call expect,scan_shift_good,$(PYTHON) $(CHECKS)/scan_shift.py scan_case $(CASES)/scan_shift/chains.v \
+	  --out $(CASES_OUT)/scan_shift/chains,pass,SCAN_SHIFT PASS scan_case.*2 chains)
+	$(call expect,scan_shift_broken_link,$(PYTHON) $(CHECKS)/scan_shift.py scan_case $(CASES)/scan_shift/broken_link.v \
+	  --out $(CASES_OUT)/scan_shift/broken_link,fail,SCAN_SHIFT: chain 0 after flop0 reaches nothing)
+	$(call expect,scan_shift_enable_tied,$(PYTHON) $(CHECKS)/scan_shift.py scan_case $(CASES)/scan_shift/enable_tied.v \
+	  --out $(CASES_OUT)/scan_shift/enable_tied,fail,SCAN_SHIFT: chain 1 .* differs)
+	$(call expect,ir_split_lane_over,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_over.json \
+	  --top $(CASES)/ir_split/top_within.json,fail,IR_SPLIT FAIL: tlsrx_lane 0.720% over 0.6%)
+	$(call expect,ir_split_no_figure,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_within.json \
+	  --top $(CASES)/ir_split/top_no_figure.json,fail,IR_SPLIT FAIL: .*has no ir_drop_pct figure)
+	@mkdir -p $(CASES_OUT)/clock_slew
+	$(OPENROAD) -no_init -exit $(CASES)/clock_slew/place_tiny_clock.tcl > $(CASES_OUT)/clock_slew/place.log 2>&1 \
+	  || { tail -20 $(CASES_OUT)/clock_slew/place.log; exit 1; }
+	$(call expect,clock_slew_tight,CLOCK_SLEW_OUT=$(CASES_OUT)/clock_slew CLOCK_SLEW_LEVEL=tiny_clock CLOCK_SLEW_MODE=func \
+	  CLOCK_SLEW_CORNER=slow CLOCK_SLEW_ODB=$(CASES_OUT)/clock_slew/tiny_clock.odb CLOCK_SLEW_SDC=$(CASES)/clock_slew/tiny_clock.sdc \
+	  CLOCK_SLEW_SPEF=$(CASES_OUT)/clock_slew/tiny_clock.spef \
+	  CLOCK_SLEW_LIBS='$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)' \
+	  $(OPENROAD) -no_init -exit $(CHECKS)/clock_slew.tcl,fail,CLOCK_SLEW FAIL tiny_clock func slow: .* pins over)
