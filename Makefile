@@ -21,6 +21,10 @@ help:
 
 -include mk/*.mk
 
+# Ordering protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi model model-fault
+
 # Reference model against the cryptography package and published GCM cases
 reference:
 	$(PYTHON) -m pytest -q tests

@@ -206,7 +206,10 @@ the line, so only the last line of a record can have a partial strobe.
 
 Lines of one record are written in address order. Writes of different lanes
 interleave in any order. At most 32 writes are outstanding (AW accepted, B
-not yet received). ``wr_bready`` is high whenever the engine is out of reset.
+not yet received). The line merge grants a line only while the tracker's free
+entries are at least the lines already in the merge's column pipeline plus
+four, one for each column that can grant in the same cycle, so about 24
+writes are outstanding at full rate. ``wr_bready`` is high whenever the engine is out of reset.
 A B response other than OKAY (0) sets the record's verdict to write error.
 
 Completions
