@@ -25,7 +25,7 @@ package tlsrx_pkg;
 
   // Scan chains
   localparam int LANE_SCAN_CHAINS = 32;
-  localparam int TOP_SCAN_CHAINS = 64;
+  localparam int TOP_SCAN_CHAINS = 72;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Completion verdicts
