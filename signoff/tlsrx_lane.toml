@@ -1,0 +1,47 @@
+# Lane partition: sign-off configuration
+include = "signoff/tlsrx_lane.limits.toml"
+design = "designs/tlsrx_lane.json"
+
+[files]
+synth = "build/tlsrx_lane/synth/1_synth.v"
+odb = "build/tlsrx_lane/route/final.odb"
+gds = "build/tlsrx_lane/route/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tlsrx_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tlsrx_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Budgets of the lane's own ports: each meets a register of the top's column
+# pipeline within one cycle, and the top keeps 300 ps of it each way.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+[power]
+workload = "test=workload"
