@@ -1,0 +1,77 @@
+# tlsrx_top, functional mode (ps, fF)
+
+# Clocks
+# Both come from one source, ctrl_clk at exactly twice the period with rising
+# edges aligned, so every path between them is timed as synchronous.
+create_clock -name clk -period 943.3 [get_ports clk]
+create_clock -name ctrl_clk -period 1886.6 [get_ports ctrl_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Ideal clocks until the trees are built. The flow sets clock_tree_built
+# after clock tree synthesis and reads this file again, so the port budgets
+# then count from the registers' mean clock arrival.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+# Scan enable held low: functional paths only, and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set control [at_mean_arrival ctrl_clk]
+
+# Receive stream
+set rx_inputs [get_ports -filter "direction == input" rx_*]
+set_input_delay {*}$core -max 377 $rx_inputs
+set_input_delay {*}$core -min 0 $rx_inputs
+set_output_delay {*}$core -max 377 [get_ports rx_tready]
+set_output_delay {*}$core -min 0 [get_ports rx_tready]
+
+# Registers
+set axil_inputs [get_ports -filter "direction == input" axil_*]
+set_input_delay {*}$control -max 850 $axil_inputs
+set_input_delay {*}$control -min 0 $axil_inputs
+set axil_outputs [get_ports -filter "direction == output" axil_*]
+set_output_delay {*}$control -max 850 $axil_outputs
+set_output_delay {*}$control -min 0 $axil_outputs
+
+# Write manager
+set wr_inputs [get_ports -filter "direction == input" wr_*]
+set_input_delay {*}$core -max 472 $wr_inputs
+set_input_delay {*}$core -min 0 $wr_inputs
+set wr_outputs [get_ports -filter "direction == output" wr_*]
+set_output_delay {*}$core -max 472 $wr_outputs
+set_output_delay {*}$core -min 0 $wr_outputs
+
+# Completions
+set_input_delay {*}$core -max 424 [get_ports cpl_ready]
+set_input_delay {*}$core -min 0 [get_ports cpl_ready]
+set cpl_outputs [get_ports -filter "direction == output" cpl_*]
+set_output_delay {*}$core -max 424 $cpl_outputs
+set_output_delay {*}$core -min 0 $cpl_outputs
+
+# Resets and scan
+set core_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$core -max 472 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$control -max 472 [get_ports ctrl_rst_n]
+set_input_delay {*}$control -min 0 [get_ports ctrl_rst_n]
+set_output_delay {*}$core -max 472 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
