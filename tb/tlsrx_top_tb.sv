@@ -571,6 +571,7 @@ module tlsrx_top_tb;
   // Run stream, records that exceed free staging among staged ones
 
   task automatic run_stream();
+    int filler_lines[6] = '{200, 180, 170, 160, 130, 150};
     TlsRecord record;
     aw_ready_percent = 90;
     w_ready_percent = 90;
@@ -591,15 +592,16 @@ module tlsrx_top_tb;
     record.expect_lane = 1;
     send(record);
 
-    // 150 lines in each of lanes 2 to 7, then a record of 380 lines that fits none
-    for (int lane = 2; lane < 8; lane++) begin
-      record = make_record(150 * 64 + 16, 0);
-      record.expect_lane = lane;
+    // Lanes 2 to 7 get records of different sizes, then a record of 390 lines fits none and
+    // streams in lane 6, which has the most free lines
+    foreach (filler_lines[lane]) begin
+      record = make_record(filler_lines[lane] * 64 + 16, 0);
+      record.expect_lane = lane + 2;
       send_staged(record);
     end
-    record = make_record(380 * 64 + 16, 0);
+    record = make_record(390 * 64 + 16, 0);
     record.expect_streamed = 1;
-    record.expect_lane = 2;
+    record.expect_lane = 6;
     send(record);
 
     for (int i = 0; i < 6; i++) begin
@@ -612,6 +614,7 @@ module tlsrx_top_tb;
   // Run unsynced, undecrypted records with their tag bytes
 
   task automatic run_unsynced();
+    int target_lanes[3] = '{3, 5, 7};
     int lengths[] = '{0, 1, 2, 15, 16, 17, 31, 32, 33, 48, 63, 64, 65, 100, 1024, 1040, 4000};
     TlsRecord record;
     source_gap_percent = 5;
@@ -629,6 +632,45 @@ module tlsrx_top_tb;
     end
     for (int i = 0; i < 20; i++) begin
       record = make_record(random_range(1, 3000), chance(50), -1, 0);
+      record.expect_streamed = 1;
+      send(record);
+    end
+    wait_idle();
+
+    // Slow ingress, so that lines are offered as they land and not before
+    source_gap_percent = 85;
+    for (int i = 0; i < 12; i++) begin
+      record = make_record(random_range(1, 700), 0, -1, 0);
+      record.expect_streamed = 1;
+      send(record);
+    end
+    wait_idle();
+
+    // Slow unsynced records in lanes 3, 5 and 7, with long records queued in the lanes below
+    foreach (target_lanes[round]) begin
+      source_gap_percent = 0;
+      for (int lane = 0; lane < target_lanes[round]; lane++) begin
+        record = make_record(30 * 64 + 16, 1);
+        record.expect_lane = lane;
+        send_staged(record);
+      end
+      while (send_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      source_gap_percent = 85;
+      for (int i = 0; i < 3; i++) begin
+        record = make_record(random_range(300, 2000), 0, -1, 0);
+        record.expect_streamed = 1;
+        send(record);
+      end
+      wait_idle();
+    end
+
+    // Completions held while unsynced records fill every lane
+    source_gap_percent = 0;
+    cpl_stall_until = cycle + 1500;
+    for (int i = 0; i < 48; i++) begin
+      record = make_record(16 * random_range(1, 40) + random_range(0, 15), 0, -1, 0);
       record.expect_streamed = 1;
       send(record);
     end
@@ -672,6 +714,39 @@ module tlsrx_top_tb;
       send(record);
     end
     send_staged(random_record(16, 800));
+    wait_idle();
+
+    // Errors on the first lines of long unsynced and staged records, answered at once, so that
+    // they come back before the lane's result
+    b_delay_max = 0;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    for (int i = 0; i < 6; i++) begin
+      record = make_record(random_range(1000, 3000), chance(50), -1, i % 2);
+      record.expect_streamed = i % 2 == 0;
+      record.error_lines.push_back(random_range(0, 2));
+      send(record);
+    end
+    wait_idle();
+
+    // Errors on random lines of busy traffic, with responses and completions late
+    aw_ready_percent = 60;
+    w_ready_percent = 60;
+    b_delay_max = 40;
+    cpl_ready_percent = 50;
+    for (int i = 0; i < 60; i++) begin
+      record = random_record(16, 1500, 20);
+      if (chance(50)) begin
+        record = make_record(random_range(1, 1500), chance(50), -1, 0);
+        record.expect_streamed = 1;
+      end else begin
+        record.expect_streamed = 0;
+      end
+      if (record.write_count() > 0 && chance(30)) begin
+        record.error_lines.push_back(random_range(0, record.write_count() - 1));
+      end
+      send(record);
+    end
     wait_idle();
     check_counters();
   endtask
