@@ -1,10 +1,13 @@
 // Completion queue of 64 entries in arrival order.
-// An entry is filled in three independent ways: its flow (and the verdict of
-// a record that the dispatcher completed) when the record's second beat
-// passes the east column, the lane's result, and one count for each B
-// response. The head entry is posted once its result is in and its B count
-// equals the result's write count. Entries are indexed by the completion
-// entry that the dispatcher gave the record, which is also its arrival order.
+// An entry is filled when the record's second beat passes the east column
+// (its flow, and the verdict of a record that the dispatcher completed) and
+// when the lane's result arrives. B responses are counted for each lane,
+// not each entry. A lane's writes leave it in record order and come back in
+// AW order, so one counter a lane follows the record whose responses are
+// arriving, and a response for another entry of the lane marks the counted
+// entry's writes as done. The head entry is posted once its result is in and
+// its writes are done, or its lane's counter holds its entry with a count
+// equal to the result's write count.
 module tlsrx_completion_queue (
   input  logic         clk,
   input  logic         reset_n,
@@ -28,6 +31,7 @@ module tlsrx_completion_queue (
   // B responses in AW order
   input  logic         response_valid,
   input  logic [5:0]   response_tag,
+  input  logic [2:0]   response_lane,
   input  logic         response_error,
 
   output logic [63:0]  cpl_data,
@@ -44,30 +48,29 @@ module tlsrx_completion_queue (
 
   localparam int ENTRIES = CPL_ENTRIES;
 
-  // Input registers
-  logic        result_held;
-  logic [5:0]  result_held_tag;
-  logic [33:0] result_held_fields;
-  logic        response_held;
-  logic [5:0]  response_held_tag;
-  logic        response_held_error;
+  // Responses, registered after the tracker read. Results come straight
+  // from the east column's result register.
+  logic       response_held;
+  logic [5:0] response_held_tag;
+  logic [2:0] response_held_lane;
+  logic       response_held_error;
+  logic [33:0] result_packed;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      result_held <= 1'b0;
       response_held <= 1'b0;
     end else begin
-      result_held <= result_valid;
       response_held <= response_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    result_held_tag <= result_tag;
-    result_held_fields <= {result_lines, result_lane, result_streamed, result_verdict, result_length};
     response_held_tag <= response_tag;
+    response_held_lane <= response_lane;
     response_held_error <= response_error;
   end
+
+  assign result_packed = {result_lines, result_lane, result_streamed, result_verdict, result_length};
 
   // Entry storage
   logic [5:0]   allocate_pointer;
@@ -75,26 +78,34 @@ module tlsrx_completion_queue (
   logic [7:0]   sequence_number;
   logic [34:0]  record_fields [ENTRIES];
   logic [33:0]  result_fields [ENTRIES];
-  logic [10:0]  response_count [ENTRIES];
   logic [ENTRIES-1:0] allocated;
   logic [ENTRIES-1:0] result_in;
   logic [ENTRIES-1:0] write_error;
-  logic [10:0]  count_next;
+  logic [ENTRIES-1:0] writes_done;
   logic         post;
 
-  // One increment port: B responses come at most one a cycle, and the
-  // count read here was written at the previous edge, so back-to-back
-  // responses for one entry need no bypass
-  assign count_next = response_count[response_held_tag] + 11'd1;
+  // B counters, one a lane
+  logic [LANES-1:0] counting;
+  logic [5:0]       counting_tag [LANES];
+  logic [10:0]      counted [LANES];
+  logic             response_same;
+  logic             response_moves;
+  logic [5:0]       finished_tag;
+
+  assign response_same = counting[response_held_lane] && counting_tag[response_held_lane] == response_held_tag;
+  assign response_moves = response_held && counting[response_held_lane] && !response_same;
+  assign finished_tag = counting_tag[response_held_lane];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
     logic allocate_here;
     logic result_here;
     logic response_here;
+    logic finished_here;
 
     assign allocate_here = record_valid && allocate_pointer == 6'(e);
-    assign result_here = result_held && result_held_tag == 6'(e);
+    assign result_here = result_valid && result_tag == 6'(e);
     assign response_here = response_held && response_held_tag == 6'(e);
+    assign finished_here = response_moves && finished_tag == 6'(e);
 
     tlsrx_top_gated_register #(
       .WIDTH (35)
@@ -112,20 +123,8 @@ module tlsrx_completion_queue (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (result_here),
-      .d       (result_held_fields),
+      .d       (result_packed),
       .q       (result_fields[e])
-    );
-
-    // The count restarts when the entry is taken. No response can be on
-    // its way for an entry that is being taken.
-    tlsrx_top_gated_register #(
-      .WIDTH (11)
-    ) u_count (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (allocate_here | response_here),
-      .d       (allocate_here ? 11'd0 : count_next),
-      .q       (response_count[e])
     );
 
     always_ff @(posedge clk) begin
@@ -133,10 +132,12 @@ module tlsrx_completion_queue (
         allocated[e] <= 1'b0;
         result_in[e] <= 1'b0;
         write_error[e] <= 1'b0;
+        writes_done[e] <= 1'b0;
       end else if (post && head == 6'(e)) begin
         allocated[e] <= 1'b0;
         result_in[e] <= 1'b0;
         write_error[e] <= 1'b0;
+        writes_done[e] <= 1'b0;
       end else begin
         if (allocate_here) begin
           allocated[e] <= 1'b1;
@@ -146,6 +147,9 @@ module tlsrx_completion_queue (
         end
         if (response_here && response_held_error) begin
           write_error[e] <= 1'b1;
+        end
+        if (finished_here) begin
+          writes_done[e] <= 1'b1;
         end
       end
     end
@@ -167,25 +171,76 @@ module tlsrx_completion_queue (
   logic        head_streamed;
   logic [2:0]  head_lane;
   logic [10:0] head_lines;
+  logic        head_allocated;
+  logic        head_result_in;
+  logic        head_write_error;
+  logic        head_writes_done;
   logic        by_dispatcher;
-  logic        writes_done;
+  logic        head_counted;
+  logic        writes_complete;
   logic        head_ready;
   logic [2:0]  verdict;
   logic [63:0] word;
 
-  assign {head_record_verdict, head_flow} = record_fields[head];
-  assign {head_lines, head_lane, head_streamed, head_result_verdict, head_length} = result_fields[head];
+  // Head read as an AND-OR over the decoded head, which maps to about half
+  // the cells of a binary mux tree in a library without a mux cell
+  logic [ENTRIES-1:0] head_select;
+  logic [34:0]        head_record;
+  logic [33:0]        head_result;
+  logic [3:0]         head_flags;
+
+  always_comb begin
+    head_record = '0;
+    head_result = '0;
+    head_flags = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_select[e] = head == 6'(e);
+      head_record = head_record | ({35{head_select[e]}} & record_fields[e]);
+      head_result = head_result | ({34{head_select[e]}} & result_fields[e]);
+      head_flags = head_flags | ({4{head_select[e]}} & {allocated[e], result_in[e], write_error[e], writes_done[e]});
+    end
+  end
+
+  assign {head_record_verdict, head_flow} = head_record;
+  assign {head_lines, head_lane, head_streamed, head_result_verdict, head_length} = head_result;
+  assign {head_allocated, head_result_in, head_write_error, head_writes_done} = head_flags;
 
   // The dispatcher never completes a record as pass, so a nonzero verdict
   // in the record fields marks one of its records
   assign by_dispatcher = head_record_verdict != VERDICT_PASS;
-  assign writes_done = result_in[head] && response_count[head] == head_lines;
-  assign head_ready = allocated[head] && (by_dispatcher || writes_done);
+  assign head_counted = counting[head_lane] && counting_tag[head_lane] == head && counted[head_lane] == head_lines;
+  assign writes_complete = head_writes_done || head_lines == 11'd0 || head_counted;
+  assign head_ready = head_allocated && (by_dispatcher || (head_result_in && writes_complete));
+
+  // A response for a new entry of the lane restarts its counter. A posted
+  // entry leaves the counter, so that the entry can be taken again.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      counting <= '0;
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        if (response_held && response_held_lane == 3'(i)) begin
+          counting[i] <= 1'b1;
+        end else if (post && head_lane == 3'(i) && counting_tag[i] == head) begin
+          counting[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      if (response_held && response_held_lane == 3'(i)) begin
+        counting_tag[i] <= response_held_tag;
+        counted[i] <= response_same ? counted[i] + 11'd1 : 11'd1;
+      end
+    end
+  end
 
   always_comb begin
     if (by_dispatcher) begin
       verdict = head_record_verdict;
-    end else if (write_error[head]) begin
+    end else if (head_write_error) begin
       verdict = VERDICT_WRITE_ERROR;
     end else begin
       verdict = head_result_verdict;
@@ -204,7 +259,29 @@ module tlsrx_completion_queue (
     end
   end
 
-  assign post = head_ready & ~cpl_valid;
+  // Readiness is registered to keep the head read off the post path. The
+  // value seen in the cycle after a post belongs to the old head, but
+  // cpl_valid is high then and holds the post back.
+  logic head_ready_held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_ready_held <= 1'b0;
+    end else begin
+      head_ready_held <= head_ready;
+    end
+  end
+
+  assign post = head_ready_held & ~cpl_valid;
+
+  // Every response belongs to a record in the queue, and none comes after
+  // the record's last write
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!response_held || allocated[response_held_tag]);
+      assert (!(head_allocated && head_result_in && counting[head_lane] && counting_tag[head_lane] == head && counted[head_lane] > head_lines));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -18,8 +18,10 @@ module tlsrx_dispatch (
   input  logic [2:0]   queue_count,
   input  logic [255:0] queue_head,
   input  logic         queue_head_last,
-  input  logic [255:0] queue_second,
-  input  logic [255:0] queue_third,
+  input  logic [15:0]  queue_length,
+  input  logic [3:0]   queue_aad_length,
+  input  logic         queue_synced,
+  input  logic [5:0]   queue_address_low,
   output logic         queue_pop,
 
   // Credits from the lanes
@@ -72,25 +74,28 @@ module tlsrx_dispatch (
   logic [QUEUED_BITS-1:0] queued_blocks [LANES];
   logic [5:0]             next_entry;
 
-  // Descriptor check, from the second and third beat
+  // Descriptor check, from the second and third beat. A record fits a lane
+  // when 4 x free lines covers its whole words, so the check needs no adder
+  // between the receive queue and the compare.
   logic [15:0] length;
   logic [3:0]  aad_length;
   logic        synced;
-  logic [15:0] written;
+  logic [11:0] record_words;
   logic [10:0] record_lines;
   logic [12:0] record_blocks;
   logic [2:0]  early_verdict;
   logic [7:0]  fits;
+  logic [7:0]  slot_free;
 
-  assign length = queue_second[223:208];
-  assign aad_length = queue_second[203:200];
-  assign synced = queue_third[73];
-  assign written = synced ? length - 16'd16 : length;
-  assign record_lines = 11'((13'(written[15:4]) + 13'd3) >> 2);
-  assign record_blocks = synced ? 13'((17'(written) + 17'd15) >> 4) + 13'd2 : 13'd0;
+  assign length = queue_length;
+  assign aad_length = queue_aad_length;
+  assign synced = queue_synced;
+  assign record_words = length[15:4] - 12'(synced);
+  assign record_lines = 11'((13'(record_words) + 13'd3) >> 2);
+  assign record_blocks = synced ? 13'(length[15:4]) + 13'(|length[3:0]) + 13'd1 : 13'd0;
 
   always_comb begin
-    if (aad_length > 4'd13 || queue_third[5:0] != 6'd0) begin
+    if (aad_length > 4'd13 || queue_address_low != 6'd0) begin
       early_verdict = VERDICT_BAD_DESCRIPTOR;
     end else if (synced && length < 16'd16) begin
       early_verdict = VERDICT_TAG_ERROR;
@@ -103,50 +108,45 @@ module tlsrx_dispatch (
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      fits[i] = free_slots[i] != 2'd0 && 11'(free_lines[i]) >= record_lines;
+      slot_free[i] = free_slots[i] != 2'd0;
+      fits[i] = slot_free[i] && {free_lines[i], 1'b0, synced} >= length[15:4];
     end
   end
 
-  logic [7:0]  slot_free;
   logic [2:0]  checked_verdict;
   logic [10:0] checked_lines;
   logic [12:0] checked_blocks;
   logic [7:0]  checked_fits;
   logic [7:0]  checked_slots;
-  logic [2:0]  checked_most_free;
-  logic [2:0]  most_free;
+  logic        check;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      slot_free[i] = free_slots[i] != 2'd0;
-    end
-  end
+  assign check = state == STATE_WAIT;
 
   always_ff @(posedge clk) begin
-    if (state == STATE_WAIT) begin
+    if (check) begin
       checked_verdict <= early_verdict;
       checked_lines <= record_lines;
       checked_blocks <= record_blocks;
       checked_fits <= fits;
       checked_slots <= slot_free;
-      checked_most_free <= most_free;
     end
   end
 
   // Lane choice, on the snapshot of the check cycle. Credits only grow
   // until the record is taken, so a lane that fitted still fits. A slot
   // that frees after the check must not send the record to stream, so the
-  // record goes back to the check when no lane had a free slot then. The
-  // lane with the most free lines is found in the check cycle already, to
-  // keep the two trees in separate cycles.
-  logic [2:0] fewest_queued;
+  // record goes back to the check when no lane had a free slot then.
+  logic [7:0] fewest_queued;
+  logic [7:0] most_free;
 
   tlsrx_top_lane_pick #(
     .WIDTH   (QUEUED_BITS),
     .LARGEST (1'b0)
   ) u_fewest_queued (
-    .candidate (checked_fits),
+    .clk       (clk),
+    .load      (check),
     .value     (queued_blocks),
+    .candidate (checked_fits),
     .pick      (fewest_queued)
   );
 
@@ -154,21 +154,33 @@ module tlsrx_dispatch (
     .WIDTH   (10),
     .LARGEST (1'b1)
   ) u_most_free (
-    .candidate (slot_free),
+    .clk       (clk),
+    .load      (check),
     .value     (free_lines),
+    .candidate (checked_slots),
     .pick      (most_free)
   );
 
   logic       record_to_lane;
   logic       choose;
   logic       take;
+  logic [7:0] chosen_mask;
   logic [2:0] chosen_lane;
   logic       chosen_stream;
 
   assign record_to_lane = checked_verdict == VERDICT_PASS;
   assign chosen_stream = ~(|checked_fits);
-  assign chosen_lane = chosen_stream ? checked_most_free : fewest_queued;
+  assign chosen_mask = chosen_stream ? most_free : fewest_queued;
   assign choose = (state == STATE_CHOOSE) && (!record_to_lane || (|checked_slots));
+
+  always_comb begin
+    chosen_lane = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (chosen_mask[i]) begin
+        chosen_lane = chosen_lane | 3'(i);
+      end
+    end
+  end
 
   // Record being sent. The choice is registered, and the credits are taken
   // in the next cycle together with the first beat, to keep the lane pick
@@ -186,7 +198,7 @@ module tlsrx_dispatch (
   always_ff @(posedge clk) begin
     if (choose) begin
       lane <= chosen_lane;
-      lane_mask <= record_to_lane ? (8'd1 << chosen_lane) : 8'd0;
+      lane_mask <= record_to_lane ? chosen_mask : 8'd0;
       stream <= chosen_stream;
       entry <= next_entry;
       verdict <= checked_verdict;
@@ -227,7 +239,11 @@ module tlsrx_dispatch (
           end
         end
         STATE_CHOOSE: begin
-          state <= choose ? STATE_KEY : STATE_WAIT;
+          if (choose) begin
+            state <= STATE_KEY;
+          end else begin
+            state <= STATE_WAIT;
+          end
         end
         STATE_KEY: begin
           state <= STATE_SECOND;
@@ -236,7 +252,11 @@ module tlsrx_dispatch (
           state <= STATE_THIRD;
         end
         STATE_THIRD: begin
-          state <= queue_head_last ? STATE_WAIT : STATE_PAYLOAD;
+          if (queue_head_last) begin
+            state <= STATE_WAIT;
+          end else begin
+            state <= STATE_PAYLOAD;
+          end
         end
         default: begin
           if (send && queue_head_last) begin

@@ -1,12 +1,15 @@
 // One lane column of the eastward line merge and result merge.
 // A line enters the bus at this column only in a slot that no column to the
 // west has granted, which slot_taken tracks one cycle ahead of the data, so
-// the bus never stalls. The column holds one line credit from the write
+// the bus never stalls. Strobes travel as the index of the line's last byte,
+// since they are always a prefix. The east column leaves its line
+// unregistered, because the write manager's landing buffer takes it. The column holds one line credit from the write
 // manager and alternates its grant between the north and south lane. Results
 // are merged in fixed slots. This column inserts when the phase counter
 // equals 2 x COLUMN mod 4, a slot that no result from the west can occupy.
 module tlsrx_drain_stage #(
-  parameter int COLUMN = 0
+  parameter int COLUMN = 0,
+  parameter bit REGISTERED = 1'b1
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -14,23 +17,23 @@ module tlsrx_drain_stage #(
   // Lines from the west
   input  logic                  line_valid_in,
   input  logic [511:0]          line_data_in,
-  input  logic [63:0]           line_strb_in,
+  input  logic [5:0]            line_last_byte_in,
   input  logic [57:0]           line_address_in,
   input  logic                  line_inject_in,
   input  logic [7:0]            line_steer_in,
   input  logic [5:0]            line_tag_in,
-  input  logic [1:0]            line_column_in,
+  input  logic [2:0]            line_lane_in,
   input  logic                  slot_taken_in,
 
   // Lines to the east
   output logic                  line_valid_out,
   output logic [511:0]          line_data_out,
-  output logic [63:0]           line_strb_out,
+  output logic [5:0]            line_last_byte_out,
   output logic [57:0]           line_address_out,
   output logic                  line_inject_out,
   output logic [7:0]            line_steer_out,
   output logic [5:0]            line_tag_out,
-  output logic [1:0]            line_column_out,
+  output logic [2:0]            line_lane_out,
   output logic                  slot_taken_out,
 
   // This column's lanes, index 0 north and 1 south
@@ -73,7 +76,6 @@ module tlsrx_drain_stage #(
 );
 
   localparam logic [1:0] OWN_PHASE = 2'((2 * COLUMN) % 4);
-  localparam logic [1:0] COLUMN_ID = 2'(COLUMN);
   localparam logic [2:0] NORTH_LANE = 3'(COLUMN);
   localparam logic [2:0] SOUTH_LANE = 3'(COLUMN + 4);
   localparam logic [3:0] WEST_MASK = 4'((1 << COLUMN) - 1);
@@ -116,25 +118,73 @@ module tlsrx_drain_stage #(
     end
   end
 
-  // Line register. Every field is zero when no line is present, so the
-  // merge is an OR of the bus and the taken lane. A reset flushes the
-  // stages to zero, because no lane is granted during it.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      line_valid_out <= 1'b0;
-    end else begin
-      line_valid_out <= line_valid_in | take[0] | take[1];
+  // Last byte of the taken line's strobe prefix
+  logic [63:0] take_strb;
+  logic [64:0] strb_extended;
+  logic [5:0]  take_last_byte;
+
+  assign take_strb = ({64{take[0]}} & drn_strb[0]) | ({64{take[1]}} & drn_strb[1]);
+  assign strb_extended = {1'b0, take_strb};
+
+  always_comb begin
+    take_last_byte = '0;
+    for (int k = 0; k < 6; k++) begin
+      for (int m = 1; m < 64; m += 2) begin
+        if ((m << k) < 64) begin
+          take_last_byte[k] = take_last_byte[k] | (strb_extended[m << k] & ~strb_extended[(m + 1) << k]);
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    line_data_out <= line_data_in | ({512{take[0]}} & drn_data[0]) | ({512{take[1]}} & drn_data[1]);
-    line_strb_out <= line_strb_in | ({64{take[0]}} & drn_strb[0]) | ({64{take[1]}} & drn_strb[1]);
-    line_address_out <= line_address_in | ({58{take[0]}} & drn_line_addr[0]) | ({58{take[1]}} & drn_line_addr[1]);
-    line_inject_out <= line_inject_in | (take[0] & drn_inject[0]) | (take[1] & drn_inject[1]);
-    line_steer_out <= line_steer_in | ({8{take[0]}} & drn_steer[0]) | ({8{take[1]}} & drn_steer[1]);
-    line_tag_out <= line_tag_in | ({6{take[0]}} & drn_tag[0]) | ({6{take[1]}} & drn_tag[1]);
-    line_column_out <= line_column_in | ({2{|take}} & COLUMN_ID);
+  // Line merge. Every field is zero when no line is present, so the merge
+  // is an OR of the bus and the taken lane. A reset flushes the stages to
+  // zero, because no lane is granted during it.
+  logic         merge_valid;
+  logic [511:0] merge_data;
+  logic [5:0]   merge_last_byte;
+  logic [57:0]  merge_address;
+  logic         merge_inject;
+  logic [7:0]   merge_steer;
+  logic [5:0]   merge_tag;
+  logic [2:0]   merge_lane;
+
+  assign merge_valid = line_valid_in | take[0] | take[1];
+  assign merge_data = line_data_in | ({512{take[0]}} & drn_data[0]) | ({512{take[1]}} & drn_data[1]);
+  assign merge_last_byte = line_last_byte_in | take_last_byte;
+  assign merge_address = line_address_in | ({58{take[0]}} & drn_line_addr[0]) | ({58{take[1]}} & drn_line_addr[1]);
+  assign merge_inject = line_inject_in | (take[0] & drn_inject[0]) | (take[1] & drn_inject[1]);
+  assign merge_steer = line_steer_in | ({8{take[0]}} & drn_steer[0]) | ({8{take[1]}} & drn_steer[1]);
+  assign merge_tag = line_tag_in | ({6{take[0]}} & drn_tag[0]) | ({6{take[1]}} & drn_tag[1]);
+  assign merge_lane = line_lane_in | ({3{take[0]}} & NORTH_LANE) | ({3{take[1]}} & SOUTH_LANE);
+
+  if (REGISTERED) begin : gen_line_register
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        line_valid_out <= 1'b0;
+      end else begin
+        line_valid_out <= merge_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      line_data_out <= merge_data;
+      line_last_byte_out <= merge_last_byte;
+      line_address_out <= merge_address;
+      line_inject_out <= merge_inject;
+      line_steer_out <= merge_steer;
+      line_tag_out <= merge_tag;
+      line_lane_out <= merge_lane;
+    end
+  end else begin : gen_line_through
+    assign line_valid_out = merge_valid;
+    assign line_data_out = merge_data;
+    assign line_last_byte_out = merge_last_byte;
+    assign line_address_out = merge_address;
+    assign line_inject_out = merge_inject;
+    assign line_steer_out = merge_steer;
+    assign line_tag_out = merge_tag;
+    assign line_lane_out = merge_lane;
   end
 
   // Credit return, westward

@@ -145,8 +145,10 @@ module tlsrx_top (
   logic [2:0]   queue_count;
   logic [255:0] queue_head;
   logic         queue_head_last;
-  logic [255:0] queue_second;
-  logic [255:0] queue_third;
+  logic [15:0]  queue_length;
+  logic [3:0]   queue_aad_length;
+  logic         queue_synced;
+  logic [5:0]   queue_address_low;
   logic         queue_pop;
   logic         framing_error;
   logic         holdoff;
@@ -165,8 +167,10 @@ module tlsrx_top (
     .queue_count     (queue_count),
     .queue_head      (queue_head),
     .queue_head_last (queue_head_last),
-    .queue_second    (queue_second),
-    .queue_third     (queue_third),
+    .queue_length      (queue_length),
+    .queue_aad_length  (queue_aad_length),
+    .queue_synced      (queue_synced),
+    .queue_address_low (queue_address_low),
     .queue_pop       (queue_pop),
     .entry_return    (event_valid[0]),
     .entries_used    (status_entries),
@@ -192,8 +196,10 @@ module tlsrx_top (
     .queue_count      (queue_count),
     .queue_head       (queue_head),
     .queue_head_last  (queue_head_last),
-    .queue_second     (queue_second),
-    .queue_third      (queue_third),
+    .queue_length      (queue_length),
+    .queue_aad_length  (queue_aad_length),
+    .queue_synced      (queue_synced),
+    .queue_address_low (queue_address_low),
     .queue_pop        (queue_pop),
     .line_credit      (line_credit[0]),
     .slot_credit      (slot_credit[0]),
@@ -230,12 +236,12 @@ module tlsrx_top (
   // Line and result merge, index 0 at the west end and c + 1 from column c
   logic [4:0]        line_valid;
   logic [4:0][511:0] line_data;
-  logic [4:0][63:0]  line_strb;
+  logic [4:0][5:0]   line_last_byte;
   logic [4:0][57:0]  line_address;
   logic [4:0]        line_inject;
   logic [4:0][7:0]   line_steer;
   logic [4:0][5:0]   line_tag;
-  logic [4:0][1:0]   line_column;
+  logic [4:0][2:0]   line_lane;
   logic [4:0]        slot_taken;
 
   logic [4:0]        result_valid;
@@ -251,12 +257,12 @@ module tlsrx_top (
 
   assign line_valid[0] = 1'b0;
   assign line_data[0] = '0;
-  assign line_strb[0] = '0;
+  assign line_last_byte[0] = '0;
   assign line_address[0] = '0;
   assign line_inject[0] = 1'b0;
   assign line_steer[0] = '0;
   assign line_tag[0] = '0;
-  assign line_column[0] = '0;
+  assign line_lane[0] = '0;
   assign slot_taken[0] = 1'b0;
 
   assign result_valid[0] = 1'b0;
@@ -328,27 +334,28 @@ module tlsrx_top (
     );
 
     tlsrx_drain_stage #(
-      .COLUMN (c)
+      .COLUMN     (c),
+      .REGISTERED (c < 3)
     ) u_drain (
       .clk                 (clk),
       .reset_n             (column_reset_n[c]),
       .line_valid_in       (line_valid[c]),
       .line_data_in        (line_data[c]),
-      .line_strb_in        (line_strb[c]),
+      .line_last_byte_in   (line_last_byte[c]),
       .line_address_in     (line_address[c]),
       .line_inject_in      (line_inject[c]),
       .line_steer_in       (line_steer[c]),
       .line_tag_in         (line_tag[c]),
-      .line_column_in      (line_column[c]),
+      .line_lane_in        (line_lane[c]),
       .slot_taken_in       (slot_taken[c]),
       .line_valid_out      (line_valid[c+1]),
       .line_data_out       (line_data[c+1]),
-      .line_strb_out       (line_strb[c+1]),
+      .line_last_byte_out  (line_last_byte[c+1]),
       .line_address_out    (line_address[c+1]),
       .line_inject_out     (line_inject[c+1]),
       .line_steer_out      (line_steer[c+1]),
       .line_tag_out        (line_tag[c+1]),
-      .line_column_out     (line_column[c+1]),
+      .line_lane_out       (line_lane[c+1]),
       .slot_taken_out      (slot_taken[c+1]),
       .drn_valid           (lane_drn_valid[c]),
       .drn_grant           (lane_drn_grant[c]),
@@ -383,6 +390,23 @@ module tlsrx_top (
     );
   end
 
+  // Scan stages at the edge pins
+  // Every lane chain gets one flop next to its scan_in pin and one next to
+  // its scan_out pin, so the port paths stay short and the wire along the
+  // spine gets a whole cycle. The kit's scan flops keep a setup check on
+  // their scan input in functional mode. The stages lengthen each chain by
+  // two and carry nothing while scan_en is low.
+  localparam int LANE_CHAINS = LANES * LANE_SCAN_CHAINS;
+
+  logic [LANE_CHAINS-1:0] scan_in_stage;
+  logic [LANE_CHAINS-1:0] lane_scan_out;
+  logic [LANE_CHAINS-1:0] scan_out_stage;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in[LANE_CHAINS-1:0];
+    scan_out_stage <= lane_scan_out;
+  end
+
   // Lane i sits in column i mod 4, in the north row for i < 4
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
     localparam int C = i % 4;
@@ -414,17 +438,18 @@ module tlsrx_top (
       .res_lines     (lane_res_lines[C][S]),
       .cfg_inject    (column_inject[C+1]),
       .scan_en       (scan_en),
-      .scan_in       (scan_in[LANE_SCAN_CHAINS*i +: LANE_SCAN_CHAINS]),
-      .scan_out      (scan_out[LANE_SCAN_CHAINS*i +: LANE_SCAN_CHAINS])
+      .scan_in       (scan_in_stage[LANE_SCAN_CHAINS*i +: LANE_SCAN_CHAINS]),
+      .scan_out      (lane_scan_out[LANE_SCAN_CHAINS*i +: LANE_SCAN_CHAINS])
     );
   end
 
   // The top's own chains are stitched after synthesis
-  assign scan_out[SCAN_CHAINS-1:LANES*LANE_SCAN_CHAINS] = '0;
+  assign scan_out = {(SCAN_CHAINS - LANE_CHAINS)'(0), scan_out_stage};
 
   // Write manager and completion queue
   logic       response_valid;
   logic [5:0] response_tag;
+  logic [2:0] response_lane;
   logic       response_error;
 
   tlsrx_write_manager u_write_manager (
@@ -434,12 +459,12 @@ module tlsrx_top (
     .scan_en        (scan_en),
     .line_valid     (line_valid[4]),
     .line_data      (line_data[4]),
-    .line_strb      (line_strb[4]),
+    .line_last_byte (line_last_byte[4]),
     .line_address   (line_address[4]),
     .line_inject    (line_inject[4]),
     .line_steer     (line_steer[4]),
     .line_tag       (line_tag[4]),
-    .line_column    (line_column[4]),
+    .line_lane      (line_lane[4]),
     .credit_return  (credit_return[4]),
     .wr_awaddr      (wr_awaddr),
     .wr_awlen       (wr_awlen),
@@ -460,6 +485,7 @@ module tlsrx_top (
     .wr_bready      (wr_bready),
     .response_valid (response_valid),
     .response_tag   (response_tag),
+    .response_lane  (response_lane),
     .response_error (response_error)
   );
 
@@ -480,6 +506,7 @@ module tlsrx_top (
     .result_lines     (result_lines[4]),
     .response_valid   (response_valid),
     .response_tag     (response_tag),
+    .response_lane    (response_lane),
     .response_error   (response_error),
     .cpl_data         (cpl_data),
     .cpl_valid        (cpl_valid),

@@ -1,55 +1,51 @@
-// Picks the candidate lane with the smallest (or largest) value, the lower
-// lane on a tie
+// Lane pick with the comparisons one cycle ahead of the choice.
+// Each pair of lanes is compared on load and the result registered, with
+// the lower lane ahead on a tie. In the next cycle a candidate is picked
+// when it is ahead of every other candidate, which takes two gate levels
+// instead of a three-round tournament. The pick is one-hot, or zero when
+// there is no candidate.
 module tlsrx_top_lane_pick #(
   parameter int   WIDTH = 8,
   parameter logic LARGEST = 1'b0
 ) (
-  input  logic [7:0]       candidate,
+  input  logic             clk,
+  input  logic             load,
   input  logic [WIDTH-1:0] value [8],
-  output logic [2:0]       pick
+  input  logic [7:0]       candidate,
+  output logic [7:0]       pick
 );
 
-  // Tournament of three rounds
-  logic [3:0]       round1_valid;
-  logic [WIDTH-1:0] round1_value [4];
-  logic [2:0]       round1_lane [4];
-  logic [1:0]       round2_valid;
-  logic [WIDTH-1:0] round2_value [2];
-  logic [2:0]       round2_lane [2];
+  localparam int PAIRS = 28;
 
-  function automatic logic left_wins(input logic left_valid, input logic [WIDTH-1:0] left_value, input logic right_valid, input logic [WIDTH-1:0] right_value);
-    logic better;
-    better = LARGEST ? (left_value >= right_value) : (left_value <= right_value);
-    return left_valid && (!right_valid || better);
+  // Pair (i, j) with i < j, row by row
+  function automatic int pair(input int i, input int j);
+    return 7 * i - (i * (i - 1)) / 2 + j - i - 1;
   endfunction
 
+  logic [PAIRS-1:0] ahead;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int i = 0; i < 8; i++) begin
+        for (int j = 0; j < 8; j++) begin
+          if (j > i) begin
+            ahead[pair(i, j)] <= LARGEST ? (value[i] >= value[j]) : (value[i] <= value[j]);
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (left_wins(candidate[2*i], value[2*i], candidate[2*i+1], value[2*i+1])) begin
-        round1_valid[i] = candidate[2*i];
-        round1_value[i] = value[2*i];
-        round1_lane[i] = 3'(2 * i);
-      end else begin
-        round1_valid[i] = candidate[2*i+1];
-        round1_value[i] = value[2*i+1];
-        round1_lane[i] = 3'(2 * i + 1);
+    for (int i = 0; i < 8; i++) begin
+      pick[i] = candidate[i];
+      for (int j = 0; j < 8; j++) begin
+        if (j < i) begin
+          pick[i] = pick[i] & (~candidate[j] | ~ahead[pair(j, i)]);
+        end else if (j > i) begin
+          pick[i] = pick[i] & (~candidate[j] | ahead[pair(i, j)]);
+        end
       end
-    end
-    for (int i = 0; i < 2; i++) begin
-      if (left_wins(round1_valid[2*i], round1_value[2*i], round1_valid[2*i+1], round1_value[2*i+1])) begin
-        round2_valid[i] = round1_valid[2*i];
-        round2_value[i] = round1_value[2*i];
-        round2_lane[i] = round1_lane[2*i];
-      end else begin
-        round2_valid[i] = round1_valid[2*i+1];
-        round2_value[i] = round1_value[2*i+1];
-        round2_lane[i] = round1_lane[2*i+1];
-      end
-    end
-    if (left_wins(round2_valid[0], round2_value[0], round2_valid[1], round2_value[1])) begin
-      pick = round2_lane[0];
-    end else begin
-      pick = round2_lane[1];
     end
   end
 

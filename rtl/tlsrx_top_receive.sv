@@ -21,8 +21,10 @@ module tlsrx_top_receive (
   output logic [2:0]   queue_count,
   output logic [255:0] queue_head,
   output logic         queue_head_last,
-  output logic [255:0] queue_second,
-  output logic [255:0] queue_third,
+  output logic [15:0]  queue_length,
+  output logic [3:0]   queue_aad_length,
+  output logic         queue_synced,
+  output logic [5:0]   queue_address_low,
   input  logic         queue_pop,
 
   input  logic         entry_return,
@@ -120,10 +122,31 @@ module tlsrx_top_receive (
     end
   end
 
-  assign queue_head = entry[read_pointer][255:0];
-  assign queue_head_last = entry[read_pointer][256];
-  assign queue_second = entry[read_pointer + 2'd1][255:0];
-  assign queue_third = entry[read_pointer + 2'd2][255:0];
+  // Head read as an AND-OR over the decoded pointer, which takes fewer
+  // cells than a mux tree in a library without a mux cell
+  logic [256:0] head_entry;
+
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == 2'(i)) begin
+        head_entry = head_entry | entry[i];
+      end
+    end
+  end
+
+  assign queue_head = head_entry[255:0];
+  assign queue_head_last = head_entry[256];
+  // Descriptor fields of the second and third beat
+  logic [1:0] second_pointer;
+  logic [1:0] third_pointer;
+
+  assign second_pointer = read_pointer + 2'd1;
+  assign third_pointer = read_pointer + 2'd2;
+  assign queue_length = entry[second_pointer][223:208];
+  assign queue_aad_length = entry[second_pointer][203:200];
+  assign queue_synced = entry[third_pointer][73];
+  assign queue_address_low = entry[third_pointer][5:0];
 
   // Completion entries, taken with a record's first beat and returned on
   // the completion handshake

@@ -1,6 +1,7 @@
 // AXI4 write manager at the east end of the line merge.
-// Lines land in a three-entry buffer and leave one at a time through the
-// output register as one AW and one W beat. Each column holds one line
+// Lines land in a three-entry buffer, which is also the east column's merge
+// stage, and leave one at a time through the output register as one AW and
+// one W beat. Each column holds one line
 // credit, returned once its write's AW and W are both accepted, so at most
 // four lines are between the lanes and the output and the buffer cannot
 // overflow. A returned credit is held back while the tracker of outstanding
@@ -14,12 +15,12 @@ module tlsrx_write_manager (
   // Lines from the east column
   input  logic         line_valid,
   input  logic [511:0] line_data,
-  input  logic [63:0]  line_strb,
+  input  logic [5:0]   line_last_byte,
   input  logic [57:0]  line_address,
   input  logic         line_inject,
   input  logic [7:0]   line_steer,
   input  logic [5:0]   line_tag,
-  input  logic [1:0]   line_column,
+  input  logic [2:0]   line_lane,
 
   output logic [3:0]   credit_return,
 
@@ -45,12 +46,13 @@ module tlsrx_write_manager (
   // Responses to the completion queue, in AW order
   output logic         response_valid,
   output logic [5:0]   response_tag,
+  output logic [2:0]   response_lane,
   output logic         response_error
 );
 
   import tlsrx_pkg::*;
 
-  localparam int LINE_WIDTH = 651;
+  localparam int LINE_WIDTH = 594;
   localparam int BUFFER_DEPTH = 3;
   localparam int TRACKER_DEPTH = WRITE_TRACKER_DEPTH;
 
@@ -74,7 +76,7 @@ module tlsrx_write_manager (
   logic [1:0] read_pointer;
   logic       load;
 
-  assign line_packed = {line_column, line_tag, line_steer, line_inject, line_address, line_strb, line_data};
+  assign line_packed = {line_lane, line_tag, line_steer, line_inject, line_address, line_last_byte, line_data};
 
   for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : gen_buffer
     tlsrx_top_gated_register #(
@@ -116,16 +118,35 @@ module tlsrx_write_manager (
   logic       out_full;
   logic       out_done;
   logic [5:0] out_tag;
-  logic [1:0] out_column;
+  logic [2:0] out_lane;
   logic       head_inject;
   logic [7:0] head_steer;
+  logic [5:0] head_last_byte;
+  logic [63:0] head_strb;
 
-  assign head_line = buffer_line[read_pointer];
-  assign head_valid = buffer_valid[read_pointer];
+  // Buffer read as an AND-OR over the decoded pointer, which takes fewer
+  // cells than a mux tree in a library without a mux cell
+  always_comb begin
+    head_line = '0;
+    head_valid = 1'b0;
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      if (read_pointer == 2'(i)) begin
+        head_line = head_line | buffer_line[i];
+        head_valid = head_valid | buffer_valid[i];
+      end
+    end
+  end
   assign out_done = out_full & ~wr_awvalid & ~wr_wvalid;
   assign load = head_valid & (~out_full | out_done);
-  assign head_inject = head_line[634];
-  assign head_steer = head_line[642:635];
+  assign head_last_byte = head_line[517:512];
+  assign head_inject = head_line[576];
+  assign head_steer = head_line[584:577];
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      head_strb[i] = 6'(i) <= head_last_byte;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!port_reset_n || !reset_n) begin
@@ -153,17 +174,18 @@ module tlsrx_write_manager (
   always_ff @(posedge clk) begin
     if (load) begin
       wr_wdata <= head_line[511:0];
-      wr_wstrb <= head_line[575:512];
-      out_address <= head_line[633:576];
+      wr_wstrb <= head_strb;
+      out_address <= head_line[575:518];
       out_inject <= head_inject;
       wr_awuser <= {head_inject, head_inject ? head_steer : 8'd0};
-      out_tag <= head_line[648:643];
-      out_column <= head_line[650:649];
+      out_tag <= head_line[590:585];
+      out_lane <= head_line[593:591];
     end
   end
 
   // Tracker of outstanding writes, pushed the cycle after AW is accepted
   logic [5:0] tracker_tag [TRACKER_DEPTH];
+  logic [2:0] tracker_lane [TRACKER_DEPTH];
   logic [4:0] tracker_head;
   logic [4:0] tracker_tail;
   logic [5:0] tracker_count;
@@ -213,12 +235,14 @@ module tlsrx_write_manager (
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
       if (aw_accepted && tracker_tail == 5'(i)) begin
         tracker_tag[i] <= out_tag;
+        tracker_lane[i] <= out_lane;
       end
     end
   end
 
   assign response_valid = b_received;
   assign response_tag = tracker_tag[tracker_head];
+  assign response_lane = tracker_lane[tracker_head];
   assign response_error = b_response != 2'b00;
 
   // Credit return. A credit still out may bring one more line to the
@@ -262,7 +286,7 @@ module tlsrx_write_manager (
       release_pointer <= '0;
       credit_return <= '0;
     end else begin
-      owed <= (owed & ~release_pick) | ({4{out_done}} & (4'b0001 << out_column));
+      owed <= (owed & ~release_pick) | ({4{out_done}} & (4'b0001 << out_lane[1:0]));
       credit_return <= release_pick;
       for (int i = 0; i < 4; i++) begin
         if (release_pick[i]) begin
