@@ -71,22 +71,32 @@ A streamed record offers each line as soon as it is decrypted, and an
 unsynced record offers each line as soon as it lands, both before the
 record's result. The result follows the last grant, and its
 ``res_lines`` counts every line granted. Lines of one record are granted
-in address order. Lines of different records of one lane can be granted in
-any order: an unsynced record can drain completely while an older synced
-record is still decrypting, and its completion then waits in the queue.
+in address order. The models let lines of different records of one lane be
+granted in any order, so that an unsynced record could drain completely
+while an older synced record is still decrypting, and ring-order release
+covers that case.
 
-The two AES slots of a lane work at once, so a younger synced record can
-reach its verdict and drain before an older one. The models allow this,
-and ring-order release covers it in the same way as the unsynced case
-above.
+The RTL is stricter: a lane's drain takes one record at a time, so its
+lines and results leave in record order (interface document, Lane
+partition). The completion queue relies on this, as the next section
+describes, and the models do not cover that mechanism.
 
 Completion entries and B responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each completion entry keeps a count of B responses, a write-error flag,
-and, once the result has arrived, the record's ``res_lines``. The entry is
+Each completion entry keeps a write-error flag, a "writes done" flag and,
+once the result has arrived, the record's ``res_lines``. The entry is
 posted when it is at the head of the queue, its result has arrived and its
-count of B responses equals ``res_lines``. B responses can arrive before
+count of B responses equals ``res_lines``. The RTL counts B responses per
+lane rather than per entry. The tracker keeps each write's lane, and each
+lane has one counter that holds the entry being counted and its count.
+Because a lane's lines leave in record order and B responses return in AW
+order (one write ID), a response for another entry of the same lane means
+that the counted record has all its writes, and it sets that entry's
+"writes done" flag. An entry is then complete when its flag is set, when
+its lane's counter holds it with a count equal to ``res_lines``, or when
+``res_lines`` is 0. The models checked the per-entry count, and the per-lane
+form rests on the two ordering facts above and on the testbench. B responses can arrive before
 the result, since streamed and unsynced lines drain early.
 
 The entry must not be posted on "result arrived and no write of the
@@ -112,8 +122,9 @@ entry only then.
 Write tracker and the column pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drain merge has one register stage for each lane column (four stages)
-and cannot stall. A column inserts a granted line into an empty stage, so
+The drain merge has a register stage at each of the three western lane
+columns, and the write manager's landing buffer serves as the east
+column's stage, and it cannot stall. A column inserts a granted line into an empty stage, so
 up to four lines (one for each column) can be granted in one cycle. Every
 line that leaves the east end must find a tracker entry, which it holds
 until its B response (waiting for AW and W counts as holding).
