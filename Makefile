@@ -32,7 +32,7 @@ reference:
 # Specification's limits, design, bench and mutants at both levels
 bench-lock:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$$level.function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$$level.function || exit 1; \
 	done
 
 test: ci

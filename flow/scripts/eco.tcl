@@ -1,0 +1,100 @@
+# Timing ECO on the routed lane
+
+source flow/scripts/route_settings.tcl
+set start build/$level/pnr/final.odb
+if {[info exists ::env(ECO_START)]} {
+  set start $::env(ECO_START)
+}
+load_corners $start
+read_routed_timing
+set_dont_use $dont_use_cells
+
+# Parasitics
+# Sign-off's own extraction is preferred when it is there, one file a
+# corner. The flow's extraction of the start stands in otherwise.
+foreach corner {slow fast} {
+  set spef build/signoff/$level/parasitics/$corner.spef
+  if {![file exists $spef]} {
+    set spef [file rootname $start].spef
+  }
+  utl::info FLW 160 "$corner corner parasitics from $spef"
+  read_spef -corner $corner $spef
+}
+report_corner_slack "ECO start"
+
+set block [ord::get_db_block]
+remove_fillers
+
+# Cells as they stand
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+
+# Repair
+# The routed wires stay as extracted while repair works, so its estimate of
+# new and moved nets comes from global routing.
+repair_design -verbose
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -repair_tns 100 -verbose
+
+# Legalize new and resized cells only
+# Every other cell is locked around detailed placement, so that nothing
+# else moves, and set back afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of changed nets
+# Nets on a new, resized or moved cell lose their routing, so that the
+# router does not start from wires that end on a pin that has gone.
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $changed_nets} {
+      lappend changed_nets $net
+    }
+  }
+}
+foreach net $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 161 "$changed_cells cells new, resized or moved, [llength $changed_nets] nets rerouted."
+
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+detailed_route -output_drc $report_dir/route_drc_eco.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed -verbose]} {
+  utl::error FLW 162 "Nets are left unrouted after the ECO."
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage eco

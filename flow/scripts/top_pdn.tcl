@@ -1,0 +1,48 @@
+# Top taps and power grid
+
+source flow/scripts/settings.tcl
+load_stage 3_macros
+
+# Taps and row cuts around the lanes
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Spine and channel grid with the M8 and M9 mesh
+# The spine has no M6 or M7 straps, so both stay free for the buses. Its
+# M5 straps reach the M8 mesh through stacked vias.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_width \
+  -pitch $m8_strap_pitch -offset 2.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_width \
+  -pitch $m9_strap_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Lane drops
+# M7 straps over each lane join the mesh to the lane's M6 supply pins. The
+# V6 cut pitch keeps the cuts 46 nm apart, where pdngen's default of 34 nm
+# breaks the kit's V6 spacing rule.
+define_pdn_grid -macro -cells $lane_master -name lane -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid lane -layer M7 -width $m7_strap_width -spacing $m7_strap_width \
+  -pitch $m7_strap_pitch -offset 2.0
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lane -layers {M7 M8}
+
+pdngen
+
+save_stage 4_pdn

@@ -1,0 +1,32 @@
+# Top level: placement parameters
+
+set design tlsrx_top
+set netlist build/tlsrx_top/synth/1_synth.v
+set sdc_file constraints/tlsrx_top.sdc
+set extra_lefs {build/tlsrx_lane/pnr/tlsrx_lane.lef}
+set extra_libs {}
+
+# Outline
+# Lanes stand in two rows along the spine, the south row mirrored. The edge
+# margins hold the pin escapes and are kept free of rows.
+set lane_master tlsrx_lane
+set lane_channel 10.8
+set spine_height 36.0
+set edge_margin_x 5.184
+set edge_margin_y 4.32
+set macro_halo 1.0
+
+# Pins
+set pin_length 0.192
+
+# Power grid
+set m7_strap_width 0.544
+set m7_strap_pitch 10.24
+set m8_strap_width 1.6
+set m8_strap_pitch 12.8
+set m9_strap_width 1.6
+set m9_strap_pitch 12.8
+
+# Placement
+set place_density 0.62
+set max_routing_layer M7

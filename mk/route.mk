@@ -1,0 +1,62 @@
+# Lane from placement to GDS, its views for the top, and its ECO
+
+.PHONY: route-lane views-lane eco-lane
+
+ROUTE_INPUTS = flow/scripts/route_settings.tcl $(LANE_SDC)
+
+# Stages
+# They use the placement stages' keys, so a stage reruns when anything
+# upstream changed in content, and only then.
+$(eval $(call pnr_stage,tlsrx_lane,10_cts,cts,8_dplace,$(ROUTE_INPUTS) flow/scripts/scan_stitch.tcl))
+$(eval $(call pnr_stage,tlsrx_lane,11_groute,global_route,10_cts,$(ROUTE_INPUTS)))
+$(eval $(call pnr_stage,tlsrx_lane,12_droute,detail_route,11_groute,$(ROUTE_INPUTS)))
+$(eval $(call pnr_stage,tlsrx_lane,13_fill,fill,12_droute,$(ROUTE_INPUTS)))
+$(eval $(call pnr_stage,tlsrx_lane,final,final,13_fill,$(ROUTE_INPUTS)))
+
+route-lane: build/tlsrx_lane/pnr/final.odb
+
+# Views
+# Each Liberty corner is written in a session of its own.
+LANE_VIEWS = build/tlsrx_lane/views
+LANE_VIEW_KEY = $(LANE_VIEWS)/views.key
+LANE_VIEW_FILES = $(foreach corner,slow typical fast,$(LANE_VIEWS)/tlsrx_lane_$(corner).lib) $(LANE_VIEWS)/tlsrx_lane.lef
+
+$(LANE_VIEW_KEY): build/tlsrx_lane/pnr/final.key pnr-keys
+	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/lane_views.tcl $(ROUTE_INPUTS))
+
+define lane_view
+$(1): $(LANE_VIEW_KEY) | build/tlsrx_lane/pnr/final.odb
+	@rm -f $$@
+	@echo "tlsrx_lane: views, $(2)"
+	@$$(PNR_ENV_tlsrx_lane) VIEW=$(2) $$(OPENROAD) -threads 4 -no_init -exit flow/scripts/lane_views.tcl \
+	  > build/tlsrx_lane/pnr/logs/views_$(2).log 2>&1 || { tail -20 build/tlsrx_lane/pnr/logs/views_$(2).log; exit 1; }
+endef
+
+$(foreach corner,slow typical fast,$(eval $(call lane_view,$(LANE_VIEWS)/tlsrx_lane_$(corner).lib,$(corner))))
+$(eval $(call lane_view,$(LANE_VIEWS)/tlsrx_lane.lef,abstract))
+
+views-lane: $(LANE_VIEW_FILES)
+
+# ECO
+# The ECO starts from the routed lane, which make still builds from the
+# frozen scripts, and writes its own final database, netlist and GDS.
+LANE_ECO = build/tlsrx_lane/eco
+LANE_ECO_ENV = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(LANE_ECO)
+
+$(LANE_ECO)/eco.key: build/tlsrx_lane/pnr/final.key pnr-keys
+	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/eco.tcl $(ROUTE_INPUTS))
+
+$(LANE_ECO)/eco.odb: $(LANE_ECO)/eco.key | build/tlsrx_lane/pnr/final.odb
+	@mkdir -p $(LANE_ECO)/logs
+	@rm -f $@
+	@echo "tlsrx_lane: eco"
+	@$(LANE_ECO_ENV) $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
+	  > $(LANE_ECO)/logs/eco.log 2>&1 || { tail -20 $(LANE_ECO)/logs/eco.log; exit 1; }
+
+$(LANE_ECO)/final.odb: $(LANE_ECO)/eco.odb
+	@rm -f $@
+	@echo "tlsrx_lane: eco final"
+	@$(LANE_ECO_ENV) FINAL_SOURCE=eco $(OPENROAD) -threads 4 -no_init -exit flow/scripts/final.tcl \
+	  > $(LANE_ECO)/logs/final.log 2>&1 || { tail -20 $(LANE_ECO)/logs/final.log; exit 1; }
+
+eco-lane: $(LANE_ECO)/final.odb
