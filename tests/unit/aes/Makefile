@@ -15,6 +15,7 @@ $(BUILD)/vectors.hex: make_vectors.py
 	python3 make_vectors.py $@
 
 $(BUILD)/sim/Vtlsrx_aes_core_tb: tlsrx_aes_core_tb.sv $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wall --top-module tlsrx_aes_core_tb \
 	  --Mdir $(BUILD)/sim -o Vtlsrx_aes_core_tb tlsrx_aes_core_tb.sv $(SOURCES) >$(BUILD)/verilator.log
 
