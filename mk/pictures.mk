@@ -1,0 +1,11 @@
+# Layout pictures for the README (doc/images), made from the saved databases
+
+.PHONY: pictures
+
+PICTURE_STAGE_tlsrx_lane ?= pnr/8_dplace
+
+pictures:
+	@mkdir -p build/pictures
+	LEVEL=tlsrx_lane STAGE=$(PICTURE_STAGE_tlsrx_lane) PICTURE=build/pictures/tlsrx_lane.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit flow/scripts/layout_picture.tcl > build/pictures/tlsrx_lane.log 2>&1
+	convert build/pictures/tlsrx_lane.png -resize 900x -colors 16 doc/images/tlsrx_lane_placed.png
