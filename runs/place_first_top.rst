@@ -1,11 +1,12 @@
 First placement of the top
 ==========================
 
-The top went from its synthesized netlist (58,346 cells, 14,597 flops, 199
+The top went from its synthesized netlist (47,857 cells, 13,731 flops, 135
 clock gates, the eight lanes as black boxes) to detailed placement with
-``make place-top``, on four threads. Global placement took 8 minutes,
-repair 24 s, detailed placement with setup repair 6 minutes and the report
-with its global route about 20 minutes. The lanes
+``make place-top``, on four threads. Global placement took 9 minutes,
+repair 26 s, detailed placement with setup repair 6 minutes and the report
+with its global route about 20 minutes. Two earlier placements used
+earlier netlists of the top (58,346 cells), and their findings are below. The lanes
 come in as the lane's abstract, written from its power grid stage by
 ``make abstract-lane``, and have no timing view yet, so paths into and out
 of a lane are not timed here. Timing is at SS with the committed functional
@@ -60,44 +61,74 @@ Result
 
 From the report::
 
-    setup WNS                     -52.4 ps
-    setup TNS                    -459.4 ps
-    failing endpoints                10
-    hold WNS, ideal clock          12.7 ps
-    cell area                   10221.6 um2
-    LVT                           62087   94.3 %
-    RVT                            2998    4.6 %
-    SLVT                            753    1.1 %
+    setup WNS                    -200.5 ps
+    setup TNS                   -3782.8 ps
+    failing endpoints               111
+    hold WNS, ideal clock          13.2 ps
+    cell area                    9524.0 um2
+    LVT                           57841   93.4 %
+    RVT                            2770    4.5 %
+    SLVT                           1319    2.1 %
     excluded cells                    0
 
-    After global route
-    overflow                      22150 (15469 edges)
-    setup WNS                    -334.4 ps
-    setup TNS                  -82890.6 ps
-
-The utilization figure of the report (88.5 %) counts the lanes, so it says
+The utilization figure of the report (88.3 %) counts the lanes, so it says
 little at this level.
 
-All ten failing endpoints are in the dispatcher. They run from its queued
-block counters through the fewest-queued lane pick (``u_fewest_queued``)
-into the lane mask, 30 gates deep in one cycle. Global placement left the
-worst at -319 ps, and setup repair brought it to -52 ps, largely by swapping
-cells to SLVT (753 at the end). Placement cannot close the rest; the pick
-needs a pipeline stage or a narrower compare in the RTL.
+The failing endpoints fall into three groups:
 
-The route overflows at the east end of the spine, above lane columns 2 and
-3 (x = 650 to 850 um). Most of the top's area gathers there: the completion
-queue alone has 20,432 cells (3,365 um2), placed from x = 240 to 957 um
-with its centre at 817 um, beside the write manager (7,074 cells) and the
-last two drain columns. In a 36 um spine that region is far denser than the
-west end. With the global route's wire estimate the top misses by 334 ps
-and on many more endpoints (TNS -82.9 ns). A taller spine,
-or rows in the channels for queue storage, are the next things to try.
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst (ps)
+     - Cause
+   * - ``scan_out`` ports
+     - 16
+     - -200.5
+     - the output register sits by the lane it serves (``scan_out[5]``: 265 um from its pin on the east edge), and the wire to the pin takes 462 ps
+   * - ``scan_in_stage`` registers
+     - 23
+     - -33.5
+     - the input register sits by its lane (``scan_in[74]``: 605 um from the west edge), reached through six buffers
+   * - Completion queue (``cpl_data``, sequence number, head)
+     - 72
+     - -41.9
+     - the 64-entry read select from ``head``, about 30 gates deep and spread over the spine
+
+The scan ports are timed in the functional mode against the default 472 ps
+port budget, although the interface says that they carry no function while
+``scan_en`` is low. That is a question for the constraints, not the
+floorplan. The completion queue's read needs a narrower select or a
+pipeline stage in the RTL.
+
+On the earlier netlist all failing endpoints were in the dispatcher, from
+its queued block counters through the fewest-queued lane pick into the lane
+mask, 30 gates deep (-52.4 ps after repair). That path meets timing on this
+netlist.
+
+The route overflows at the east end of the spine, over lane column 2 and
+the channel to column 3, where most of the top's area gathers. On the earlier netlist the
+completion queue alone had 20,432 cells (3,365 um2), placed from x = 240 to
+957 um with its centre at 817 um, beside the write manager (7,074 cells) and
+the last two drain columns, and a global route of that placement overflowed
+on 15,469 edges (22,150 in all, WNS -334 ps with its wire estimate).
+On this netlist the route overflows on 12,333 edges (17,731 in all), 70 %
+of it between x = 700 and 800 um, and with the route's wire estimate the
+top misses by 723 ps (TNS -95.5 ns)::
+
+    After global route
+    overflow                      17731 (12333 edges)
+    setup WNS                    -723.4 ps
+
+A taller spine, or rows in the channels for the queue's storage, are the
+next things to try.
 
 An earlier top placement had 16,888 slew violations after repair. One tie
 cell of the netlist drove hundreds of gates and scan outputs with a 24 ns
-transition. The flow now gives each constant load its own tie cell (799 at
-the top) before electrical repair.
+transition. The flow now gives each constant load its own tie cell (743 at
+the top) before electrical repair, and connects the supplies of every cell
+that repair adds.
 
 Not checked
 -----------

@@ -57,9 +57,30 @@ set first_track [expr {round($m6_offset * $dbu)}]
 set strap_step [expr {round($m6_strap_pitch * $dbu)}]
 set cut_offset [expr {round(0.029 * $dbu)}]
 
-set y [expr {$first_track + int(ceil(double([$core yMin] + $half_width - $first_track - $pitch) / $period)) * $period + $pitch}]
+# Span of the M5 straps
+# pdngen ends each net's M5 straps at its last rail, so the VDD straps start
+# above the lowest VSS rail. The M6 pairs are kept inside the span of both
+# nets, because a pin strap that no VIA56 reaches makes check_power_grid
+# report the whole lower grid as unconnected.
+set m5_low [$core yMin]
+set m5_high [$core yMax]
+foreach net_name {VDD VSS} {
+  set low [$core yMax]
+  set high [$core yMin]
+  foreach box [[lindex [[$block findNet $net_name] getSWires] 0] getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m5} {
+      continue
+    }
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+  set m5_low [expr {max($m5_low, $low)}]
+  set m5_high [expr {min($m5_high, $high)}]
+}
+
+set y [expr {$first_track + int(ceil(double($m5_low + $half_width - $first_track - $pitch) / $period)) * $period + $pitch}]
 set straps 0
-while {$y + $pitch + $half_width <= [$core yMax]} {
+while {$y + $pitch + $half_width <= $m5_high} {
   foreach net_name {VDD VSS} track [list $y [expr {$y + $pitch}]] {
     set net [$block findNet $net_name]
     set wire [lindex [$net getSWires] 0]
@@ -76,6 +97,7 @@ while {$y + $pitch + $half_width <= [$core yMax]} {
     odb::dbBox_create $pin $m6 [$core xMin] [expr {$track - $half_width}] \
       [$core xMax] [expr {$track + $half_width}]
     $pin setPlacementStatus FIRM
+    set crossings 0
     foreach box [$wire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $m5} {
         continue
@@ -86,6 +108,10 @@ while {$y + $pitch + $half_width <= [$core yMax]} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       odb::dbSBox_create $wire $via [expr {$x - $cut_offset}] $track STRIPE
       odb::dbSBox_create $wire $via [expr {$x + $cut_offset}] $track STRIPE
+      incr crossings
+    }
+    if {$crossings == 0} {
+      utl::error FLW 42 "$net_name M6 strap at [expr {double($track) / $dbu}] um reaches no M5 strap."
     }
   }
   incr straps
