@@ -289,6 +289,9 @@ package tlsrx_tb_pkg;
     bit inject_either;
     int error_lines[$];
 
+    // Cycles the source waits after each whole line of payload
+    int line_pause;
+
     // Observations
     int sequence_number;
     bit arrived;
@@ -301,6 +304,8 @@ package tlsrx_tb_pkg;
     longint unsigned first_beat_cycle;
     longint unsigned last_beat_cycle;
     longint unsigned last_write_cycle;
+    longint unsigned line_end_cycles[$];
+    longint unsigned write_cycles[$];
     longint unsigned completion_cycle;
     logic [63:0] completion;
 

@@ -15,6 +15,7 @@ module tlsrx_tb_source (
   logic [255:0] held_data;
   logic [31:0] held_keep;
   logic held_last;
+  int pause_left;
 
   initial begin
     rx_tvalid = 1'b0;
@@ -23,6 +24,7 @@ module tlsrx_tb_source (
     rx_tlast = 1'b0;
     current = null;
     beat = 0;
+    pause_left = 0;
   end
 
   always @(posedge clk) begin
@@ -33,6 +35,7 @@ module tlsrx_tb_source (
       end
       current = null;
       beat = 0;
+      pause_left = 0;
     end else begin
 
       // Stable payload while a beat waits
@@ -74,6 +77,10 @@ module tlsrx_tb_source (
           model_framing_errors++;
         end
         beat++;
+        if (beat > 3 && (beat - 3) % 2 == 0) begin
+          current.line_end_cycles.push_back(cycle);
+          pause_left = current.line_pause;
+        end
         if (beat == current.beat_count()) begin
           current.last_beat_cycle = cycle;
           current = null;
@@ -87,7 +94,10 @@ module tlsrx_tb_source (
           current = send_queue.pop_front();
           beat = 0;
         end
-        if (current != null && !chance(source_gap_percent)) begin
+        if (pause_left > 0) begin
+          pause_left--;
+          rx_tvalid <= 1'b0;
+        end else if (current != null && !chance(source_gap_percent)) begin
           held_data = current.beat_data(beat);
           held_keep = current.beat_keep(beat);
           held_last = current.beat_last(beat);

@@ -137,6 +137,7 @@ module tlsrx_tb_write_memory (
     end
     record.writes_seen++;
     record.last_write_cycle = cycle;
+    record.write_cycles.push_back(cycle);
 
     // Response, with an error where the test asks for one
     response.record = record;

@@ -613,8 +613,25 @@ module tlsrx_top_tb;
 
   // Run unsynced, undecrypted records with their tag bytes
 
+  localparam int LINE_PAUSE = 60;
+
+  // Each whole line is written before the pause after it ends
+  function automatic void check_line_timing(TlsRecord record);
+    if (verbose) begin
+      $display("record %0d lines end at %p, written at %p", record.id, record.line_end_cycles,
+               record.write_cycles);
+    end
+    for (int i = 0; i < record.write_count() - 1 && i < record.line_end_cycles.size(); i++) begin
+      longint unsigned deadline = record.line_end_cycles[i] + 64'(record.line_pause);
+      if (i >= record.write_cycles.size() || record.write_cycles[i] > deadline) begin
+        fail($sformatf("record %0d line %0d landed at cycle %0d and was not written within %0d cycles",
+                       record.id, i, record.line_end_cycles[i], record.line_pause));
+      end
+    end
+  endfunction
+
   task automatic run_unsynced();
-    int target_lanes[3] = '{3, 5, 7};
+    TlsRecord paced[$];
     int lengths[] = '{0, 1, 2, 15, 16, 17, 31, 32, 33, 48, 63, 64, 65, 100, 1024, 1040, 4000};
     TlsRecord record;
     source_gap_percent = 5;
@@ -646,31 +663,49 @@ module tlsrx_top_tb;
     end
     wait_idle();
 
-    // Slow unsynced records in lanes 3, 5 and 7, with long records queued in the lanes below
-    foreach (target_lanes[round]) begin
-      source_gap_percent = 0;
-      for (int lane = 0; lane < target_lanes[round]; lane++) begin
-        record = make_record(30 * 64 + 16, 1);
+    // Paced unsynced records in every lane. A long AES-256 record keeps queued work in each lane
+    // below, so the next unsynced record goes one lane further up.
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_delay_max = 4;
+    cpl_ready_percent = 100;
+    source_gap_percent = 20;
+    for (int lane = 0; lane < 8; lane++) begin
+      record = make_record(3 * 64 + random_range(1, 63), 0, -1, 0);
+      record.expect_lane = lane;
+      record.expect_streamed = 1;
+      record.line_pause = LINE_PAUSE;
+      send(record);
+      paced.push_back(record);
+      if (lane < 7) begin
+        record = make_record(80 * 64 + 16, 1);
         record.expect_lane = lane;
         send_staged(record);
       end
-      while (send_queue.size() > 0) begin
-        @(posedge clk);
-      end
-      source_gap_percent = 85;
-      for (int i = 0; i < 3; i++) begin
-        record = make_record(random_range(300, 2000), 0, -1, 0);
-        record.expect_streamed = 1;
-        send(record);
-      end
-      wait_idle();
     end
+    wait_idle();
+    foreach (paced[i]) begin
+      check_line_timing(paced[i]);
+    end
+    aw_ready_percent = 80;
+    w_ready_percent = 80;
+    b_delay_max = 12;
+    cpl_ready_percent = 80;
 
     // Completions held while unsynced records fill every lane
     source_gap_percent = 0;
     cpl_stall_until = cycle + 1500;
     for (int i = 0; i < 48; i++) begin
       record = make_record(16 * random_range(1, 40) + random_range(0, 15), 0, -1, 0);
+      record.expect_streamed = 1;
+      send(record);
+    end
+    wait_idle();
+    check_counters();
+
+    // One-beat records back to back, which take RECORDS, UNSYNCED and STREAMED past 2048
+    for (int i = int'(model_streamed); i < 2100; i++) begin
+      record = make_record(random_range(1, 32), 0, -1, 0);
       record.expect_streamed = 1;
       send(record);
     end
@@ -704,13 +739,17 @@ module tlsrx_top_tb;
     send(record);
     wait_idle();
 
-    // Streamed records of 516 lines, the middle one also with a damaged tag
-    targets = '{0, 258, 515};
-    foreach (targets[i]) begin
-      record = make_record(33000, 0, -1, 1, i == 1 ? DAMAGE_TAG : DAMAGE_NONE);
+    // Streamed records of 516 lines in every lane. None fits, and the lane before is full when
+    // the next one is chosen, so they go to lanes 0 to 7 in turn. Lanes 0 and 1 use AES-256
+    // because they start first.
+    for (int lane = 0; lane < 8; lane++) begin
+      int error_line[8] = '{0, 258, 515, -1, 77, 300, -1, 1};
+      record = make_record(33000, lane < 2, -1, 1, lane == 1 ? DAMAGE_TAG : DAMAGE_NONE);
       record.expect_streamed = 1;
-      record.expect_lane = i;
-      record.error_lines.push_back(targets[i]);
+      record.expect_lane = lane;
+      if (error_line[lane] >= 0) begin
+        record.error_lines.push_back(error_line[lane]);
+      end
       send(record);
     end
     send_staged(random_record(16, 800));
@@ -725,6 +764,24 @@ module tlsrx_top_tb;
       record = make_record(random_range(1000, 3000), chance(50), -1, i % 2);
       record.expect_streamed = i % 2 == 0;
       record.error_lines.push_back(random_range(0, 2));
+      send(record);
+    end
+    wait_idle();
+
+    // An error on one write of 70 records in a row, so that every completion entry gets one
+    aw_ready_percent = 90;
+    w_ready_percent = 90;
+    b_delay_max = 30;
+    cpl_ready_percent = 70;
+    for (int i = 0; i < 70; i++) begin
+      if (chance(50)) begin
+        record = make_record(random_range(1, 190), 0, -1, 0);
+        record.expect_streamed = 1;
+      end else begin
+        record = make_record(16 + random_range(1, 190), chance(50));
+        record.expect_streamed = 0;
+      end
+      record.error_lines.push_back(random_range(0, record.write_count() - 1));
       send(record);
     end
     wait_idle();
@@ -1231,6 +1288,18 @@ module tlsrx_top_tb;
       send_staged(random_record(16, 500));
     end
     wait_idle();
+
+    // Dispatcher completions one at a time, so that every completion entry waits empty at the
+    // head right after one
+    for (int i = 0; i < 66; i++) begin
+      case (i % 3)
+        0: record = make_record(random_range(16, 200), 0, 14);
+        1: record = make_record(random_range(0, 15), chance(50));
+        default: record = make_record(0, 0, -1, 0);
+      endcase
+      send(record);
+      wait_idle(4);
+    end
 
     // Ring order, with long record A in lane 0, short unsynced B behind it and C needing B's line
     long_record = make_record(100 * 64 + 16, 0);
