@@ -1,0 +1,7 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth_first,tlsrx_lane,synthesis,123,0,-14,,,5685,ideal clocks and no wires; GHASH_DIGIT 32
+synth_first,tlsrx_top,synthesis,-132,-1262,-14,,,8044,ideal clocks and no wires; before the dispatcher and completion queue rework
+synth_top_rework,tlsrx_top,synthesis,210,0,,,,,ideal clocks and no wires; 44571 logic cells
+place_first_lane,tlsrx_lane,detailed placement,37.8,0,10.9,324,,6331.7,placement parasitics; ideal clock hold; overflow from a trial global route
+place_first_lane,tlsrx_lane,global route estimate,-305.5,-54500,,324,,6331.7,same placement timed with global-route parasitics
+place_first_top,tlsrx_top,detailed placement,-200.5,-3782.8,13.2,17731,,9524.0,netlist before the rework; lanes without timing views
