@@ -80,7 +80,8 @@ for a record of payload length ``L`` (three beats when ``L`` is 0), and the
 next beat starts the next record. ``rx_tlast`` must be high on exactly the
 last of these beats, and ``rx_tkeep`` must be all ones on every beat but the
 last, whose low ``L mod 32`` bytes (all 32 when that is 0) are kept. A beat
-that breaks either rule is counted in ``FRAMING_ERRORS`` and otherwise
+that breaks either rule is counted once in ``FRAMING_ERRORS`` and is still
+used as the length field says. Payload bytes past ``L`` in the last beat are
 ignored.
 
 .. list-table:: Descriptor beat 0
@@ -99,7 +100,7 @@ ignored.
    * - 95:0
      - IV, 12 bytes. J0 is IV followed by the 32-bit counter 1.
    * - 199:96
-     - AAD, up to 13 bytes, byte 0 in bits 103:96
+     - AAD, up to 13 bytes, byte 0 in bits 103:96. Bytes past the AAD length are ignored.
    * - 203:200
      - AAD length in bytes, 0 to 13
    * - 207:204
@@ -235,7 +236,7 @@ records wait.
    * - 50:48
      - Verdict
    * - 51
-     - Streamed: the record's lines were written with the no-allocate hint
+     - Streamed: the record took the streaming or unsynced path. This does not depend on ``CONTROL.inject``.
    * - 54:52
      - Lane that handled the record, 0 for records completed by the dispatcher
    * - 55
@@ -272,8 +273,10 @@ The registers sit behind a 32-bit AXI4-Lite subordinate on ``ctrl_clk``
 (``axil_awaddr[11:0]``, ``axil_araddr[11:0]``, ``axil_wstrb[3:0]``,
 ``axil_bresp[1:0]``, ``axil_rresp[1:0]``). It takes one write (AW and W
 together) and one read at a time. Every response is OKAY. Addresses not in
-the table read 0 and ignore writes. ``axil_wstrb`` is honoured byte by byte
-on ``CONTROL``. A read and a write of the same register accepted in one cycle
+the table read 0 and ignore writes, and address bits 1:0 are ignored.
+``axil_wstrb`` is honoured byte by byte on ``CONTROL`` and ignored by
+``COUNTER_CLEAR``. A write takes at least three ``ctrl_clk`` cycles from
+its acceptance to the next acceptance. A read and a write of the same register accepted in one cycle
 return the old value to the read.
 
 .. list-table::
@@ -347,6 +350,32 @@ return the old value to the read.
 
 Counters are 32 bits wide, count on ``clk`` and wrap. A counter read returns
 its value at the ``ctrl_clk`` edge that accepts the read.
+
+Latencies and depths
+--------------------
+
+These figures are those of the RTL. Verification may rely on the bounds in
+the sections above, and uses these only where a test needs a cycle count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - ``rx_tready`` after reset
+     - High from the third ``clk`` cycle after ``rst_n`` is sampled high
+   * - Receive queue
+     - Four beats are accepted ahead of a lane that has no free line
+   * - Dispatch
+     - One cycle to check the lanes and one to choose, from the record's three descriptor beats in the receive queue
+   * - Ingress broadcast
+     - A beat reaches the lanes of column *c* (0 west to 3 east) *c* + 1 cycles after it leaves the dispatcher
+   * - Line merge
+     - Three register stages at the western columns and the write manager's landing buffer at the east column. AW and W of a line are offered in the same cycle, at most one line every two cycles.
+   * - Completions
+     - Posted one cycle after the head entry is ready, at most one every two cycles. An entry is free for a new record five cycles after its completion is accepted.
+   * - Bytes written on a write error
+     - The bytes that the record's writes carried
 
 Scan
 ----
