@@ -386,6 +386,11 @@ Scan
 never mix ``clk`` and ``ctrl_clk`` flops. With ``scan_en`` low the scan
 outputs carry no function.
 
+``N`` is 328. Bits 255:0 carry the lanes' chains, lane *i* on bits
+``32i+31:32i``, each with one top register next to its ``scan_in`` pin and
+one next to its ``scan_out`` pin, so a lane chain of at most 225 flops is at
+most 227 at the pins. Bits 327:256 carry the top's own 72 chains.
+
 Lane partition
 --------------
 
