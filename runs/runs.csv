@@ -5,3 +5,6 @@ synth_top_rework,tlsrx_top,synthesis,210,0,,,,,ideal clocks and no wires; 44571 
 place_first_lane,tlsrx_lane,detailed placement,37.8,0,10.9,324,,6331.7,placement parasitics; ideal clock hold; overflow from a trial global route
 place_first_lane,tlsrx_lane,global route estimate,-305.5,-54500,,324,,6331.7,same placement timed with global-route parasitics
 place_first_top,tlsrx_top,detailed placement,-200.5,-3782.8,13.2,17731,,9524.0,netlist before the rework; lanes without timing views
+route_first_lane,tlsrx_lane,global route,12.6,0,6.8,33,,18039,after the clock tree; placement parasitics; area with SRAMs
+route_first_lane_trial,tlsrx_lane,final,-71.3,-6166,-13.0,,0,18181,trial placement with empty SRAM gaps; extracted; hold at FF
+route_first_lane_trial_eco,tlsrx_lane,final after ECO,-61.4,-216,-26.9,,0,18327,same database after one ECO round

@@ -4,8 +4,8 @@ design = "designs/tlsrx_lane.json"
 
 [files]
 synth = "build/tlsrx_lane/synth/1_synth.v"
-odb = "build/tlsrx_lane/route/final.odb"
-gds = "build/tlsrx_lane/route/final.gds"
+odb = "build/tlsrx_lane/pnr/final.odb"
+gds = "build/tlsrx_lane/pnr/final.gds"
 
 [[mode]]
 name = "func"

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/tlsrx_top/synth/1_synth.v"
-odb = "build/tlsrx_top/route/final.odb"
-gds = "build/tlsrx_top/route/final.gds"
+odb = "build/tlsrx_top/pnr/final.odb"
+gds = "build/tlsrx_top/pnr/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,8 +23,8 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "tlsrx_lane"
 lef = "build/tlsrx_lane/views/tlsrx_lane.lef"
-gds = "build/tlsrx_lane/route/final.gds"
-lib = { slow = "build/tlsrx_lane/views/tlsrx_lane_SS.lib", typical = "build/tlsrx_lane/views/tlsrx_lane_TT.lib", fast = "build/tlsrx_lane/views/tlsrx_lane_FF.lib" }
+gds = "build/tlsrx_lane/pnr/final.gds"
+lib = { slow = "build/tlsrx_lane/views/tlsrx_lane_slow.lib", typical = "build/tlsrx_lane/views/tlsrx_lane_typical.lib", fast = "build/tlsrx_lane/views/tlsrx_lane_fast.lib" }
 report = "build/signoff/tlsrx_lane/report.json"
 
 [[inserted]]
