@@ -386,10 +386,10 @@ Scan
 never mix ``clk`` and ``ctrl_clk`` flops. With ``scan_en`` low the scan
 outputs carry no function.
 
-``N`` is 328. Bits 255:0 carry the lanes' chains, lane *i* on bits
-``32i+31:32i``, each with one top register next to its ``scan_in`` pin and
+``N`` is 360. Bits 287:0 carry the lanes' chains, lane *i* on bits
+``36i+35:36i``, each with one top register next to its ``scan_in`` pin and
 one next to its ``scan_out`` pin, so a lane chain of at most 225 flops is at
-most 227 at the pins. Bits 327:256 carry the top's own 72 chains.
+most 227 at the pins. Bits 359:288 carry the top's own 72 chains.
 
 Lane partition
 --------------
@@ -451,7 +451,7 @@ edge, ingress on the west half and drain on the east half.
    * - ``cfg_inject``
      - in
      - ``CONTROL.inject``, static in operation
-   * - ``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``
+   * - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - in, in, out
      - Scan
 
@@ -472,7 +472,7 @@ without offering them.
    * - Event
      - Timing
    * - ``drn_valid`` after a take
-     - Low in the cycle after the take. A lane offers at most one line every five cycles.
+     - Low in the cycle after the take. A lane offers at most one line every seven cycles.
    * - ``crd_line``
      - Two cycles after the take of the line that frees it, or one pulse a cycle while a purge frees lines
    * - ``res_valid`` and ``crd_slot``

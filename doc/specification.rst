@@ -137,7 +137,11 @@ fit. Longer records, which only padded TLS 1.3 records can be, stream.
 Each bank serves one access a cycle. AES read-modify-write comes first, then
 ingress writes, then drain reads. Ingress writes are buffered, so a beat is
 never lost. ``fakeram_256x128`` gives read data in the cycle after the read,
-and only that cycle's data is used. The kit's simulation model of the macro
+and only that cycle's data is used. Each bank pair's channel registers its
+own enables, rows and write data one cycle after the claim, and a read
+register in the channel picks bank *p* or *p* + 4, so every wire between the
+logic band and the channels runs from a register to a register. Read data
+reaches the logic band four cycles after the claim. The kit's simulation model of the macro
 ORs a write into the old word, so every simulation of this project uses its
 own model, which overwrites.
 

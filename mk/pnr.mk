@@ -24,10 +24,11 @@ endef
 
 pnr-keys:
 
-PNR_COMMON = flow/scripts/settings.tcl $(wildcard build/cells/views.sha256)
+PNR_COMMON = flow/scripts/settings.tcl build/cells/views.sha256
 PNR_INPUTS_tlsrx_lane = $(PNR_COMMON) flow/tlsrx_lane/pnr.tcl
 PNR_INPUTS_tlsrx_top = $(PNR_COMMON) flow/tlsrx_top/pnr.tcl $(LANE_ABSTRACT)
-PNR_DEPS_tlsrx_top = $(LANE_ABSTRACT)
+PNR_DEPS_tlsrx_lane = build/cells/views.sha256 $(LANE_NETLIST)
+PNR_DEPS_tlsrx_top = build/cells/views.sha256 $(TOP_NETLIST) $(LANE_ABSTRACT)
 PNR_ENV_tlsrx_lane = LEVEL=tlsrx_lane NETLIST=$(LANE_NETLIST) SDC_FILE=$(LANE_SDC)
 PNR_ENV_tlsrx_top = LEVEL=tlsrx_top NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC)
 

@@ -2,8 +2,9 @@
 // record's result. A record that fits waits for its verdict, then drains
 // every line or purges them all; a streamed record offers a line once its
 // words are decrypted, and an unsynced one once they have landed. A line is
-// read from four banks at once and registered straight into the port
-// registers, with the partial last word taken from the slot's tail.
+// read from four banks at once and comes back from the channels' read
+// registers four cycles later into the port registers, with the partial
+// last word taken from the slot's tail.
 module tlsrx_drain (
   input  logic                clk,
   input  logic                rst_n,
@@ -53,16 +54,18 @@ module tlsrx_drain (
   output logic [10:0]         res_lines
 );
 
-  localparam logic [2:0] DRAIN_IDLE = 3'd0;
-  localparam logic [2:0] DRAIN_VERDICT = 3'd1;
-  localparam logic [2:0] DRAIN_PURGE = 3'd2;
-  localparam logic [2:0] DRAIN_LINE = 3'd3;
-  localparam logic [2:0] DRAIN_FETCH = 3'd4;
-  localparam logic [2:0] DRAIN_LOAD = 3'd5;
-  localparam logic [2:0] DRAIN_OFFER = 3'd6;
-  localparam logic [2:0] DRAIN_POST = 3'd7;
+  localparam logic [3:0] DRAIN_IDLE = 4'd0;
+  localparam logic [3:0] DRAIN_VERDICT = 4'd1;
+  localparam logic [3:0] DRAIN_PURGE = 4'd2;
+  localparam logic [3:0] DRAIN_LINE = 4'd3;
+  localparam logic [3:0] DRAIN_FETCH = 4'd4;
+  localparam logic [3:0] DRAIN_ACCESS = 4'd5;
+  localparam logic [3:0] DRAIN_RETURN = 4'd6;
+  localparam logic [3:0] DRAIN_LOAD = 4'd7;
+  localparam logic [3:0] DRAIN_OFFER = 4'd8;
+  localparam logic [3:0] DRAIN_POST = 4'd9;
 
-  logic [2:0]  state;
+  logic [3:0]  state;
   logic        slot;
   logic [10:0] lines_left;
   logic [10:0] staging_left;
@@ -143,6 +146,12 @@ module tlsrx_drain (
           end
         end
         DRAIN_FETCH: begin
+          state <= DRAIN_ACCESS;
+        end
+        DRAIN_ACCESS: begin
+          state <= DRAIN_RETURN;
+        end
+        DRAIN_RETURN: begin
           state <= DRAIN_LOAD;
         end
         DRAIN_LOAD: begin

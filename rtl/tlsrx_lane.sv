@@ -29,8 +29,8 @@ module tlsrx_lane (
   output logic [10:0]   res_lines,
   input  logic          cfg_inject,
   input  logic          scan_en,
-  input  logic [31:0]   scan_in,
-  output logic [31:0]   scan_out
+  input  logic [tlsrx_pkg::LANE_SCAN_CHAINS-1:0] scan_in,
+  output logic [tlsrx_pkg::LANE_SCAN_CHAINS-1:0] scan_out
 );
 
   assign scan_out = '0;

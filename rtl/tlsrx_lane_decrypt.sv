@@ -1,6 +1,6 @@
 // Decrypt unit: keeps the keystream blocks that the AES unit returns and
 // decrypts one ciphertext word at a time in place. For each word it reads
-// staging, captures the ciphertext two cycles later, writes the plaintext
+// staging, captures the ciphertext four cycles later, writes the plaintext
 // back in the next cycle and hands the ciphertext to GHASH, so one read
 // serves both. The partial last word is taken from the slot's low tail
 // word instead, and only its own bytes are written back there.
@@ -44,13 +44,11 @@ module tlsrx_lane_decrypt (
 
   localparam int DEPTH = 3;
 
-  // Keystream queue
+  // Keystream queue, head at entry 0
   logic [DEPTH-1:0][127:0] queue_block;
   logic [DEPTH-1:0][10:0]  queue_word;
   logic [DEPTH-1:0]        queue_slot;
   logic [DEPTH-1:0]        queue_partial;
-  logic [1:0]              write_pointer;
-  logic [1:0]              read_pointer;
   logic                    pop;
   logic [127:0]            head_block;
   logic [10:0]             head_word;
@@ -59,44 +57,52 @@ module tlsrx_lane_decrypt (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       keystream_count <= '0;
     end else begin
-      if (keystream_push) begin
-        write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : (write_pointer + 2'd1);
-      end
-      if (pop) begin
-        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : (read_pointer + 2'd1);
-      end
       keystream_count <= keystream_count + {1'b0, keystream_push} - {1'b0, pop};
     end
   end
 
+  // A pop moves every entry one place towards the head. A pushed block goes
+  // to the first free entry after the move.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic shift;
+    logic fill;
+
+    if (i < DEPTH - 1) begin : g_shift
+      assign shift = pop & !(keystream_push & (keystream_count == 2'(i + 1)));
+    end else begin : g_last
+      assign shift = 1'b0;
+    end
+
+    assign fill = keystream_push & (keystream_count == 2'(pop ? i + 1 : i));
+
     tlsrx_lane_gated_register #(
       .WIDTH (141)
     ) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (keystream_push && (write_pointer == 2'(i))),
-      .d       ({keystream_partial, keystream_slot, keystream_word, keystream_block}),
+      .enable  (shift | fill),
+      .d       (shift ? {queue_partial[(i + 1) % DEPTH], queue_slot[(i + 1) % DEPTH], queue_word[(i + 1) % DEPTH], queue_block[(i + 1) % DEPTH]}
+                      : {keystream_partial, keystream_slot, keystream_word, keystream_block}),
       .q       ({queue_partial[i], queue_slot[i], queue_word[i], queue_block[i]})
     );
   end
 
-  assign head_block = queue_block[read_pointer];
-  assign head_word = queue_word[read_pointer];
-  assign head_slot = queue_slot[read_pointer];
-  assign head_partial = queue_partial[read_pointer];
+  assign head_block = queue_block[0];
+  assign head_word = queue_word[0];
+  assign head_slot = queue_slot[0];
+  assign head_partial = queue_partial[0];
 
-  // Read-modify-write: read, wait, capture, write
-  localparam logic [1:0] STEP_READ = 2'd0;
-  localparam logic [1:0] STEP_WAIT = 2'd1;
-  localparam logic [1:0] STEP_CAPTURE = 2'd2;
-  localparam logic [1:0] STEP_WRITE = 2'd3;
+  // Read-modify-write: read, wait for the channel, capture, write, retire.
+  // The head entry and the captured word stay in place in the cycle after
+  // the write, because staging registers its write data from them then.
+  localparam logic [2:0] STEP_READ = 3'd0;
+  localparam logic [2:0] STEP_CAPTURE = 3'd4;
+  localparam logic [2:0] STEP_WRITE = 3'd5;
+  localparam logic [2:0] STEP_RETIRE = 3'd6;
 
-  logic [1:0]   step;
+  logic [2:0]   step;
   logic         start;
   logic [127:0] text_q;
   logic         text_valid;
@@ -108,13 +114,15 @@ module tlsrx_lane_decrypt (
   // A read starts only once GHASH has taken the previous ciphertext, which
   // keeps the GHASH handshake out of the bank claim paths.
   assign start = (step == STEP_READ) & (keystream_count != '0) & !text_valid;
-  assign pop = step == STEP_WRITE;
+  assign pop = step == STEP_RETIRE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= STEP_READ;
+    end else if (pop) begin
+      step <= STEP_READ;
     end else if (start || (step != STEP_READ)) begin
-      step <= step + 2'd1;
+      step <= step + 3'd1;
     end
   end
 

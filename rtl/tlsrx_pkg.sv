@@ -24,7 +24,7 @@ package tlsrx_pkg;
   localparam int LINE_COUNT_BITS = 11;
 
   // Scan chains
-  localparam int LANE_SCAN_CHAINS = 32;
+  localparam int LANE_SCAN_CHAINS = 36;
   localparam int TOP_SCAN_CHAINS = 72;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

@@ -123,7 +123,18 @@ report_checks -path_delay max -group_path_count 40 -format end -digits 1 >> $rep
 # not kept.
 set congestion_file $report_dir/placed_congestion.rpt
 file delete $congestion_file
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_file
+# A router that gives up is written into the report as such, with no figures,
+# so that the placed figures above still stand.
+if {[catch {global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_file} message]} {
+  set out [open $report a]
+  puts $out ""
+  puts $out "After global route"
+  puts $out "global route failed: $message"
+  close $out
+  utl::info FLW 91 [format "WNS %.1f ps, TNS %.1f ps, SLVT %.1f %%, %d excluded, global route failed: %s" \
+    $wns $tns $slvt_share $excluded_total $message]
+  exit 0
+}
 set overflow 0
 set congested_edges 0
 if {[file exists $congestion_file]} {

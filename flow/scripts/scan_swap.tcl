@@ -32,6 +32,12 @@ foreach inst [$block getInsts] {
   if {![regexp {^(DFF|DHL|DLL)} $name]} {
     continue
   }
+
+  # The top's scan port registers stay plain flops. They pass a lane chain
+  # between its pin and the lane, so they must take D in shift mode too.
+  if {[regexp {^scan_(in|out)_stage\[} [$inst getName]]} {
+    continue
+  }
   if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_} $name - edge drive]} {
     dict incr unswapped $name
     continue

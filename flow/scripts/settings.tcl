@@ -42,7 +42,7 @@ set cell_lefs [lsort [glob -nocomplain $cells_dir/lef/*.lef]]
 set cell_libs [lsort [glob -nocomplain $cells_dir/lib/*_SS_*.lib $cells_dir/lib/*_SS_*.lib.gz]]
 set approved_views [expr {[llength $cell_lefs] > 0 && [llength $cell_libs] > 0}]
 if {!$approved_views} {
-  utl::warn FLW 1 "No approved cell views under $cells_dir, using the platform's full library."
+  utl::error FLW 1 "No approved cell views under $cells_dir: run make cells first."
   set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
