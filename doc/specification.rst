@@ -63,7 +63,8 @@ phase with ``scan_en`` at 1, which opens every clock gate. Every flop is a
 scan flop, and resets are synchronous, so no flop needs an asynchronous
 bypass in test. Chains never mix ``clk`` and ``ctrl_clk`` flops and hold at
 most 225 flops, 10% under the limit of 250, so that late changes do not push
-a chain over.
+a chain over. A lane has 36 chains (at most 220 of its 7,903 flops) and the
+top 72 of its own.
 
 Lane
 ----
@@ -226,8 +227,11 @@ Floorplan
 A lane holds about 6,300 scan flops of about 0.36 um2 and about 20,000 other
 cells of about 0.13 um2, so about 4,900 um2 of cells, and 11,236 um2 of SRAM
 (8 x 16.72 x 84.0 um). At the starting utilization of 53% that is about
-30,400 um2, so a lane is about 247 x 123 um, a rectangle of 2:1. The figures
-are checked against each synthesis in the run records.
+30,400 um2, so a lane is about 247 x 123 um, a rectangle of 2:1. The
+synthesized lane is larger than planned (46,482 cells and 7,903 flops with
+the channel registers), and the floorplan step sizes the core from the
+netlist at the same 53%, which gives 258 x 131 um. The run records follow
+each synthesis.
 
 Inside a lane (north-row orientation, ports on the south edge) the eight
 SRAMs stand in a row along the north edge. They form four pairs, one of each
