@@ -37,5 +37,19 @@ bench-lock:
 
 test: ci
 
+# Hand-off views of the levels that reach them (the top stops at placement for now)
+views: views-lane
+
+# Every level from a clean checkout, then the sign-off command and the own checks.
+# Each step runs even when an earlier one failed, and the target fails at the end.
+signoff:
+	failed=0; \
+	$(MAKE) route-lane views-lane || failed=1; \
+	$(SIGNOFF) run signoff/tlsrx_lane.toml -j $(THREADS) || failed=1; \
+	$(MAKE) place-top || failed=1; \
+	$(SIGNOFF) run signoff/tlsrx_top.toml -j $(THREADS) || failed=1; \
+	$(MAKE) checks || failed=1; \
+	exit $$failed
+
 clean:
 	rm -rf build/*
