@@ -8,3 +8,5 @@ place_first_top,tlsrx_top,detailed placement,-200.5,-3782.8,13.2,17731,,9524.0,n
 route_first_lane,tlsrx_lane,global route,12.6,0,6.8,33,,18039,after the clock tree; placement parasitics; area with SRAMs
 route_first_lane_trial,tlsrx_lane,final,-71.3,-6166,-13.0,,0,18181,trial placement with empty SRAM gaps; extracted; hold at FF
 route_first_lane_trial_eco,tlsrx_lane,final after ECO,-61.4,-216,-26.9,,0,18327,same database after one ECO round
+place_lane_channels,tlsrx_lane,detailed placement,84.7,0,11.0,813,,6594.9,channel registers and 36 chains; placement parasitics; ideal clock hold
+place_lane_channels,tlsrx_lane,global route estimate,-204.0,-1607.0,,813,,6594.9,same placement timed with global-route parasitics
