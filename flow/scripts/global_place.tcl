@@ -13,7 +13,11 @@ set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 remove_buffers
 buffer_ports
 
-global_placement -timing_driven -routability_driven -density $place_density
+set place_options [list -timing_driven -density $place_density]
+if {$place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 # Scan port registers next to their pins
 # Their long wire runs between the register and the lane, where it has a

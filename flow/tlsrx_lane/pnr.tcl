@@ -27,4 +27,5 @@ set m6_strap_pitch 4.608
 
 # Placement
 set place_density 0.62
+set place_routability 1
 set max_routing_layer M6

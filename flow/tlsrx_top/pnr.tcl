@@ -29,4 +29,11 @@ set m9_strap_pitch 12.8
 
 # Placement
 set place_density 0.62
+
+# Routability-driven placement counts every tile over a lane as congested,
+# because the lane's abstract blocks M1 to M6 but for its free M6 tracks.
+# With 83% of tiles overflowed it kept inflating cells until it diverged
+# (GPL-0305), so the top is placed for timing alone and its congestion is
+# judged by the global route of the placed report.
+set place_routability 0
 set max_routing_layer M7
