@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![regexp {^scan_(in|out)_stage\[(\d+)\]} [$inst getName] - direction bit]} {
+  if {![regexp {^scan_(in|out)_stage\\?\[(\d+)\\?\]} [$inst getName] - direction bit]} {
     continue
   }
   set term [$block findBTerm "scan_${direction}\[$bit\]"]

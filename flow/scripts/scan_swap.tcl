@@ -33,9 +33,10 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # The top's scan port registers stay plain flops. They pass a lane chain
+  # The top's scan port registers stay plain flops (their names carry
+  # escaped brackets in the database). They pass a lane chain
   # between its pin and the lane, so they must take D in shift mode too.
-  if {[regexp {^scan_(in|out)_stage\[} [$inst getName]]} {
+  if {[regexp {^scan_(in|out)_stage\\?\[} [$inst getName]]} {
     continue
   }
   if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_} $name - edge drive]} {
