@@ -19,29 +19,6 @@ if {$place_routability} {
 }
 global_placement {*}$place_options
 
-# Scan port registers next to their pins
-# Their long wire runs between the register and the lane, where it has a
-# whole cycle, and not between the pin and the register, where it has what
-# the port budget leaves. The placer left some of them hundreds of microns
-# from their pins, so they are moved there and legalized later.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^scan_(in|out)_stage\\?\[(\d+)\\?\]} [$inst getName] - direction bit]} {
-    continue
-  }
-  set term [$block findBTerm "scan_${direction}\[$bit\]"]
-  if {$term eq "NULL"} {
-    continue
-  }
-  set pin_box [[lindex [$term getBPins] 0] getBBox]
-  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-  $inst setLocation $x $y
-  incr moved
-}
-utl::info FLW 60 "$moved scan port registers moved to their pins."
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

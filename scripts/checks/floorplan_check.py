@@ -126,7 +126,11 @@ def check_scan(check, block):
     if not flops:
         print("note no flops in this database")
         return
-    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
+    # The top's scan port registers are plain flops on purpose: they pass a
+    # lane chain between its pin and the lane in both modes.
+    port_stage = re.compile(r"^scan_(in|out)_stage\\?\[")
+    plain = [inst.getName() for inst in flops
+             if not inst.getMaster().getName().startswith("SDF") and not port_stage.match(inst.getName())]
     if len(plain) == len(flops):
         print(f"note scan not inserted yet ({len(flops)} flops)")
         return
