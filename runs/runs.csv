@@ -10,3 +10,7 @@ route_first_lane_trial,tlsrx_lane,final,-71.3,-6166,-13.0,,0,18181,trial placeme
 route_first_lane_trial_eco,tlsrx_lane,final after ECO,-61.4,-216,-26.9,,0,18327,same database after one ECO round
 place_lane_channels,tlsrx_lane,detailed placement,84.7,0,11.0,813,,6594.9,channel registers and 36 chains; placement parasitics; ideal clock hold
 place_lane_channels,tlsrx_lane,global route estimate,-204.0,-1607.0,,813,,6594.9,same placement timed with global-route parasitics
+place_top_rework,tlsrx_top,global placement,,,,,,,routability-driven placement diverged (GPL-0305)
+place_top_rework,tlsrx_top,detailed placement,-32.5,-88.6,12.9,,,9037.0,scan port registers wrongly swapped to scan flops
+place_top_rework,tlsrx_top,detailed placement,-580.2,-3550.1,11.1,,,9300.7,scan port registers moved to their pins (step removed)
+place_top_rework,tlsrx_top,detailed placement,-213.3,-836.5,1.1,,,9102.1,kept; 7 failing endpoints all on scan ports; lanes without timing views

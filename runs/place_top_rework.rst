@@ -1,0 +1,76 @@
+Top placed after the rework
+===========================
+
+The reworked top (``synth_top_rework``, then 36 chains a lane) was placed
+with ``make place-top`` on four threads. The lanes come in as the lane's
+abstract with no timing view, so paths into and out of a lane are not timed
+here. Timing is at SS with the functional SDC (5% OCV, 28 ps of setup
+uncertainty) and ideal clocks.
+
+The first run stopped in global placement::
+
+    [INFO GPL-0042] Number of overflowed tiles: 851001 (82.64%)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+Routability-driven placement counts every tile over a lane as congested,
+because the abstract blocks M1 to M6 except the free M6 tracks, and it kept
+inflating cells until it diverged. The top is now placed for timing alone,
+and its congestion is judged by the global route in the placed report. Global
+placement then takes about three minutes instead of nine.
+
+The next run met the 5% target at -32.5 ps (four endpoints), but the scan
+port registers had been swapped to scan flops with SI looped to QN, which
+breaks every lane chain in shift mode. Their names carry escaped brackets in
+the database (``scan_out_stage\[5\]$_DFF_P_``), which the swap's pattern did
+not match. With the pattern fixed they stay plain flops. A step that moved
+each of them to its pin after global placement made the port paths worse,
+because the register's output inverter and the port buffer stayed where they
+were and the net crossed the spine twice (-580.2 ps). That step was removed.
+
+.. list-table:: ``make place-top``, placement parasitics
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS
+     - TNS
+     - Failing endpoints
+     - Note
+   * - ``place_first_top`` (netlist before the rework)
+     - -200.5 ps
+     - -3,782.8 ps
+     - 111
+     - completion queue head read and scan ports
+   * - Routability-driven
+     - none
+     - none
+     - none
+     - diverged (GPL-0305)
+   * - Timing-driven, port registers swapped by mistake
+     - -32.5 ps
+     - -88.6 ps
+     - 4
+     - scan function broken
+   * - Port registers moved to their pins
+     - -580.2 ps
+     - -3,550.1 ps
+     - 14
+     - move removed
+   * - Timing-driven, plain port registers (kept)
+     - -213.3 ps
+     - -836.5 ps
+     - 7
+     - all on scan port paths
+
+In the kept run every failing endpoint is a scan port path. For example
+``scan_out_stage[5]`` sits far from its pin and the port buffer drives 207 fF
+of wire (483 ps). No lane-to-lane or functional path fails. Because the
+lanes have no timing view, the placer sees only the short port side of
+these registers and has no reason to keep them at the pins. The fix that
+follows is to place each port register together with its inverter and port
+buffer in a band along its edge before global placement, and to give the
+top the lane's Liberty views so that the long side is timed too. The top
+misses the 5% placement target until then, and the miss is listed.
+
+Zero excluded cells and an SLVT share under 1% hold in every run. The
+spine's overflow on global route was not measured for the kept run when
+this record was written.
