@@ -12,25 +12,31 @@ record, in arrival order. The target is ASAP7 at 1.06 GHz.
 
 ![Placed lane](doc/images/tlsrx_lane_placed.png)
 
-**The design is not signed off.** Both levels are synthesized and placed; the
-lane is being carried through clock tree and routing. What is closed and open
-is listed below, and every miss stands in `signoff/pending`.
+**The design is not signed off.** Both levels are synthesized at full size
+and placed, and the lane's clock tree and global route have run. Routing,
+GDS, hand-off views and the layout, timing and deck checks of the sign-off
+are still open. Every miss stands in `signoff/pending`. The picture shows the
+placed lane (`make pictures`, from `flow/scripts/layout_picture.tcl`).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv`, at commit FIGURES_COMMIT.
+The lane's figures are from commit 32ad3f1 (lane RTL and placement) and the
+top's from commit 01824a0. Each row names its run in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload` under `signoff run --only bench` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack | lane placed WNS +37.8 ps; top placed WNS -52.4 ps | `place_first_lane`, `place_first_top` |
-| Hold at SS and FF, 8 ps | no negative slack | not yet measured on a built clock tree | |
-| Excluded cells at any level | 0 | 0 in both placed levels | placed reports |
-| SLVT share, each level | at most 28% | lane 0%, top 0% (placed) | placed reports |
-| Scan chains | at most 250 flops | not yet stitched | |
-| Static IR drop | 0.6% lane, 1.4% top | not yet measured | |
-| Lane cells (estimate) | about 26,000 | 44,205 synthesized | `synth_first` |
-| Top cells of its own (estimate) | about 16,000 | 58,054 synthesized | `synth_first` |
+| AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, `signoff run --only bench` |
+| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20 | `signoff run --only lock,design,bench,coverage,mutants` |
+| Setup at SS, 5% OCV, 28 ps uncertainty, placed (5% of the period) | WNS no worse than -47 ps | lane +84.7 ps; top -213.3 ps on 7 scan port paths | `place_lane_channels`, `place_top_rework` |
+| Setup at SS with global-route wires | no negative slack at sign-off | lane -204.0 ps (long write-data nets, not yet repaired) | `place_lane_channels` |
+| Hold at SS and FF, 8 ps | no negative slack | not measured on the committed flow; -26.9 ps on a trial route after one ECO round | `route_first_lane_trial_eco` |
+| Excluded cells at any level | 0 | 0 at both levels (synthesized and placed) | placed reports |
+| SLVT share, each level | at most 28% | lane 0%, top under 1% (placed) | placed reports |
+| Scan chains | at most 250 flops | lane 36 chains of at most 220 (stitched in a trial); top not stitched | `route_first_lane` |
+| Static IR drop | lane 0.6%, top 1.4% | not measured | |
+| Lane cells (estimate) | about 26,000 | 46,482, 7,903 flops | `place_lane_channels` |
+| Top cells of its own (estimate) | about 16,000 | 47,857 (44,571 logic cells against the sign-off's bar of 48,000) | `synth_top_rework` |
+| Record hold-off, 16 KB records mixed with 256-byte records | stated, not bounded | 24,682 cycles in all, longest 11,157 | bench run `mixed_holdoff` |
 
 ## Using the repository
 
@@ -73,16 +79,24 @@ levels.
 ## Closed and open
 
 Closed:
-- Interface, specification and review table.
-- Ordering protocol model-checked (two Murphi models, `make model`).
-- Whole RTL at full size; the top-level testbench passes all twelve runs on
-  RTL at both levels; line and branch coverage over 90%.
-- Approved cell list and constraints by mode; both levels synthesized with
-  `GHASH_DIGIT` = 16 and placed.
+- Interface, specification and design review table (`doc/`).
+- Ordering protocol model-checked in Murphi (`make model`, about four
+  minutes, outside CI).
+- Whole RTL at full size, with `GHASH_DIGIT` = 16 (the width nearest the
+  planned lane size). The top-level testbench passes all twelve runs on the
+  RTL at both levels, coverage passes, and the mutant bars are met.
+- Approved cell list and constraints by mode; both levels synthesized and
+  placed with zero excluded cells; the lane's placed timing is within 5% of
+  the period; `signoff run --early` passes at both levels.
 
 Open:
-- Mutants: the top's draw catches 25 of 30 over all modules (bar 26).
-- Top setup at placement is 5 ps short of the 5% target, and the top's own
-  cell count is over the size limit of the sign-off.
-- Clock trees, routing, GDS, hand-off views and every layout, timing and deck
-  check of the sign-off.
+- The top's placed timing misses the 5% target on seven scan port paths,
+  because the lanes have no timing views yet and the placer leaves the port
+  registers away from their pins.
+- The lane's long write-data nets need repair on global-route parasitics,
+  and its global route still overflows.
+- Clock trees at the top, routing, GDS, hand-off views, flat timing, scan
+  shift on final netlists, IR drop, and every layout, timing and deck check
+  of the sign-off.
+- The per-lane B-response counting of the completion queue is checked by the
+  testbench only, not by the Murphi models.
