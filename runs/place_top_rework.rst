@@ -72,5 +72,9 @@ top the lane's Liberty views so that the long side is timed too. The top
 misses the 5% placement target until then, and the miss is listed.
 
 Zero excluded cells and an SLVT share under 1% hold in every run. The
-spine's overflow on global route was not measured for the kept run when
-this record was written.
+global route of the kept placement stopped with ``[ERROR GRT-0229]
+Vertical edge usage exceeds the maximum allowed. ... usage=65535
+limit=3400``, so its overflow was not measured. The first netlist's route
+overflowed on 12,333 edges, mostly in the spine at x = 700 to 800 um where
+the completion queue and write manager sit, so the spine's height and the
+buses' layers are the next things to settle.
