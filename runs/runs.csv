@@ -14,3 +14,4 @@ place_top_rework,tlsrx_top,global placement,,,,,,,routability-driven placement d
 place_top_rework,tlsrx_top,detailed placement,-32.5,-88.6,12.9,,,9037.0,scan port registers wrongly swapped to scan flops
 place_top_rework,tlsrx_top,detailed placement,-580.2,-3550.1,11.1,,,9300.7,scan port registers moved to their pins (step removed)
 place_top_rework,tlsrx_top,detailed placement,-213.3,-836.5,1.1,,,9102.1,kept; 7 failing endpoints all on scan ports; lanes without timing views
+place_top_rework,tlsrx_top,detailed placement,1.0,0,9.6,,,9159.8,kept; scan port paths moved whole to the spine's ends; lanes without timing views

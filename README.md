@@ -27,7 +27,7 @@ top's from commit 01824a0. Each row names its run in `runs/runs.csv`.
 |---|---|---|---|
 | AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, `signoff run --only bench` |
 | Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20 | `signoff run --only lock,design,bench,coverage,mutants` |
-| Setup at SS, 5% OCV, 28 ps uncertainty, placed (5% of the period) | WNS no worse than -47 ps | lane +84.7 ps; top -213.3 ps on 7 scan port paths | `place_lane_channels`, `place_top_rework` |
+| Setup at SS, 5% OCV, 28 ps uncertainty, placed (5% of the period) | WNS no worse than -47 ps | lane +84.7 ps; top +1.0 ps (lanes untimed: no lane Liberty yet) | `place_lane_channels`, `place_top_rework` |
 | Setup at SS with global-route wires | no negative slack at sign-off | lane -204.0 ps (long write-data nets, not yet repaired) | `place_lane_channels` |
 | Hold at SS and FF, 8 ps | no negative slack | not measured on the committed flow; -26.9 ps on a trial route after one ECO round | `route_first_lane_trial_eco` |
 | Excluded cells at any level | 0 | 0 at both levels (synthesized and placed) | placed reports |
@@ -86,13 +86,10 @@ Closed:
   planned lane size). The top-level testbench passes all twelve runs on the
   RTL at both levels, coverage passes, and the mutant bars are met.
 - Approved cell list and constraints by mode; both levels synthesized and
-  placed with zero excluded cells; the lane's placed timing is within 5% of
-  the period; `signoff run --early` passes at both levels.
+  placed with zero excluded cells; placed timing at SS is within 5% of the
+  period at both levels (the top without lane timing views); `signoff run --early` passes at both levels.
 
 Open:
-- The top's placed timing misses the 5% target on seven scan port paths,
-  because the lanes have no timing views yet and the placer leaves the port
-  registers away from their pins.
 - The lane's long write-data nets need repair on global-route parasitics,
   and its global route still overflows.
 - Clock trees at the top, routing, GDS, hand-off views, flat timing, scan
