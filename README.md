@@ -21,7 +21,7 @@ placed lane (`make pictures`, from `flow/scripts/layout_picture.tcl`).
 ## Targets and results
 
 The lane's figures are from commit 32ad3f1 (lane RTL and placement) and the
-top's from commit 01824a0. Each row names its run in `runs/runs.csv`.
+top's from commit 99498a5. Each row names its run in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
