@@ -50,6 +50,8 @@ The paths that still fail with global-route wires are channel write-data
 registers fed from the shared beat copy or the write buffer, such as beat
 bit 207 through one BUFx5 to banks 1, 3, 5 and 7, with about 980 ps of
 unbuffered wire. There is no logic left on them, so buffering the long nets
-after global route should close them. That repair, the clock tree and the
-route of this placement were not run in this round. The higher overflow is
-not yet explained.
+after global route should close them. The clock tree of this placement took 92 s. Its global route, timed before
+repair, gave -310.0 ps of setup at SS and -222.4 ps of hold at FF, and it was
+stopped by its 50-minute time-out while the router was still iterating on
+the overflow, so repair on global-route parasitics did not run. The higher
+overflow is not yet explained.
