@@ -95,5 +95,5 @@ the ``+test=`` runs of the top-level testbench.
    * - S4
      - The ``wr_*`` and ``cpl_*`` outputs must be valid 443 ps after the clock edge at the pin, and the clock's insertion to their registers counts against that.
      - moderate
-     - The output registers are a plain register stage next to the east edge, and the top's clock tree reaches them early enough to meet the output budgets, which the timing sign-off measures from the mean arrival.
-     - Port budgets in the top's timing sign-off at every corner.
+     - As for R10, port budgets count from the mean clock arrival at the port registers, so insertion is not charged to them. The output registers are a plain register stage at the east end, on one branch of the tree, within 30 ps of their mean arrival. The top's clock tree is not built yet.
+     - Port budgets and port-register skew in the top's timing sign-off at every corner (not run yet).

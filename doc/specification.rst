@@ -295,7 +295,15 @@ the bank select into the drain register. Hold is checked at SS and FF with
 Port budgets at the top are external delays counted from the mean clock
 arrival at the port registers: 377 ps for the receive stream, 850 ps of the
 1,887 ps ``ctrl_clk`` period for AXI4-Lite, 472 ps for the write manager and
-424 ps for completions. Every top port is registered next to its pin.
+424 ps for completions. Every top port is registered next to its pin. A
+``wr_*`` output, for example, leaves 943.3 - 472 - 28 = 443 ps from the mean
+arrival at its register for clock-to-output (about 65 ps), the port buffer
+and the wire to the pin. Because the budget counts from that mean arrival,
+the tree's insertion delay is not charged to it, but the registers of one
+interface must arrive within 30 ps of their mean (the sign-off's port skew
+rule for ASAP7). The ``wr_*`` and ``cpl_*`` output registers are therefore a
+plain register stage at the east end of the spine, fed by one branch of the
+tree, with the balanced logic a register stage behind them.
 
 Cell list
 ---------

@@ -241,3 +241,14 @@ Not run
 Placement, the clock tree and any timing with wires. The shift SDC leaves
 1,673 lane endpoints unconstrained in OpenSTA, behind the clock gates whose
 SE is held at 1, which sign-off times itself.
+
+GHASH digit
+-----------
+
+The GHASH unit alone synthesized to 8,303 cells with a 16-bit digit, 12,495
+with 32 and 20,941 with 64 (LVT, SS, unit synthesis with yosys), with its
+worst stage at 523, 539 and 611 ps. The lane at 32 bits was 44,205 cells,
+1.7 times the planned 26,000, so ``GHASH_DIGIT`` is set to 16, the width of
+the accepted range nearest the plan. A 16-bit digit takes eight cycles a
+block against the AES unit's ten, so the lane stays AES-bound, and the lane
+and top-level benches pass with it (108.34 Gb/s on the workload run).
