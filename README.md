@@ -44,7 +44,7 @@ The project needs these tools on the machine: the `signoff` command (the
 project's sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts
 with its ASAP7 platform, Yosys with the slang front end, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with the `cryptography`
-package, and Rumur for the ordering models. `.ci/run` installs the Python and
+package, Rumur for the ordering models and ImageMagick for `make pictures`. `.ci/run` installs the Python and
 Debian packages that the checks use.
 
 | Command | What it does |
