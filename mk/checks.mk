@@ -1,6 +1,7 @@
 # The project's own checks on what the sign-off command does not measure
 
-.PHONY: checks check-cells check-cells-synth check-reset check-reset-netlist check-scan check-ir check-clock-slew check-cases
+.PHONY: checks check-cells check-cells-synth check-reset check-reset-netlist check-scan check-ir check-clock-slew \
+  check-flat-timing check-clock-tree check-cases
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -21,7 +22,7 @@ TOP_SPEF_fast ?= build/signoff/tlsrx_top/parasitics/fast.spef
 LANE_LIB_slow ?= build/tlsrx_lane/views/tlsrx_lane_slow.lib
 LANE_LIB_fast ?= build/tlsrx_lane/views/tlsrx_lane_fast.lib
 
-checks: check-cells check-reset check-reset-netlist check-scan check-ir check-clock-slew
+checks: check-cells check-reset check-reset-netlist check-scan check-ir check-clock-slew check-flat-timing check-clock-tree
 
 # Both levels run before either one fails the target
 both_levels = failed=0; { $(1); } || failed=1; { $(2); } || failed=1; exit $$failed
@@ -76,6 +77,68 @@ check-clock-slew:
 	  $(call clock_slew,tlsrx_top,$(mode),$(corner),$(TOP_FINAL_ODB),$(TOP_SPEF_$(corner)),$(CELL_LIBS_$(corner)) $(LANE_LIB_$(corner))); )) \
 	exit $$failed
 
+# Flat timing, each corner and mode
+# The top's netlist with every lane copy from the lane's, one session a corner
+# and mode. A session at full size holds about 5.5 GB, so the sessions run one
+# at a time unless FLAT_TIMING_JOBS allows more, and share four threads. A
+# session that times out or ends without a verdict fails.
+STA ?= $(if $(shell command -v sta),sta -no_init -exit,$(OPENROAD) -no_init -exit)
+FLAT_TIMING_JOBS ?= 1
+FLAT_TIMING_THREADS ?= $(shell expr 4 / $(FLAT_TIMING_JOBS) \| 1)
+FLAT_TIMING_TIMEOUT ?= 3600
+FLAT_TIMING_RUNS = slow-func slow-shift fast-func fast-shift
+LANE_COPIES = 8
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+FLAT_TIMING_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(sort $(wildcard build/cells/lef/*.lef)) $(PLATFORM_LEF)/fakeram_256x128.lef
+flat_corner = $(word 1,$(subst -, ,$*))
+flat_mode = $(word 2,$(subst -, ,$*))
+
+check-flat-timing:
+	@printf '%s\n' $(FLAT_TIMING_RUNS) | xargs -P $(FLAT_TIMING_JOBS) -I{} $(MAKE) --no-print-directory flat-timing-{}
+
+flat-timing-%:
+	@mkdir -p $(CHECKS_OUT)/flat_timing
+	@log=$(CHECKS_OUT)/flat_timing/$(flat_corner)_$(flat_mode).log; \
+	FLAT_TIMING_PLACED= FLAT_TIMING_CORNER=$(flat_corner) FLAT_TIMING_MODE=$(flat_mode) \
+	  FLAT_TIMING_TOP=tlsrx_top FLAT_TIMING_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TIMING_TOP_SPEF=$(TOP_SPEF_$(flat_corner)) \
+	  FLAT_TIMING_LANE=tlsrx_lane FLAT_TIMING_LANE_NETLIST=$(LANE_FINAL_NETLIST) FLAT_TIMING_LANE_SPEF=$(LANE_SPEF_$(flat_corner)) \
+	  FLAT_TIMING_COPIES=$(LANE_COPIES) FLAT_TIMING_LIBS='$(CELL_LIBS_$(flat_corner))' FLAT_TIMING_LEFS='$(FLAT_TIMING_LEFS)' \
+	  FLAT_TIMING_SDC=$(SDC_$(flat_mode)_tlsrx_top) FLAT_TIMING_TYPICAL_CELLS=fakeram_256x128 \
+	  FLAT_TIMING_THREADS=$(FLAT_TIMING_THREADS) FLAT_TIMING_OUT=$(CHECKS_OUT)/flat_timing \
+	  timeout $(FLAT_TIMING_TIMEOUT) $(STA) $(CHECKS)/flat_timing.tcl > $$log 2>&1; \
+	status=$$?; grep '^FLAT_TIMING \(PASS\|FAIL\)' $$log \
+	  || echo "FLAT_TIMING FAIL $(flat_corner) $(flat_mode): no verdict, exit status $$status (124 is the time-out), log $$log"; \
+	[ $$status -eq 0 ]
+
+# Clock insertion and skew, each level and corner
+# Neither limit is in the specification. The skew limit keeps every register
+# within 30 ps of its level's mean, the window the sign-off gives the port
+# registers of one interface. The balance limit holds each lane copy's
+# registers to the same 30 ps about the top's mean, since the lanes' port
+# budgets count from that mean. The top runs after the lane, at the same
+# corner, and reads the insertion file that the lane's run leaves.
+CLOCK_TREE_SKEW_LIMIT ?= 60
+CLOCK_TREE_BALANCE_LIMIT ?= 30
+
+clock_tree = CLOCK_TREE_ESTIMATE= CLOCK_TREE_LEVEL=$(1) CLOCK_TREE_CORNER=$(2) CLOCK_TREE_ODB=$(3) CLOCK_TREE_SPEF=$(4) \
+  CLOCK_TREE_LIBS='$(5)' CLOCK_TREE_SDC=$(SDC_func_$(1)) CLOCK_TREE_LANE=$(strip $(6)) CLOCK_TREE_LANE_INSERTION=$(strip $(7)) \
+  CLOCK_TREE_SKEW_LIMIT=$(CLOCK_TREE_SKEW_LIMIT) CLOCK_TREE_BALANCE_LIMIT=$(CLOCK_TREE_BALANCE_LIMIT) \
+  CLOCK_TREE_OUT=$(CHECKS_OUT)/clock_tree \
+  $(OPENROAD) -no_init -exit $(CHECKS)/clock_tree.tcl > $(CHECKS_OUT)/clock_tree/$(1)_$(2).log 2>&1; \
+  status=$$?; grep '^CLOCK_TREE \(PASS\|FAIL\)' $(CHECKS_OUT)/clock_tree/$(1)_$(2).log \
+    || echo "CLOCK_TREE FAIL $(1) $(2): no verdict, exit status $$status"; \
+  [ $$status -eq 0 ] || failed=1
+
+check-clock-tree:
+	@mkdir -p $(CHECKS_OUT)/clock_tree
+	@rm -f $(CHECKS_OUT)/clock_tree/*.insertion
+	@failed=0; \
+	$(foreach corner,slow fast, \
+	  $(call clock_tree,tlsrx_lane,$(corner),$(LANE_FINAL_ODB),$(LANE_SPEF_$(corner)),$(CELL_LIBS_$(corner))); \
+	  $(call clock_tree,tlsrx_top,$(corner),$(TOP_FINAL_ODB),$(TOP_SPEF_$(corner)),$(CELL_LIBS_$(corner)) $(LANE_LIB_$(corner)),\
+	    tlsrx_lane,$(CHECKS_OUT)/clock_tree/tlsrx_lane_$(corner).insertion); ) \
+	exit $$failed
+
 # Bad cases
 # Each check must fail on its own bad case, for the reason given, and the
 # scan shift check must also pass its good case.
@@ -89,6 +152,24 @@ expect = @mkdir -p $(CASES_OUT); \
   else \
     echo "check-cases: $(1) gave $$status, expected $(3) with '$(4)'"; cat $(CASES_OUT)/$(1).log; exit 1; \
   fi
+
+# The flat timing cases: two copies of a six-inverter lane under one top,
+# with hand-written SPEFs. The good case must pass.
+flat_timing_case = FLAT_TIMING_PLACED= FLAT_TIMING_OUT=$(CASES_OUT)/flat_timing/$(1) FLAT_TIMING_CORNER=slow FLAT_TIMING_MODE=func \
+  FLAT_TIMING_TOP=tiny_top FLAT_TIMING_TOP_NETLIST=$(CASES)/flat_timing/$(or $(4),tiny_top.v) FLAT_TIMING_TOP_SPEF=$(CASES)/flat_timing/tiny_top.spef \
+  FLAT_TIMING_LANE=tiny_lane FLAT_TIMING_LANE_NETLIST=$(CASES)/flat_timing/tiny_lane.v FLAT_TIMING_LANE_SPEF=$(3) FLAT_TIMING_COPIES=2 \
+  FLAT_TIMING_SDC=$(CASES)/flat_timing/$(2) FLAT_TIMING_LEFS='$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef' \
+  FLAT_TIMING_LIBS='$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)' \
+  $(STA) $(CHECKS)/flat_timing.tcl
+
+# The clock tree cases: one placed block with half of its flops eight buffers
+# down the clock. In the balance case its SRAM stands in for a lane, and the
+# skew limit is relaxed so that only the balance is judged.
+clock_tree_case = CLOCK_TREE_ESTIMATE= CLOCK_TREE_OUT=$(CASES_OUT)/clock_tree/$(1) CLOCK_TREE_LEVEL=tiny_tree CLOCK_TREE_CORNER=slow \
+  CLOCK_TREE_ODB=$(CASES_OUT)/clock_tree/tiny_tree.odb CLOCK_TREE_SPEF=$(CASES_OUT)/clock_tree/tiny_tree.spef \
+  CLOCK_TREE_SDC=$(CASES)/clock_tree/tiny_tree.sdc CLOCK_TREE_SKEW_LIMIT=$(2) CLOCK_TREE_BALANCE_LIMIT=$(CLOCK_TREE_BALANCE_LIMIT) \
+  CLOCK_TREE_LIBS='$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib' \
+  $(3) $(OPENROAD) -no_init -exit $(CHECKS)/clock_tree.tcl
 
 check-cases:
 	$(call expect,cell_report_excluded,$(PYTHON) $(CHECKS)/cell_report.py excluded_case $(CASES)/cell_report/excluded_cell.v \
@@ -121,3 +202,21 @@ check-cases:
 	  CLOCK_SLEW_SPEF=$(CASES_OUT)/clock_slew/tiny_clock.spef \
 	  CLOCK_SLEW_LIBS='$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)' \
 	  $(OPENROAD) -no_init -exit $(CHECKS)/clock_slew.tcl,fail,CLOCK_SLEW FAIL tiny_clock func slow: .* pins over)
+	@mkdir -p $(CASES_OUT)/flat_timing
+	$(call expect,flat_timing_setup_miss,\
+	  $(call flat_timing_case,setup_miss,tiny_top.sdc,$(CASES)/flat_timing/tiny_lane.spef),fail,FLAT_TIMING FAIL slow func: setup WNS -[0-9.]+ ps)
+	$(call expect,flat_timing_unannotated,\
+	  $(call flat_timing_case,unannotated,tiny_top_relaxed.sdc,$(CASES)/flat_timing/tiny_lane_unannotated.spef),fail,FLAT_TIMING FAIL slow func: 2 loaded drivers unannotated in the lanes)
+	$(call expect,flat_timing_missing_spef,\
+	  $(call flat_timing_case,missing_spef,tiny_top_relaxed.sdc,$(CASES_OUT)/flat_timing/absent.spef),fail,FLAT_TIMING FAIL slow func: not found: .*absent.spef)
+	$(call expect,flat_timing_unlinked,\
+	  $(call flat_timing_case,unlinked,tiny_top_relaxed.sdc,$(CASES)/flat_timing/tiny_lane.spef,tiny_top_unlinked.v),fail,FLAT_TIMING FAIL slow func: 1 unlinked instances)
+	$(call expect,flat_timing_good,\
+	  $(call flat_timing_case,good,tiny_top_relaxed.sdc,$(CASES)/flat_timing/tiny_lane.spef),pass,FLAT_TIMING PASS slow func: setup WNS [0-9.]+)
+	@mkdir -p $(CASES_OUT)/clock_tree
+	$(OPENROAD) -no_init -exit $(CASES)/clock_tree/place_tiny_tree.tcl > $(CASES_OUT)/clock_tree/place.log 2>&1 \
+	  || { tail -20 $(CASES_OUT)/clock_tree/place.log; exit 1; }
+	$(call expect,clock_tree_skew,\
+	  $(call clock_tree_case,skew,$(CLOCK_TREE_SKEW_LIMIT)),fail,CLOCK_TREE FAIL tiny_tree slow: clk skew [0-9.]+ ps over $(CLOCK_TREE_SKEW_LIMIT) ps)
+	$(call expect,clock_tree_balance,$(call clock_tree_case,balance,500,\
+	  CLOCK_TREE_LANE=fakeram_256x128 CLOCK_TREE_LANE_INSERTION=$(CASES)/clock_tree/lane_insertion.txt),fail,CLOCK_TREE FAIL tiny_tree slow: clk at sram/clk: lane registers at [0-9.]+ ps)
