@@ -7,9 +7,11 @@ ROUTE_INPUTS = flow/scripts/route_settings.tcl $(LANE_SDC)
 # Stages
 # They use the placement stages' keys, so a stage reruns when anything
 # upstream changed in content, and only then.
-$(eval $(call pnr_stage,tlsrx_lane,10_cts,cts,8_dplace,$(ROUTE_INPUTS) flow/scripts/scan_stitch.tcl))
+$(eval $(call pnr_stage,tlsrx_lane,10_cts,cts,8_dplace,$(ROUTE_INPUTS) flow/scripts/scan_stitch.tcl flow/scripts/sram_clock.tcl))
 $(eval $(call pnr_stage,tlsrx_lane,11_groute,global_route,10_cts,$(ROUTE_INPUTS)))
-$(eval $(call pnr_stage,tlsrx_lane,12_droute,detail_route,11_groute,$(ROUTE_INPUTS)))
+$(eval $(call pnr_stage,tlsrx_lane,11_taps,sram_taps,11_groute,$(ROUTE_INPUTS) flow/scripts/sram_clock.tcl))
+$(eval $(call pnr_stage,tlsrx_lane,11_repair,groute_repair,11_taps,$(ROUTE_INPUTS)))
+$(eval $(call pnr_stage,tlsrx_lane,12_droute,detail_route,11_repair,$(ROUTE_INPUTS)))
 $(eval $(call pnr_stage,tlsrx_lane,13_fill,fill,12_droute,$(ROUTE_INPUTS)))
 $(eval $(call pnr_stage,tlsrx_lane,final,final,13_fill,$(ROUTE_INPUTS)))
 

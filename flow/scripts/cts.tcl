@@ -46,58 +46,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Register arrivals at the slow corner
-proc flop_arrivals {} {
-  set arrivals {}
-  set flops [get_cells -filter "ref_name =~ SDF*" [all_registers -edge_triggered -cells]]
-  foreach pin [get_pins -of_objects $flops -filter "is_clock"] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  lsort -real $arrivals
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-set arrivals [flop_arrivals]
-set flop_mean [mean $arrivals]
-
 # SRAM branch
-# The SRAMs are clocked about sram_lead ahead of the flops. That gives their
-# inputs the 50 ps of hold that the macro needs at the fast corner, and the
-# read data the same time back. It must stay well under the SRAM's access
-# time (about 200 ps), or the read data would break hold at the read
-# registers. Each SRAM gets a buffer beside its clock pin, because the pin
-# alone loads 25 fF, and each pair of SRAMs a feed buffer placed at the tree
-# net that it taps. The tree then sees one short stub. A long feed hung
-# straight on a trunk net once moved every flop 28 ps later, and the late
-# leaf nets near the SRAMs gave no lead at all.
-set sram_lead 100.0
-set stage_delay 45.0
-set wire_rate 0.5
-set sram_buffer BUFx8_ASAP7_75t_L
-set feed_buffer BUFx12_ASAP7_75t_L
-
-set taps {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_buffers} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 2} {
-    continue
-  }
-  set pin [get_pins -quiet "[$inst getName]/Y"]
-  if {[llength $pin] == 0} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  lappend taps [list $net [get_property $pin arrival_max_rise] $x $y]
-}
-if {[llength $taps] == 0} {
-  utl::error FLW 120 "No clock tree net to feed the SRAM branch from."
-}
+# Each SRAM gets a buffer beside its clock pin, because the pin alone loads
+# 25 fF, and each pair of SRAMs a feed buffer placed at the tree net that it
+# taps. The tree then sees one short stub. A long feed hung straight on a
+# trunk net once moved every flop 28 ps later, and the late leaf nets near
+# the SRAMs gave no lead at all.
+source flow/scripts/sram_clock.tcl
 
 proc clock_net {name} {
   global block
@@ -111,7 +66,6 @@ foreach inst $srams {
   set box [[$inst findITerm clk] getBBox]
   lappend sram_pins [list [$box xMin] [$box yMin] $inst]
 }
-set feeds {}
 set pair 0
 foreach {first second} [lsort -integer -index 0 $sram_pins] {
   set feed_net [clock_net sram_clock_feed_$pair]
@@ -128,61 +82,16 @@ foreach {first second} [lsort -integer -index 0 $sram_pins] {
   }
   set feed [odb::dbInst_create $block [$db findMaster $feed_buffer] sram_clock_feed_buffer_$pair]
   [$feed findITerm Y] connect $feed_net
-  lappend feeds [list $feed [expr {([lindex $first 0] + [lindex $second 0]) / 2}] \
-    [expr {([lindex $first 1] + [lindex $second 1]) / 2}] [lindex $first 2] [lindex $second 2]]
+  lassign $first x y
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
   incr pair
 }
 global_connect
 
-# Taps
-# A branch's delay is taken as two buffer stages plus a rate for each micron
-# of feed. The first pass guesses the rate, and the second uses the rate that
-# the first measured.
-foreach pass {1 2} {
-  set target [expr {$flop_mean - $sram_lead}]
-  set chosen {}
-  foreach feed $feeds {
-    lassign $feed buffer x y
-    set best {}
-    set best_cost {}
-    foreach tap $taps {
-      lassign $tap net arrival tap_x tap_y
-      set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
-      set cost [expr {abs($arrival + $stage_delay + $wire_rate * $distance - $target)}]
-      if {$best_cost eq "" || $cost < $best_cost} {
-        set best [concat $tap [list $distance]]
-        set best_cost $cost
-      }
-    }
-    lassign $best net arrival tap_x tap_y distance
-    $buffer setLocation $tap_x $tap_y
-    $buffer setPlacementStatus PLACED
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $net
-    lappend chosen [list $arrival $distance]
-  }
+tap_sram_feeds {} {
   detailed_placement
   estimate_parasitics -placement
-
-  set wire 0.0
-  set length 0.0
-  foreach feed $feeds tap $chosen {
-    lassign $tap arrival distance
-    set arrivals {}
-    foreach inst [lrange $feed 3 4] {
-      lappend arrivals [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
-    }
-    set wire [expr {$wire + [mean $arrivals] - $arrival - $stage_delay}]
-    set length [expr {$length + $distance}]
-    if {$pass == 2} {
-      utl::info FLW 121 [format "%s fed from %s, %.0f um away, SRAM clock %.1f ps" \
-        [[lindex $feed 0] getName] [[[[lindex $feed 0] findITerm A] getNet] getName] $distance [mean $arrivals]]
-    }
-  }
-  if {$length > 0} {
-    set wire_rate [expr {max(0.0, $wire / $length)}]
-  }
 }
 
 # Scan chains
@@ -192,15 +101,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Tree figures
-set arrivals [flop_arrivals]
-set flop_mean [mean $arrivals]
-utl::info FLW 122 [format "Flop clock arrival at the slow corner: min %.1f, mean %.1f, max %.1f ps" \
-  [lindex $arrivals 0] $flop_mean [lindex $arrivals end]]
-foreach inst $srams {
-  set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
-  utl::info FLW 123 [format "%s clock %.1f ps, %.1f ps ahead of the flops' mean" \
-    [$inst getName] $arrival [expr {$flop_mean - $arrival}]]
-}
+report_sram_clocks
 report_clock_skew
 
 # Repair with the tree in place
