@@ -278,6 +278,14 @@ the spine and balances its own flops to the lanes' insertion delay. The
 ``ctrl_clk`` tree is balanced to the ``clk`` tree at the registers that
 exchange data, at every corner.
 
+At each level and corner the registers' clock arrivals stay within 60 ps of
+one another, which keeps every register within 30 ps of the level's mean,
+the window that the port budgets allow. The SRAM clock pins are left out of
+that figure, since they lead on purpose. At the top, each lane copy's mean
+register arrival (the top's arrival at the lane's clock pin plus the lane's
+own insertion delay) stays within 30 ps of the mean of the top's own
+registers.
+
 Timing budget
 -------------
 

@@ -111,12 +111,9 @@ flat-timing-%:
 	[ $$status -eq 0 ]
 
 # Clock insertion and skew, each level and corner
-# Neither limit is in the specification. The skew limit keeps every register
-# within 30 ps of its level's mean, the window the sign-off gives the port
-# registers of one interface. The balance limit holds each lane copy's
-# registers to the same 30 ps about the top's mean, since the lanes' port
-# budgets count from that mean. The top runs after the lane, at the same
-# corner, and reads the insertion file that the lane's run leaves.
+# Limits from the specification's power and clock tree section. The top runs
+# after the lane, at the same corner, and reads the insertion file that the
+# lane's run leaves.
 CLOCK_TREE_SKEW_LIMIT ?= 60
 CLOCK_TREE_BALANCE_LIMIT ?= 30
 
