@@ -16,3 +16,5 @@ place_top_rework,tlsrx_top,detailed placement,-580.2,-3550.1,11.1,,,9300.7,scan 
 place_top_rework,tlsrx_top,detailed placement,-213.3,-836.5,1.1,,,9102.1,kept; 7 failing endpoints all on scan ports; lanes without timing views
 place_top_rework,tlsrx_top,detailed placement,1.0,0,9.6,,,9159.8,kept; scan port paths moved whole to the spine's ends; lanes without timing views
 route_lane_channels,tlsrx_lane,global route,-310.0,-1820.0,-222.4,,,,after the clock tree; before repair; stopped by its 50-minute time-out in the overflow iterations
+route_lane_taps_trial,tlsrx_lane,global route repair,12.2,0,0.4,0,,,earlier clock tree; SRAM feeds retapped on global-route parasitics; 989 hold buffers
+route_lane_taps,tlsrx_lane,global route repair,12.2,0,-0.1,0,,18577,make route-lane at 583facd; 731 hold buffers; global-route parasitics

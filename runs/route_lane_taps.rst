@@ -1,0 +1,93 @@
+Lane global route: SRAM feeds retapped, repair in phases
+=======================================================
+
+The lane with the channel registers (``place_lane_channels``) stopped in its
+global route stage. The route itself had been fine: 0 overflows after the
+router's extra iterations, in about 7 minutes. What never ended was the
+repair that followed, with setup and hold in one ``repair_timing`` call,
+which spent its 50 minutes on one endpoint::
+
+    790 |  0 |  842 | 0 | +0.8% | -9.010 | -1846.751 | u_staging/g_bank[3].u_sram/u_ram/wd_in[58]
+    800 |  0 |  862 | 0 | +0.8% | -9.010 | -1757.390 | u_staging/g_bank[3].u_sram/u_ram/wd_in[58]
+
+Timed before repair, the global route gave -310.0 ps of setup at SS and
+-222.4 ps of hold at FF (TNS -58.1 ns). We saved the routed database of that
+run and took the repair apart on it, since the guides come back with the
+database and ``estimate_parasitics -global_routing`` then gives the same
+figures in a new session.
+
+Cause
+-----
+
+Setup was long unbuffered nets, mostly write data to the channel registers
+(one AO21 input took 836 ps of wire). ``repair_design`` buffers them, and
+setup repair alone then took 7 s to reach +15.3 ps.
+
+Hold was the clock. Grouped by register, the arrivals with global-route
+wires moved by 10 to 20 ps against the placement estimate, with three
+exceptions::
+
+    group                          placement mean   global route mean (max)
+    u_staging/g_bank*.u_sram clk       258.0           350.6 (377.9)
+    u_staging/u_buffer                 369.1           547.3 (654.4)
+    u_staging/u_ingress                329.9           387.1 (487.2)
+
+The SRAM feeds and a few gated-clock nets that join two channels are routed
+down to the logic band and back up, up to four times their half-perimeter
+(``u_staging/delaynet_9_clk``: 72 um apart, 337 um of guides). The SRAMs
+then led the flops by 20 to 40 ps instead of 100, and 764 SRAM write-data
+inputs missed the macro's 50 ps of hold by up to 89 ps.
+
+Fix
+---
+
+The SRAM branch code moved to ``sram_clock.tcl``. The clock tree stage uses
+it as before, and a new stage after global routing chooses each feed's tap
+again on global-route parasitics, in two passes with incremental routing.
+Repair then runs in a session of its own, because in the same session every
+later repair stopped with ``EST-0104 inconsistent parasitics state``. It
+goes electrical repair, setup, hold, setup again. A tap below a clock gate
+is now refused: the old search did not check, although it never chose one.
+
+.. list-table:: Global route and repair, SS setup and FF hold
+   :header-rows: 1
+
+   * - Step
+     - Earlier clock tree (trial)
+     - ``make route-lane`` at 583facd
+   * - Global route, before repair
+     - -310.0 ps, -222.4 ps
+     - -323.7 ps, -240.2 ps
+   * - SRAM taps, lead over the flops' mean
+     - 95 to 110 ps
+     - 97 to 107 ps
+   * - After electrical repair
+     - -44.0 ps, -40.4 ps
+     - -47.0 ps, -89.2 ps
+   * - After setup repair
+     - +12.2 ps, -40.4 ps
+     - +12.2 ps, -89.2 ps
+   * - Hold endpoints, hold buffers
+     - 760, 989
+     - 844, 731
+   * - After hold repair
+     - +12.2 ps, +0.4 ps
+     - +12.2 ps, -0.1 ps
+   * - Stage time, taps and repair
+     - about 7 minutes
+     - 44 s and 351 s
+
+The hold margin of 8 ps was not reached: the last FF figure is -0.1 ps. The
+design area after repair is 18,577 um2 (55% with the SRAMs).
+
+Not fixed
+---------
+
+The write buffer's and the ingress copy's gated trees still arrive 180 and
+60 ps late on average with global-route wires, because their flops sit in
+two channels and the nets between them take the same detour. Repair covers
+them with hold buffers and setup margin, but the lane's register skew at SS
+is about 370 ps with these wires, far over the specification's 60 ps. The
+tree builder's clusters would have to stay inside one channel, or the flops
+of one gate inside one channel, to cure it. Why the router avoids M6 over
+the SRAMs for these nets, although M6 there is lightly used, was not found.
