@@ -36,9 +36,10 @@ global_route -start_incremental
 # Repair
 # The routed wires stay as extracted while repair works, so its estimate of
 # new and moved nets comes from global routing.
+# Setup and hold go in separate calls, as in the global route stage.
 repair_design -verbose
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Legalize new and resized cells only
 # Every other cell is locked around detailed placement, so that nothing
