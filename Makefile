@@ -46,7 +46,7 @@ signoff:
 	failed=0; \
 	$(MAKE) route-lane views-lane || failed=1; \
 	$(SIGNOFF) run signoff/tlsrx_lane.toml -j $(THREADS) || failed=1; \
-	$(MAKE) place-top || failed=1; \
+	$(MAKE) route-top || failed=1; \
 	$(SIGNOFF) run signoff/tlsrx_top.toml -j $(THREADS) || failed=1; \
 	$(MAKE) checks || failed=1; \
 	exit $$failed

@@ -242,11 +242,14 @@ expansion and GHASH in the middle, and drain and result at the east end. All
 ports are on the south edge, ingress on the west half and drain on the east
 half, following the flow along the spine.
 
-The top is a rectangle of about 3.5:1, about 1,040 x 295 um. Lanes 0 to 3
+The top is a rectangle of about 3.4:1, about 1,080 x 320 um. Lanes 0 to 3
 form the north row and lanes 4 to 7 the south row, west to east. The south
 row is mirrored about the x axis, so every lane's port edge faces the spine.
-Channels between lanes are at most 12 um. The spine, about 36 um high, runs
-west to east between the rows and holds the top logic and both buses.
+Channels between lanes are at most 12 um. The spine, about 45 um high, runs
+west to east between the rows and holds the top logic and both buses. The
+plan's 36 um spine overflowed in global routing, because every horizontal
+net of the top runs in the spine (the router counts no capacity over the
+lanes), and 1,500 to 1,700 nets cross it near the completion queue.
 ``rx_*`` and ``axil_*`` pins are on the west edge and ``wr_*`` and ``cpl_*``
 on the east edge, both centred on the spine. ``clk``, ``ctrl_clk`` and
 ``rst_n`` enter on the north edge at the channel between lanes 1 and 2 and

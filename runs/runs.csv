@@ -18,3 +18,12 @@ place_top_rework,tlsrx_top,detailed placement,1.0,0,9.6,,,9159.8,kept; scan port
 route_lane_channels,tlsrx_lane,global route,-310.0,-1820.0,-222.4,,,,after the clock tree; before repair; stopped by its 50-minute time-out in the overflow iterations
 route_lane_taps_trial,tlsrx_lane,global route repair,12.2,0,0.4,0,,,earlier clock tree; SRAM feeds retapped on global-route parasitics; 989 hold buffers
 route_lane_taps,tlsrx_lane,global route repair,12.2,0,-0.1,0,,18577,make route-lane at 583facd; 731 hold buffers; global-route parasitics
+route_first_top,tlsrx_top,global route probe,,,,65026,,,36 um spine as committed before; placed; two rounds; nets over 1000 pins left out
+route_first_top,tlsrx_top,global route probe,,,,39215,,,36 um spine; trial copy of the lane abstract without its M6 obstructions
+route_first_top,tlsrx_top,global route probe,,,,2034,,,45 um spine (kept); placed; two rounds
+route_first_top,tlsrx_top,global route probe,,,,6298,,,45 um spine; placement density 0.45; two rounds
+route_first_top,tlsrx_top,global route probe,,,,381,,,48 um spine; placed; two rounds
+route_first_top,tlsrx_top,detailed placement,6.8,0,,,,,45 um spine; placement parasitics; lanes without timing views
+route_first_top,tlsrx_top,clock tree,-421.8,-421.8,-132.2,27246,,9850,45 um spine; setup at SS and hold at FF with placement parasitics; hold not yet repaired; overflow from a two-round probe; cell area without lanes
+route_first_top,tlsrx_top,global route,,,,,,,45 um spine; 30 rounds left overflow and the router went on; stopped after 80 minutes
+route_first_top,tlsrx_top,global route,,,,,,,48 um spine trial with the lane's derating; 19 of 30 rounds in 50 minutes; stopped

@@ -11,10 +11,18 @@ set extra_libs {}
 # margins hold the pin escapes and are kept free of rows.
 set lane_master tlsrx_lane
 set lane_channel 10.8
-set spine_height 36.0
 set edge_margin_x 5.184
 set edge_margin_y 4.32
 set macro_halo 1.0
+
+# Spine
+# The global router counts M6 and M7 over the lanes as blocked, the free M6
+# tracks included, so every horizontal top net runs in the spine. Between
+# x = 725 and 875 um 1,500 to 1,700 nets cross each vertical cut, against
+# about 1,500 horizontal tracks in a 36 um spine after derating. With two
+# rounds of congestion repair a 36 um spine kept an overflow of 65,026, a
+# 45 um spine 2,034 and a 48 um spine 381. The floorplan check allows 45 um.
+set spine_height 44.9
 
 # Pins
 set pin_length 0.192

@@ -1,0 +1,221 @@
+# Top clock trees, scan chains and repair at both corners
+
+source flow/scripts/top_route_settings.tcl
+load_corners 8_dplace
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+lassign [spine_bounds] spine_low spine_high
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+
+# Scan enable tree
+# Under case analysis scan_en is a constant, which port buffering and
+# electrical repair both pass over, so it reaches its 13,000 loads straight
+# from the pin. The case analysis is lifted while it gets a buffer at the
+# spine's west end and a tree behind it.
+# The clock nets are held, because the repair otherwise buffers the clk
+# port's run down the channel with an SLVT cell ahead of the tree.
+unset_case_analysis [get_ports scan_en]
+set_dont_touch [get_nets {clk ctrl_clk}]
+insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_buffer \
+  -net_name scan_en_buffered -location [list [expr {double([$core xMin]) / $dbu + 1.0}] \
+  [expr {double($spine_low) / $dbu}]]
+estimate_parasitics -placement
+repair_design
+unset_dont_touch [get_nets {clk ctrl_clk}]
+set_case_analysis 0 [get_ports scan_en]
+
+# Lane clock pins off the net
+# The lanes have no timing view yet, so the tree builder would not see
+# their clk pins as sinks. They get a branch of their own once the register
+# trees stand.
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} {
+    [$inst findITerm clk] disconnect
+    lappend lanes $inst
+  }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets \
+  -dont_use_dummy_load -balance_levels
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Lane branch
+# One buffer in the spine below the clock pins feeds one buffer between
+# columns 0 and 1 and one between columns 2 and 3, each of which drives the
+# four lane pins around it, so all eight pins see about the same delay.
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc clock_buffer {name x y input output} {
+  global db block lane_clock_buffer
+  set master [$db findMaster $lane_clock_buffer]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set lane_pins {}
+foreach inst $lanes {
+  set box [[$inst findITerm clk] getBBox]
+  lappend lane_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+}
+set lane_pins [lsort -integer -index 0 $lane_pins]
+set west [lrange $lane_pins 0 3]
+set east [lrange $lane_pins 4 7]
+proc middle {pins} {
+  set sum 0
+  foreach pin $pins {
+    incr sum [lindex $pin 0]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+set trunk [clock_net lane_clock_trunk]
+clock_buffer lane_clock_root [expr {([middle $west] + [middle $east]) / 2}] $spine_middle $port_net $trunk
+foreach side {west east} {
+  set net [clock_net lane_clock_$side]
+  clock_buffer lane_clock_$side [middle [set $side]] $spine_middle $trunk $net
+  foreach pin [set $side] {
+    [[lindex $pin 1] findITerm clk] connect $net
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+proc lane_pin_arrivals {} {
+  global lanes
+  set arrivals {}
+  foreach inst $lanes {
+    lappend arrivals [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+  }
+  lsort -real $arrivals
+}
+
+# Delay stages ahead of a tree
+# Buffers go one at a time between a port net and the loads given, each
+# stage next to the last, until the mean arrival that the measure gives
+# reaches the target.
+proc delay_tree {port_net loads name target measure} {
+  global clock_delay_buffer dbu
+  set x [expr {double([lindex [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] 1]) / $dbu}]
+  set y [expr {double([lindex [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] 2]) / $dbu}]
+  set net [$port_net getName]
+  set stages 0
+  set now [mean [$measure]]
+  while {$now < $target - 5.0 && $stages < 40} {
+    incr stages
+    insert_buffer -buffer_cell $clock_delay_buffer -net $net -load_pins $loads \
+      -location [list $x $y] -buffer_name ${name}_$stages -net_name ${name}_net_$stages
+    set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+    estimate_parasitics -placement
+    set now [mean [$measure]]
+  }
+  utl::info FLW 210 [format "%s: %d delay stages, mean arrival %.1f ps against %.1f ps" \
+    $name $stages $now $target]
+}
+
+proc tree_roots {port_net} {
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "lane_clock_root"} {
+      lappend roots [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $roots
+}
+
+# Balance to the lanes
+# A lane's flops see its pin's arrival plus the lane's own insertion, and
+# the top's clk flops are brought to the same mean by delay stages at the
+# root of their tree. ctrl_clk is brought to the clk flops' mean the same
+# way, because every path between the two clocks is timed as synchronous.
+set lane_insertion [lane_insertion_delay]
+set lane_target [expr {[mean [lane_pin_arrivals]] + $lane_insertion}]
+proc clk_arrivals {} {
+  register_arrivals clk
+}
+proc ctrl_arrivals {} {
+  register_arrivals ctrl_clk
+}
+if {[mean [clk_arrivals]] < $lane_target} {
+  delay_tree $port_net [tree_roots $port_net] clk_delay $lane_target clk_arrivals
+} else {
+  set lane_root [get_pins lane_clock_root/A]
+  proc lane_flop_arrivals {} {
+    global lane_insertion
+    set arrivals {}
+    foreach arrival [lane_pin_arrivals] {
+      lappend arrivals [expr {$arrival + $lane_insertion}]
+    }
+    return $arrivals
+  }
+  delay_tree $port_net $lane_root lane_clock_delay [mean [clk_arrivals]] lane_flop_arrivals
+}
+set control_net [[$block findBTerm ctrl_clk] getNet]
+delay_tree $control_net [tree_roots $control_net] ctrl_clk_delay [mean [clk_arrivals]] ctrl_arrivals
+detailed_placement
+estimate_parasitics -placement
+
+# Scan chains
+# Stitched only now, so that they can follow the tree's leaves.
+# The chains' long links and the ctrl_clk chain's run to the east edge get
+# their buffers here, ahead of timing repair.
+source flow/scripts/top_scan_stitch.tcl
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Tree figures
+foreach clock {clk ctrl_clk} {
+  set arrivals [register_arrivals $clock]
+  utl::info FLW 211 [format "%s register clock arrival at the slow corner: min %.1f, mean %.1f, max %.1f ps" \
+    $clock [lindex $arrivals 0] [mean $arrivals] [lindex $arrivals end]]
+}
+set arrivals [lane_pin_arrivals]
+utl::info FLW 212 [format "Lane clk pins at the slow corner: min %.1f, max %.1f ps, lane flops at about %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals end] [expr {[mean $arrivals] + $lane_insertion}]]
+report_clock_skew
+
+# Repair with the trees in place
+# The SDC is read again with the trees marked built, so the clocks are
+# propagated and port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_corner_slack "CTS, before repair"
+
+# Hold waits for global route. At this stage 7,299 endpoints missed hold,
+# mostly scan links between leaves and ports into the late ends of the
+# spine, and hold repair stopped at its buffer limit (RSZ-0060).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corner_slack "CTS"
+report_design_area
+
+save_stage 10_cts

@@ -1,0 +1,24 @@
+# Top detailed route
+
+source flow/scripts/top_route_settings.tcl
+load_corners 11_groute
+read_routed_timing
+
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+check_antennas -report_file $report_dir/antennas_detail_route.rpt
+if {![design_is_routed -verbose]} {
+  utl::error FLW 240 "Nets are left unrouted."
+}
+
+# Violations left
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set report [open $report_dir/route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+utl::info FLW 241 "$violations routing violations left."
+
+save_stage 12_droute

@@ -1,0 +1,117 @@
+# Top settings from the clock tree to the final database
+
+source flow/scripts/route_settings.tcl
+
+# Clock trees
+# A lane's own tree adds about 350 ps at the slow corner from its clk pin
+# to its flops. The top's flops are balanced to that figure until the lane's
+# slow Liberty view exists, which then gives it as the clk pin's clock tree
+# path.
+set lane_views build/tlsrx_lane/views
+set lane_clock_insertion 350.0
+set lane_clock_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+
+# Scan chains
+# Bits from top_chain_first up are the top's own chains. The limit keeps
+# the specification's 10% under the sign-off's 250.
+set top_chain_first 288
+set top_chain_count 72
+set max_chain_length 225
+set scan_repeater BUFx4_ASAP7_75t_L
+set scan_repeater_spacing 150.0
+
+# Global routing
+# The spine's height was judged at these adjustments.
+set top_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Lane timing views
+# Each corner takes the lane's view of its own corner once the lane's views
+# are written. Until then the lanes stay black boxes and their paths untimed.
+foreach {corner view} {slow slow fast fast typical typical} {
+  set lib $lane_views/tlsrx_lane_$view.lib
+  if {[file exists $lib]} {
+    lappend corner_libs($corner) $lib
+  }
+}
+
+# Lane clock insertion
+# The slow view gives it as the largest max_clock_tree_path of the clk pin,
+# the setting otherwise.
+proc lane_insertion_delay {} {
+  global lane_views lane_clock_insertion
+  set lib $lane_views/tlsrx_lane_slow.lib
+  if {![file exists $lib]} {
+    utl::info FLW 200 "No $lib yet: lane clock insertion taken as $lane_clock_insertion ps."
+    return $lane_clock_insertion
+  }
+  set input [open $lib]
+  set text [read $input]
+  close $input
+  set scale 1.0
+  if {[regexp {time_unit\s*:\s*"?1ns"?} $text]} {
+    set scale 1000.0
+  }
+  set largest {}
+  set start 0
+  while {[set at [string first max_clock_tree_path $text $start]] >= 0} {
+    set start [expr {$at + 1}]
+    if {[regexp -start $at {values\s*\(([^;]*)\)\s*;} $text - numbers]} {
+      foreach value [regexp -all -inline {[-0-9.eE+]+} $numbers] {
+        set value [expr {$value * $scale}]
+        if {$largest eq {} || $value > $largest} {
+          set largest $value
+        }
+      }
+    }
+  }
+  if {$largest eq {}} {
+    utl::warn FLW 201 "$lib has no clock tree path: lane clock insertion taken as $lane_clock_insertion ps."
+    return $lane_clock_insertion
+  }
+  utl::info FLW 202 [format "Lane clock insertion %.1f ps, from %s." $largest $lib]
+  return $largest
+}
+
+# Spine rows
+# The rows that run the whole core width are the spine's, in database units.
+proc spine_bounds {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set low {}
+  set high {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] > 0.9 * [$core dx]} {
+      if {$low eq {} || [$box yMin] < $low} {
+        set low [$box yMin]
+      }
+      if {$high eq {} || [$box yMax] > $high} {
+        set high [$box yMax]
+      }
+    }
+  }
+  list $low $high
+}
+
+# Register clock arrivals at the slow corner, sorted
+proc register_arrivals {clock} {
+  set arrivals {}
+  set registers [all_registers -clock $clock -edge_triggered -cells]
+  foreach pin [get_pins -of_objects $registers -filter "is_clock"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  lsort -real $arrivals
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Supply resistance of M8 and M9
+# The platform gives both none, which stops any drop analysis or final
+# report (PSM-0021). The values are the extraction rules'.
+proc set_top_metal_rc {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}

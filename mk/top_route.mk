@@ -1,0 +1,32 @@
+# Top from placement to GDS, and its layout picture
+
+.PHONY: route-top pictures-top
+
+# Lane products that the top takes once they exist
+# Timing views set the lanes' clock insertion and time their paths, and
+# the routed lane's GDS goes into the top's. Each joins a stage's key when
+# it appears, so that stage and the later ones run again.
+LANE_TIMING_VIEWS = $(wildcard build/tlsrx_lane/views/tlsrx_lane_*.lib)
+LANE_GDS = build/tlsrx_lane/pnr/final.gds
+TOP_ROUTE_INPUTS = flow/scripts/route_settings.tcl flow/scripts/top_route_settings.tcl $(TOP_SDC) $(LANE_TIMING_VIEWS)
+
+# Stages
+$(eval $(call pnr_stage,tlsrx_top,10_cts,top_cts,8_dplace,$(TOP_ROUTE_INPUTS) flow/scripts/top_scan_stitch.tcl))
+$(eval $(call pnr_stage,tlsrx_top,11_groute,top_global_route,10_cts,$(TOP_ROUTE_INPUTS)))
+$(eval $(call pnr_stage,tlsrx_top,12_droute,top_detail_route,11_groute,$(TOP_ROUTE_INPUTS)))
+$(eval $(call pnr_stage,tlsrx_top,13_fill,top_fill,12_droute,$(TOP_ROUTE_INPUTS)))
+$(eval $(call pnr_stage,tlsrx_top,final,top_final,13_fill,$(TOP_ROUTE_INPUTS) $(wildcard $(LANE_GDS))))
+
+route-top: build/tlsrx_top/pnr/final.odb
+
+# Picture
+# Lanes and cells of the routed top, without wires, for the README.
+PICTURE_STAGE_tlsrx_top ?= pnr/final
+
+pictures: pictures-top
+
+pictures-top: build/tlsrx_top/pnr/final.odb
+	@mkdir -p build/pictures
+	LEVEL=tlsrx_top STAGE=$(PICTURE_STAGE_tlsrx_top) PICTURE=build/pictures/tlsrx_top.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit flow/scripts/layout_picture.tcl > build/pictures/tlsrx_top.log 2>&1
+	convert build/pictures/tlsrx_top.png -resize 1200x -colors 16 doc/images/tlsrx_top_routed.png
