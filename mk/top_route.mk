@@ -19,14 +19,20 @@ $(eval $(call pnr_stage,tlsrx_top,final,top_final,13_fill,$(TOP_ROUTE_INPUTS) $(
 
 route-top: build/tlsrx_top/pnr/final.odb
 
-# Picture
-# Lanes and cells of the routed top, without wires, for the README.
-PICTURE_STAGE_tlsrx_top ?= pnr/final
+# Pictures
+# Lanes and cells without wires, for the README: the top after its clock
+# tree, and the routed top once it exists.
+.PHONY: pictures-top-clock-tree
 
-pictures: pictures-top
+pictures: pictures-top-clock-tree
+
+top_picture = mkdir -p build/pictures; \
+  LEVEL=tlsrx_top STAGE=$(1) PICTURE=build/pictures/$(2).png QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -gui -no_init -exit flow/scripts/layout_picture.tcl > build/pictures/$(2).log 2>&1; \
+  convert build/pictures/$(2).png -resize 1200x -colors 16 doc/images/$(2).png
+
+pictures-top-clock-tree: build/tlsrx_top/pnr/10_cts.odb
+	$(call top_picture,pnr/10_cts,tlsrx_top_clock_tree)
 
 pictures-top: build/tlsrx_top/pnr/final.odb
-	@mkdir -p build/pictures
-	LEVEL=tlsrx_top STAGE=$(PICTURE_STAGE_tlsrx_top) PICTURE=build/pictures/tlsrx_top.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -gui -no_init -exit flow/scripts/layout_picture.tcl > build/pictures/tlsrx_top.log 2>&1
-	convert build/pictures/tlsrx_top.png -resize 1200x -colors 16 doc/images/tlsrx_top_routed.png
+	$(call top_picture,pnr/final,tlsrx_top_routed)
