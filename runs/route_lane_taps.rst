@@ -91,3 +91,32 @@ is about 370 ps with these wires, far over the specification's 60 ps. The
 tree builder's clusters would have to stay inside one channel, or the flops
 of one gate inside one channel, to cure it. Why the router avoids M6 over
 the SRAMs for these nets, although M6 there is lightly used, was not found.
+
+Own checks on the repaired database
+-----------------------------------
+
+A netlist written from ``11_repair.odb`` of ``make route-lane`` passed the
+scan shift check, and the cell report on the database passed::
+
+    SCAN_SHIFT PASS tlsrx_lane: every chain shifted a 285-cycle pattern; 36 chains, 7903 flops, longest 220
+    CELL_REPORT PASS tlsrx_lane: 52033 logic cells, SLVT 27 (0.05%, limit 28%), 0 excluded, 3719 physical-only, 8 macros
+
+Detailed route
+--------------
+
+The detailed route of the same database, on four threads, was far harder
+than the trial placement's (15,755 violations after the first iteration)::
+
+    [INFO DRT-0199]   Number of violations = 51429.
+    [INFO DRT-0199]   Number of violations = 27856.
+    [INFO DRT-0199]   Number of violations = 25222.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing      100    445      0   2486      0    675      0    207      0     52
+    Short                0   1176    152   5635     47   1214     39   1258     14     48
+    eolKeepOut           0   2214      0   2374      0   2463      0    702      0     72
+
+Each of the first three iterations took 30 to 40 minutes. Most violations
+are M3 shorts and spacing, the vertical layer that carries the channels'
+write and read data, so the 12 um channels between the SRAM pairs are
+where the global route's estimate of capacity is too kind.

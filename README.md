@@ -12,30 +12,38 @@ record, in arrival order. The target is ASAP7 at 1.06 GHz.
 
 ![Placed lane](doc/images/tlsrx_lane_placed.png)
 
+![Top after its clock tree](doc/images/tlsrx_top_clock_tree.png)
+
 **The design is not signed off.** Both levels are synthesized at full size
-and placed, and the lane's clock tree and global route have run. Routing,
-GDS, hand-off views and the layout, timing and deck checks of the sign-off
-are still open. Every miss stands in `signoff/pending`. The picture shows the
-placed lane (`make pictures`, from `flow/scripts/layout_picture.tcl`).
+and placed. The lane has its clock tree, a global route without overflow and
+repair on global-route parasitics; its detailed route had not finished at
+the last landing. The top has its clock trees and scan chains, but its
+global route still overflows. There is no GDS, no hand-off view and no whole
+sign-off run at either level yet, and every miss stands in
+`signoff/pending`. The pictures show the placed lane (`make pictures`) and
+the top after its clock tree (`make pictures-top-clock-tree`), both drawn by
+`flow/scripts/layout_picture.tcl`.
 
 ## Targets and results
 
-The lane's figures are from commit 32ad3f1 (lane RTL and placement) and the
-top's from commit 99498a5. Each row names its run in `runs/runs.csv`.
+Each row names its run in `runs/runs.csv`. The bench, coverage and mutant
+figures are from commit 32ad3f1, the placed lane's from 32ad3f1, the lane's
+global route repair from 583facd and the top's from 26d0e92.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, `signoff run --only bench` |
 | Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20 | `signoff run --only lock,design,bench,coverage,mutants` |
-| Setup at SS, 5% OCV, 28 ps uncertainty, placed (5% of the period) | WNS no worse than -47 ps | lane +84.7 ps; top +1.0 ps (lanes untimed: no lane Liberty yet) | `place_lane_channels`, `place_top_rework` |
-| Setup at SS with global-route wires | no negative slack at sign-off | lane -204.0 ps (long write-data nets, not yet repaired) | `place_lane_channels` |
-| Hold at SS and FF, 8 ps | no negative slack | not measured on the committed flow; -26.9 ps on a trial route after one ECO round | `route_first_lane_trial_eco` |
-| Excluded cells at any level | 0 | 0 at both levels (synthesized and placed) | placed reports |
-| SLVT share, each level | at most 28% | lane 0%, top under 1% (placed) | placed reports |
-| Scan chains | at most 250 flops | lane 36 chains of at most 220 (stitched in a trial); top not stitched | `route_first_lane` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane +12.2 ps on global-route parasitics after repair; top -421.8 ps after its clock tree (one scan port path, placement parasitics, lanes untimed) | `route_lane_taps`, `route_first_top` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane -0.1 ps at FF on global-route parasitics; top -132.2 ps before repair | `route_lane_taps`, `route_first_top` |
+| Routing | no overflow, no DRC | lane: global route 0 overflow, detailed route not finished; top: 27,246 overflows in a two-round probe | `route_lane_taps`, `route_first_top` |
+| Excluded cells at any level | 0 | lane 0 after global route repair; top 0 placed | `route_lane_taps`, placed reports |
+| SLVT share, each level | at most 28% | lane 0.05% after global route repair, top under 1% placed | `route_lane_taps`, placed reports |
+| Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the netlist after global route repair; top 71 `clk` chains of at most 186 and one `ctrl_clk` chain of 55, not shifted | `route_lane_taps`, `route_first_top` |
+| Clock skew at each level | 60 ps at most | lane 95.5 ps at its clock tree stage (placement parasitics); not measured on a final layout | `route_lane_taps` |
 | Static IR drop | lane 0.6%, top 1.4% | not measured | |
-| Lane cells (estimate) | about 26,000 | 46,482, 7,903 flops | `place_lane_channels` |
-| Top cells of its own (estimate) | about 16,000 | 47,857 (44,571 logic cells against the sign-off's bar of 48,000) | `synth_top_rework` |
+| Lane cells (estimate) | about 26,000 | 52,033 logic cells after global route repair (46,482 synthesized), 7,903 flops | `route_lane_taps` |
+| Top cells of its own (estimate) | about 16,000 | 47,857 synthesized (44,571 logic cells against the sign-off's bar of 48,000) | `synth_top_rework` |
 | Record hold-off, 16 KB records mixed with 256-byte records | stated, not bounded | 24,682 cycles in all, longest 11,157 | bench run `mixed_holdoff` |
 
 ## Using the repository
@@ -55,7 +63,8 @@ Debian packages that the checks use.
 | `make synth-lane`, `make synth-top` | ORFS synthesis of each level |
 | `make place-lane`, `make place-top` | The project's own stages from floorplan to detailed placement |
 | `make route-lane`, `make views-lane` | Clock tree, routing and the lane's views for the top |
-| `make checks` | The project's own checks on final layouts |
+| `make route-top` | The top's clock trees, scan chains and routing |
+| `make checks` | The project's own checks on final layouts: cells by Vt, reset, scan shift, IR split, clock slew, flat timing, clock skew |
 | `make signoff` | Every level to GDS, then the sign-off command and the own checks |
 
 ## Testing
@@ -86,14 +95,29 @@ Closed:
   planned lane size). The top-level testbench passes all twelve runs on the
   RTL at both levels, coverage passes, and the mutant bars are met.
 - Approved cell list and constraints by mode; both levels synthesized and
-  placed with zero excluded cells; placed timing at SS is within 5% of the
-  period at both levels (the top without lane timing views); `signoff run --early` passes at both levels.
+  placed with zero excluded cells; `signoff run --early` passes at both
+  levels.
+- The lane's clock tree, global route (0 overflow) and repair on
+  global-route parasitics, with the SRAM clock feeds chosen again on those
+  parasitics (`runs/route_lane_taps.rst`).
+- The project's own checks for flat timing and clock skew are written and
+  fail on their bad cases; they have not run on a final layout.
 
 Open:
-- The lane's long write-data nets need repair on global-route parasitics,
-  and its global route still overflows.
-- Clock trees at the top, routing, GDS, hand-off views, flat timing, scan
-  shift on final netlists, IR drop, and every layout, timing and deck check
-  of the sign-off.
+- The lane's detailed route, fill, GDS, views and sign-off run. Its first
+  detailed route of the committed flow kept 25,222 violations after three
+  iterations, mostly M3 shorts in the SRAM channels.
+- The lane's gated trees for the write buffer and the ingress copy arrive up
+  to 300 ps late with global-route wires, because their flops sit in two
+  channels and the router takes the nets between them down to the logic
+  band and back.
+- The top's global route after the clock tree overflows: the router counts
+  no capacity over the lanes, so every horizontal top net runs in the spine
+  (`runs/route_first_top.rst`). The top's detailed route, fill and final
+  stages have never run, and the `ctrl_clk` scan chain's path to its port
+  misses setup by 421.8 ps.
+- Flat timing, IR drop, clock slew, clock skew on final layouts, scan shift
+  of the final netlists, and every layout, timing and deck check of the
+  sign-off.
 - The per-lane B-response counting of the completion queue is checked by the
   testbench only, not by the Murphi models.
