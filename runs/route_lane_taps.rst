@@ -120,3 +120,13 @@ Each of the first three iterations took 30 to 40 minutes. Most violations
 are M3 shorts and spacing, the vertical layer that carries the channels'
 write and read data, so the 12 um channels between the SRAM pairs are
 where the global route's estimate of capacity is too kind.
+
+We tried 20 um channels in place of 12 (the gaps between pairs shrink from
+24.7 to 14 um) in a trial checkout, through the same stages. Global route
+again had 0 overflow, and before repair it read -196.4 ps of setup at SS and
+-143.6 ps of hold at FF against -323.7 and -240.2 ps. After repair it gave
++10.8 ps and +7.8 ps with 845 hold buffers. Its detailed route, on eight
+threads, ended the first iteration with 46,468 violations against 51,429, so
+the channels' width is not what makes the route hard. We stopped it in the
+second iteration because two detailed routes together left 5 GB of the
+machine's 47 GB free. The floorplan keeps its 12 um channels.

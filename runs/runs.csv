@@ -27,3 +27,5 @@ route_first_top,tlsrx_top,detailed placement,6.8,0,,,,,45 um spine; placement pa
 route_first_top,tlsrx_top,clock tree,-421.8,-421.8,-132.2,27246,,9850,45 um spine; setup at SS and hold at FF with placement parasitics; hold not yet repaired; overflow from a two-round probe; cell area without lanes
 route_first_top,tlsrx_top,global route,,,,,,,45 um spine; 30 rounds left overflow and the router went on; stopped after 80 minutes
 route_first_top,tlsrx_top,global route,,,,,,,48 um spine trial with the lane's derating; 19 of 30 rounds in 50 minutes; stopped
+route_lane_channel20_trial,tlsrx_lane,global route repair,10.8,0,7.8,0,,18596,trial checkout with 20 um SRAM channels; global-route parasitics
+route_lane_channel20_trial,tlsrx_lane,detailed route,,,,,46468,,same trial; first iteration of eight threads; stopped in the second for memory
