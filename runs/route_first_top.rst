@@ -197,3 +197,44 @@ instance by keeping the completion queue off the ingress pins of lanes 3
 and 7, build a shallower ``clk`` tree with the port registers on branches of
 their own, and route the tree without double spacing. Each is to be judged
 by the two-round probe on the clock tree database.
+
+Why the router sees nothing over the lanes
+------------------------------------------
+
+A probe with a small top of two 60 x 40 um blocks, and then on a copy of
+the placed top read through DEF with edited copies of the lane's abstract,
+showed two rules of this global router. Neither run went to detailed
+routing.
+
+- An obstruction of a ``CLASS BLOCK`` macro blocks every gcell that it
+  touches, whole. The free-track corridors are narrower than a gcell, so M6
+  over a lane counts as solid however wide the corridors are. The same
+  strips as obstructions of the top itself, or in a ``COVER`` macro, are
+  counted track by track.
+- The layer just above a block's highest obstructed layer loses about half
+  its capacity over the block, and all of it when that layer is the top
+  routing layer. That is why M7 over the lanes went with M6.
+
+.. list-table:: Router resources on the placed top, 45 um spine, 25% derating
+   :header-rows: 1
+
+   * - Lane abstract
+     - M6 original / derated
+     - M7 original / derated
+   * - As written now (M1 to M5 whole, M6 with corridors)
+     - 1,784,483 / 1,201,580
+     - 1,812,779 / 1,226,092
+   * - M1 to M4 whole, M5 a 0.24 um band at the pin edge; M5 and the M6
+       strips created as obstructions of the top over each lane
+     - 4,065,378 / 2,680,729
+     - 8,508,209 / 5,746,858
+   * - No obstruction at all (reference)
+     - 9,126,423 / 6,186,629
+     - 8,508,209 / 5,746,858
+
+The second layout gives M7 over the lanes back in full and M6 its free
+tracks (about one third of the lanes' M6 plus the spine's). The lane's
+abstract would then block less on its own, so the top must create the
+lane's M5 and M6 shapes itself after its power grid and before global
+placement. Whether the detailed router keeps off the blocked tracks that
+way has not been run.
