@@ -26,7 +26,7 @@ pnr-keys:
 
 PNR_COMMON = flow/scripts/settings.tcl build/cells/views.sha256
 PNR_INPUTS_tlsrx_lane = $(PNR_COMMON) flow/tlsrx_lane/pnr.tcl
-PNR_INPUTS_tlsrx_top = $(PNR_COMMON) flow/tlsrx_top/pnr.tcl $(LANE_ABSTRACT)
+PNR_INPUTS_tlsrx_top = $(PNR_COMMON) flow/tlsrx_top/pnr.tcl $(LANE_ABSTRACT) build/tlsrx_lane/pnr/tlsrx_lane.top_obs
 PNR_DEPS_tlsrx_lane = build/cells/views.sha256 $(LANE_NETLIST)
 PNR_DEPS_tlsrx_top = build/cells/views.sha256 $(TOP_NETLIST) $(LANE_ABSTRACT)
 PNR_ENV_tlsrx_lane = LEVEL=tlsrx_lane NETLIST=$(LANE_NETLIST) SDC_FILE=$(LANE_SDC)
@@ -74,6 +74,8 @@ $(eval $(call pnr_stage,tlsrx_top,9_report,placed_report,8_dplace,$(TOP_SDC),rep
 # Written from the power grid stage, which fixes the outline, pins, grid
 # and free tracks, so the top does not rerun for a new lane placement.
 $(eval $(call pnr_stage,tlsrx_lane,abstract,lane_abstract,4_pdn,,tlsrx_lane.lef))
+
+build/tlsrx_lane/pnr/tlsrx_lane.top_obs: $(LANE_ABSTRACT)
 
 # Floorplan check
 check_floorplan = $(OPENROAD_PYTHON) scripts/checks/floorplan_check.py

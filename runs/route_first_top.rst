@@ -238,3 +238,23 @@ abstract would then block less on its own, so the top must create the
 lane's M5 and M6 shapes itself after its power grid and before global
 placement. Whether the detailed router keeps off the blocked tracks that
 way has not been run.
+
+We took the second layout into the flow. The lane's abstract stage now
+writes the abstract with M1 to M4 whole and the M5 band, and a file of the
+other M5 and M6 shapes, which the top's power grid stage creates over each
+lane (5,768 obstructions). ``make place-top`` ran through detailed
+placement with it, and the same two-round probe of the placed top, with
+nets over 1,000 pins left out, read 1,186 overflows against 2,034 with the
+old abstract::
+
+    M6         Horizontal    4065378       2680729          34.06%
+    M7         Vertical      8508209       5746858          32.46%
+    ...
+    M2             1898834        827125           43.56%             3 /  0 / 187
+    M4             1771525        831418           46.93%             3 /  0 / 380
+    M6             2680729        494380           18.44%             4 /  0 / 619
+    Total         15995503       2981621           18.64%            10 /  0 / 1186
+
+The clock tree and global route stages had not run on this placement at
+the time of writing.
+

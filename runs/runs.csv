@@ -29,3 +29,4 @@ route_first_top,tlsrx_top,global route,,,,,,,45 um spine; 30 rounds left overflo
 route_first_top,tlsrx_top,global route,,,,,,,48 um spine trial with the lane's derating; 19 of 30 rounds in 50 minutes; stopped
 route_lane_channel20_trial,tlsrx_lane,global route repair,10.8,0,7.8,0,,18596,trial checkout with 20 um SRAM channels; global-route parasitics
 route_lane_channel20_trial,tlsrx_lane,detailed route,,,,,46468,,same trial; first iteration of eight threads; stopped in the second for memory
+route_first_top,tlsrx_top,global route probe,,,,1186,,,45 um spine; lane abstract with M1 to M4 whole and the M5 band; M5 and M6 shapes as top obstructions; placed; two rounds

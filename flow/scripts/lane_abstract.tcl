@@ -11,11 +11,10 @@ set m6 [[[ord::get_db] getTech] findLayer M6]
 set bloated $pnr_dir/tlsrx_lane_bloated.lef
 write_abstract_lef -bloat_occupied_layers $bloated
 
-# M6 obstruction
-# The bloated abstract covers all of M6. We replace that with one strip over
-# the two lane tracks between each pair of free tracks, so the top sees the
-# free tracks as open. Strips give way to the supply pins, which hold both
-# tracks of their pair across the core.
+# M6 strips
+# One strip over the two lane tracks between each pair of free tracks, so
+# the top sees the free tracks as open. Strips give way to the supply pins,
+# which hold both tracks of their pair across the core.
 set supply_boxes {}
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} {
@@ -45,20 +44,41 @@ for {set free [expr {round($m6_offset * $dbu)}]} {$free + $period <= [$die yMax]
   foreach piece $pieces {
     lassign $piece left right
     if {$right > $left} {
-      lappend strips [format "     RECT  %.3f %.3f %.3f %.3f ;" \
-        [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
-        [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]]
+      lappend strips [list $left $bottom $right $top]
     }
   }
 }
 
+# Obstructions for the top
+# The global router takes a block's obstruction as blocking every gcell it
+# touches, so the strips would close M6 over the lane, and it takes half of
+# the layer above a block's highest obstructed layer as well. The abstract
+# therefore blocks M1 to M4 whole and M5 only in a band along the pin edge.
+# The rest of M5 and the M6 strips go into a file of shapes that the top
+# creates as its own obstructions over each lane, which the router counts
+# track by track.
+set band [expr {$pin_length + 0.048}]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
 set input [open $bloated]
 set text [read $input]
 close $input
-if {![regsub {(    LAYER M6 ;\n)     RECT [^\n]*\n} $text "\\1[join $strips \n]\n" text]} {
-  utl::error FLW 60 "No M6 obstruction in $bloated."
+if {![regsub {(    LAYER M5 ;\n)     RECT [^\n]*\n} $text [format "\\1     RECT  0 0 %.3f %.3f ;\n" $width $band] text]} {
+  utl::error FLW 60 "No M5 obstruction in $bloated."
+}
+if {![regsub {    LAYER M6 ;\n(     RECT [^\n]*\n)+} $text "" text]} {
+  utl::error FLW 62 "No M6 obstruction in $bloated."
 }
 set output [open $pnr_dir/tlsrx_lane.lef w]
 puts -nonewline $output $text
 close $output
-utl::info FLW 61 "[llength $strips] M6 obstruction strips, free tracks open."
+
+set output [open $pnr_dir/tlsrx_lane.top_obs w]
+puts $output [format "M5 0 %.3f %.3f %.3f" $band $width $height]
+foreach strip $strips {
+  lassign $strip left bottom right top
+  puts $output [format "M6 %.3f %.3f %.3f %.3f" [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
+    [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]]
+}
+close $output
+utl::info FLW 61 "[llength $strips] M6 obstruction strips for the top, free tracks open."

@@ -45,4 +45,39 @@ add_pdn_connect -grid lane -layers {M7 M8}
 
 pdngen
 
+# Lane obstructions
+# The lane's abstract blocks M1 to M4 and a band of M5 at its pins. Its
+# other M5 and M6 shapes come from the lane's file of shapes and are created
+# here over each lane, mirrored with the south row, after the grid, because
+# pdngen stops on obstructions in its way (PDN-0179).
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set input [open $lane_obstructions]
+set shapes [split [string trim [read $input]] \n]
+close $input
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set height [[$inst getMaster] getHeight]
+  foreach shape $shapes {
+    lassign $shape layer left bottom right top
+    set x1 [expr {[$box xMin] + round($left * $dbu)}]
+    set x2 [expr {[$box xMin] + round($right * $dbu)}]
+    if {[$inst getOrient] eq "MX"} {
+      set y1 [expr {[$box yMin] + $height - round($top * $dbu)}]
+      set y2 [expr {[$box yMin] + $height - round($bottom * $dbu)}]
+    } else {
+      set y1 [expr {[$box yMin] + round($bottom * $dbu)}]
+      set y2 [expr {[$box yMin] + round($top * $dbu)}]
+    }
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    incr count
+  }
+}
+utl::info FLW 83 "$count lane obstructions created."
+
 save_stage 4_pdn

@@ -4,6 +4,7 @@ set design tlsrx_top
 set netlist build/tlsrx_top/synth/1_synth.v
 set sdc_file constraints/tlsrx_top.sdc
 set extra_lefs {build/tlsrx_lane/pnr/tlsrx_lane.lef}
+set lane_obstructions build/tlsrx_lane/pnr/tlsrx_lane.top_obs
 set extra_libs {}
 
 # Outline
