@@ -116,7 +116,8 @@ than the trial placement's (15,755 violations after the first iteration)::
     Short                0   1176    152   5635     47   1214     39   1258     14     48
     eolKeepOut           0   2214      0   2374      0   2463      0    702      0     72
 
-Each of the first three iterations took 30 to 40 minutes. Most violations
+The next two iterations ended at 17,789 and 16,437. Each iteration took 30
+to 40 minutes. Most violations
 are M3 shorts and spacing, the vertical layer that carries the channels'
 write and read data, so the 12 um channels between the SRAM pairs are
 where the global route's estimate of capacity is too kind.

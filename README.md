@@ -28,7 +28,7 @@ the top after its clock tree (`make pictures-top-clock-tree`), both drawn by
 
 Each row names its run in `runs/runs.csv`. The bench, coverage and mutant
 figures are from commit 32ad3f1, the placed lane's from 32ad3f1, the lane's
-global route repair from 583facd and the top's from 26d0e92.
+global route repair from 583facd and the top's from 26d0e92 and ed5a0a7.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ global route repair from 583facd and the top's from 26d0e92.
 | Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20 | `signoff run --only lock,design,bench,coverage,mutants` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane +12.2 ps on global-route parasitics after repair; top -421.8 ps after its clock tree (one scan port path, placement parasitics, lanes untimed) | `route_lane_taps`, `route_first_top` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane -0.1 ps at FF on global-route parasitics; top -132.2 ps before repair | `route_lane_taps`, `route_first_top` |
-| Routing | no overflow, no DRC | lane: global route 0 overflow, detailed route not finished; top: 27,246 overflows in a two-round probe | `route_lane_taps`, `route_first_top` |
+| Routing | no overflow, no DRC | lane: global route 0 overflow, detailed route not finished (16,437 violations after five iterations); top: 1,186 overflows in a two-round probe of the placed top, 27,246 after the clock tree with the earlier abstract | `route_lane_taps`, `route_first_top` |
 | Excluded cells at any level | 0 | lane 0 after global route repair; top 0 placed | `route_lane_taps`, placed reports |
 | SLVT share, each level | at most 28% | lane 0.05% after global route repair, top under 1% placed | `route_lane_taps`, placed reports |
 | Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the netlist after global route repair; top 71 `clk` chains of at most 186 and one `ctrl_clk` chain of 55, not shifted | `route_lane_taps`, `route_first_top` |
@@ -111,11 +111,13 @@ Open:
   to 300 ps late with global-route wires, because their flops sit in two
   channels and the router takes the nets between them down to the logic
   band and back.
-- The top's global route after the clock tree overflows: the router counts
-  no capacity over the lanes, so every horizontal top net runs in the spine
-  (`runs/route_first_top.rst`). The top's detailed route, fill and final
-  stages have never run, and the `ctrl_clk` scan chain's path to its port
-  misses setup by 421.8 ps.
+- The top's global route after the clock tree has not converged. The
+  router counted no capacity over the lanes until the lane's abstract left
+  its M5 and M6 shapes to the top as obstructions (`runs/route_first_top.rst`);
+  the hand-off abstract written by `flow/scripts/lane_views.tcl` still has
+  the old form. The top's detailed route, fill and final stages have never
+  run, and the `ctrl_clk` scan chain's path to its port misses setup by
+  421.8 ps.
 - Flat timing, IR drop, clock slew, clock skew on final layouts, scan shift
   of the final netlists, and every layout, timing and deck check of the
   sign-off.
