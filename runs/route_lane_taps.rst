@@ -117,10 +117,24 @@ than the trial placement's (15,755 violations after the first iteration)::
     eolKeepOut           0   2214      0   2374      0   2463      0    702      0     72
 
 The next two iterations ended at 17,789 and 16,437. Each iteration took 30
-to 40 minutes. Most violations
-are M3 shorts and spacing, the vertical layer that carries the channels'
-write and read data, so the 12 um channels between the SRAM pairs are
-where the global route's estimate of capacity is too kind.
+to 40 minutes. The report of the
+sixth iteration (15,832 violations) puts 15,560 of them between x = 80 and
+100 um above the logic band, that is in the channel of pair 1 (banks 1 and
+5), mostly M3 shorts along the pin edge of bank 1 at x = 88.4 um::
+
+    violation type: Short
+        srcs: net:u_staging/g_bank\[1\].data_q\[13\] net:u_staging/read_data\[234\]
+        bbox = (88.3800, 78.3310) - (88.3980, 78.3680) on Layer M3
+
+    nets most often named: g_channel[*].u_read.d 1,803, VSS 1,015, VDD 916,
+    read_data 607, cipher_data 559, g_bank[*].data_q 545
+
+That channel also holds most of the write buffer's flops, and its M2 and M3
+guides were the densest of the four channels (2,000 to 2,400 M2 guides in
+each 10 um bin, against 1,600 to 1,900 in the channel of pair 2). The other
+channels and the logic band route. The next step is to keep the write
+buffer and the ingress copy out of that channel, or to spread them over the
+four, before widening anything.
 
 We tried 20 um channels in place of 12 (the gaps between pairs shrink from
 24.7 to 14 um) in a trial checkout, through the same stages. Global route

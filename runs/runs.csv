@@ -31,3 +31,4 @@ route_lane_channel20_trial,tlsrx_lane,global route repair,10.8,0,7.8,0,,18596,tr
 route_lane_channel20_trial,tlsrx_lane,detailed route,,,,,46468,,same trial; first iteration of eight threads; stopped in the second for memory
 route_first_top,tlsrx_top,global route probe,,,,1186,,,45 um spine; lane abstract with M1 to M4 whole and the M5 band; M5 and M6 shapes as top obstructions; placed; two rounds
 route_lane_taps,tlsrx_lane,detailed route,,,,,16437,,make route-lane at 583facd; after five iterations on four threads; not finished
+route_lane_taps,tlsrx_lane,detailed route,,,,,15832,,make route-lane at 583facd; after six iterations; 15560 of them in the channel of pair 1; not finished

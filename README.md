@@ -36,7 +36,7 @@ global route repair from 583facd and the top's from 26d0e92 and ed5a0a7.
 | Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20 | `signoff run --only lock,design,bench,coverage,mutants` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane +12.2 ps on global-route parasitics after repair; top -421.8 ps after its clock tree (one scan port path, placement parasitics, lanes untimed) | `route_lane_taps`, `route_first_top` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane -0.1 ps at FF on global-route parasitics; top -132.2 ps before repair | `route_lane_taps`, `route_first_top` |
-| Routing | no overflow, no DRC | lane: global route 0 overflow, detailed route not finished (16,437 violations after five iterations); top: 1,186 overflows in a two-round probe of the placed top, 27,246 after the clock tree with the earlier abstract | `route_lane_taps`, `route_first_top` |
+| Routing | no overflow, no DRC | lane: global route 0 overflow, detailed route not finished (15,832 violations after six iterations, almost all in one SRAM channel); top: 1,186 overflows in a two-round probe of the placed top, 27,246 after the clock tree with the earlier abstract | `route_lane_taps`, `route_first_top` |
 | Excluded cells at any level | 0 | lane 0 after global route repair; top 0 placed | `route_lane_taps`, placed reports |
 | SLVT share, each level | at most 28% | lane 0.05% after global route repair, top under 1% placed | `route_lane_taps`, placed reports |
 | Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the netlist after global route repair; top 71 `clk` chains of at most 186 and one `ctrl_clk` chain of 55, not shifted | `route_lane_taps`, `route_first_top` |
