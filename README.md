@@ -105,8 +105,9 @@ Closed:
 
 Open:
 - The lane's detailed route, fill, GDS, views and sign-off run. Its first
-  detailed route of the committed flow kept 25,222 violations after three
-  iterations, mostly M3 shorts in the SRAM channels.
+  detailed route of the committed flow kept 15,832 violations after six
+  iterations, 15,560 of them M3 shorts and spacing in the channel of SRAM
+  pair 1, which also holds most of the write buffer's flops.
 - The lane's gated trees for the write buffer and the ingress copy arrive up
   to 300 ps late with global-route wires, because their flops sit in two
   channels and the router takes the nets between them down to the logic
