@@ -1,7 +1,7 @@
 # Detailed route
 
 source flow/scripts/route_settings.tcl
-load_corners 11_repair
+load_corners $droute_source
 read_routed_timing
 
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/maze.log \

@@ -7,6 +7,10 @@ if {[info exists ::env(FINAL_SOURCE)]} {
 }
 load_corners $source_stage
 read_routed_timing
+if {$level eq "tlsrx_top"} {
+  # The kit gives M8 and M9, the top's power mesh, no resistance.
+  set_top_metal_rc
+}
 
 global_connect
 save_stage final
@@ -27,18 +31,31 @@ write_verilog -remove_cells $physical $pnr_dir/final.v
 # KLayout reads the DEF with the platform's layer map and keeps every cell
 # as an instance of the kit's layout. The technology file lists the LEFs
 # relative to the DEF's folder, which is why it is written next to it. The
-# staging SRAM has no layout and stays an empty cell.
+# staging SRAM has no layout and stays an empty cell. At the top the lane's
+# routed layout is merged once it exists; until then the lanes are empty
+# cells too, and the stage log says so.
 set klayout_tech $pnr_dir/final.lyt
 exec python3 $flow_home/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt --output $klayout_tech \
-  --lef-files $tech_lef {*}$cell_lefs $sram_lef --reference-dir $pnr_dir
-set cell_gds {}
+  --lef-files $tech_lef {*}$cell_lefs $sram_lef {*}$extra_lefs --reference-dir $pnr_dir
+set layouts {}
 foreach vt {L R SL} {
-  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+  lappend layouts $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
-set ::env(GDS_ALLOW_EMPTY) "$sram_master"
+set empty_cells $sram_master
+if {$level eq "tlsrx_top"} {
+  set lane_gds build/tlsrx_lane/pnr/final.gds
+  if {[file exists $lane_gds]} {
+    lappend layouts $lane_gds
+    utl::info FLW 260 "Lane layout from $lane_gds."
+  } else {
+    append empty_cells "|$lane_master"
+    utl::warn FLW 261 "No $lane_gds yet: the lanes are empty cells in the GDS."
+  }
+}
+set ::env(GDS_ALLOW_EMPTY) "^($empty_cells)\$"
 exec klayout -zz -rd design_name=$design -rd in_def=$pnr_dir/final.def \
-  -rd in_files=[join $cell_gds] -rd seal_file= -rd out_file=$pnr_dir/final.gds \
+  -rd in_files=[join $layouts] -rd seal_file= -rd out_file=$pnr_dir/final.gds \
   -rd tech_file=$klayout_tech -rd layer_map= \
   -r $flow_home/util/def2stream.py >@ stdout 2>@ stderr
 
@@ -68,3 +85,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 report_design_area
 report_cell_usage
+
+# Static drop of each supply at the top
+# The sign-off feeds the grid at the bump array of its configuration. This
+# first look feeds it over the whole M9 mesh, so it reads low.
+if {$level eq "tlsrx_top"} {
+  foreach net {VDD VSS} {
+    if {[catch {analyze_power_grid -net $net -corner slow} message]} {
+      utl::warn FLW 262 "No drop analysis of $net: $message"
+    }
+  }
+}

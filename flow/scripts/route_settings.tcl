@@ -95,3 +95,11 @@ proc report_corner_slack {stage} {
       [sta::worst_slack -min -corner $name] [sta::total_negative_slack -min -corner $name]]
   }
 }
+
+# Level settings
+# Detailed routing starts from the level's last global route stage. The
+# top adds its clock tree, scan, lane view and power settings.
+set droute_source 11_repair
+if {$level eq "tlsrx_top"} {
+  source flow/scripts/top_route_settings.tcl
+}

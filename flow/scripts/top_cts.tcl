@@ -1,6 +1,6 @@
 # Top clock trees, scan chains and repair at both corners
 
-source flow/scripts/top_route_settings.tcl
+source flow/scripts/route_settings.tcl
 load_corners 8_dplace
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

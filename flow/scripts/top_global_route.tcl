@@ -1,6 +1,6 @@
 # Top global route and repair on its parasitics
 
-source flow/scripts/top_route_settings.tcl
+source flow/scripts/route_settings.tcl
 load_corners 10_cts
 read_routed_timing
 set_dont_use $dont_use_cells

@@ -1,6 +1,8 @@
 # Top settings from the clock tree to the final database
+# Sourced by route_settings.tcl, whose settings these add to.
 
-source flow/scripts/route_settings.tcl
+# Detailed routing starts from the global route stage, which repairs too.
+set droute_source 11_groute
 
 # Clock trees
 # A lane's own tree adds about 350 ps at the slow corner from its clk pin
