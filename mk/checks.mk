@@ -217,3 +217,7 @@ check-cases:
 	  $(call clock_tree_case,skew,$(CLOCK_TREE_SKEW_LIMIT)),fail,CLOCK_TREE FAIL tiny_tree slow: clk skew [0-9.]+ ps over $(CLOCK_TREE_SKEW_LIMIT) ps)
 	$(call expect,clock_tree_balance,$(call clock_tree_case,balance,500,\
 	  CLOCK_TREE_LANE=fakeram_256x128 CLOCK_TREE_LANE_INSERTION=$(CASES)/clock_tree/lane_insertion.txt),fail,CLOCK_TREE FAIL tiny_tree slow: clk at sram/clk: lane registers at [0-9.]+ ps)
+	$(call expect,free_tracks_on,$(PYTHON) $(CHECKS)/free_tracks.py $(CASES)/free_tracks/on_free_track.def 0.016 0.064 3,\
+	  fail,FREE_TRACKS FAIL 1 of 5 M6 shapes)
+	$(call expect,free_tracks_off,$(PYTHON) $(CHECKS)/free_tracks.py $(CASES)/free_tracks/off_free_tracks.def 0.016 0.064 3,\
+	  pass,FREE_TRACKS PASS 5 M6 shapes)

@@ -87,6 +87,18 @@ for {set pair 0} {$pair < 3} {incr pair} {
   }
 }
 
+# Channel density
+# The placer drew the write buffer's and ingress copy's registers and the
+# banks' write-data selects into the middle pairs' channels, up to two
+# thirds full, and the detailed router could not reach the banks' pins
+# there. A partial blockage holds each channel to a share of its sites.
+for {set pair 0} {$pair < 4} {incr pair} {
+  set west [lindex $banks $pair 1]
+  set left [[$west getBBox] xMax]
+  set blockage [odb::dbBlockage_create $block $left $y [expr {$left + $channel}] [$core yMax]]
+  $blockage setMaxDensity $channel_density
+}
+
 foreach entry $banks {
   set inst [lindex $entry 1]
   $inst setPlacementStatus LOCKED
@@ -94,7 +106,7 @@ foreach entry $banks {
   utl::info FLW 32 [format "Bank %d %s at (%.3f %.3f) %s" [lindex $entry 0] [$inst getName] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
 }
-utl::info FLW 33 [format "Channels %.3f um, gaps between pairs %.3f um, kept free of cells" \
-  [expr {double($channel) / $dbu}] [expr {double($gap) / $dbu}]]
+utl::info FLW 33 [format "Channels %.3f um at most %.0f%% filled, gaps between pairs %.3f um kept free of cells" \
+  [expr {double($channel) / $dbu}] $channel_density [expr {double($gap) / $dbu}]]
 
 save_stage 3_macros

@@ -43,10 +43,6 @@ if {$view ne "abstract"} {
 
 load_corners final {slow}
 read_routed_timing
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set m6 [[[ord::get_db] getTech] findLayer M6]
 
 # Netlist, parasitics, layout and constraints
 file copy -force $pnr_dir/final.v $view_dir/$design.v
@@ -55,82 +51,10 @@ file copy -force $pnr_dir/final.gds $view_dir/$design.gds
 write_sdc -no_timestamp $view_dir/$design.sdc
 
 # Abstract
-# Every routed layer is blocked whole, except M6. There the obstruction
-# leaves a corridor around each free track, a track's width of wire with its
-# spacing on both sides, so the top sees the free tracks as gaps. The lane's
-# supply straps are pins, which block their own tracks.
-set bloated $view_dir/${design}_bloated.lef
-write_abstract_lef -bloat_occupied_layers $bloated
-
-set free_tracks {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $m6} {
-    lappend free_tracks [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-}
-if {[llength $free_tracks] == 0} {
-  utl::error FLW 151 "$design has no free M6 tracks."
-}
-set free_tracks [lsort -integer $free_tracks]
-
-set supply_boxes {}
-foreach term [$block getBTerms] {
-  if {[$term getSigType] in {POWER GROUND}} {
-    foreach pin [$term getBPins] {
-      foreach box [$pin getBoxes] {
-        if {[$box getTechLayer] eq $m6} {
-          lappend supply_boxes [list [$box yMin] [$box yMax]]
-        }
-      }
-    }
-  }
-}
-
-set corridor [expr {round($m6_pitch * $dbu) - [$m6 getWidth] / 2}]
-set spacing [$m6 getSpacing]
-set bottom [$die yMin]
-set strips {}
-foreach track [concat $free_tracks [list [expr {[$die yMax] + $corridor}]]] {
-  set top [expr {$track - $corridor}]
-  set pieces [list [list $bottom $top]]
-  foreach box $supply_boxes {
-    lassign $box low high
-    set cut {}
-    foreach piece $pieces {
-      lassign $piece from to
-      if {$high + $spacing <= $from || $low - $spacing >= $to} {
-        lappend cut $piece
-        continue
-      }
-      if {$low - $spacing > $from} {
-        lappend cut [list $from [expr {$low - $spacing}]]
-      }
-      if {$high + $spacing < $to} {
-        lappend cut [list [expr {$high + $spacing}] $to]
-      }
-    }
-    set pieces $cut
-  }
-  foreach piece $pieces {
-    lassign $piece from to
-    if {$to > $from} {
-      lappend strips [format "     RECT  %.3f %.3f %.3f %.3f ;" \
-        [expr {double([$die xMin]) / $dbu}] [expr {double($from) / $dbu}] \
-        [expr {double([$die xMax]) / $dbu}] [expr {double($to) / $dbu}]]
-    }
-  }
-  set bottom [expr {$track + $corridor}]
-}
-
-set input [open $bloated]
-set text [read $input]
-close $input
-if {![regsub {(    LAYER M6 ;\n)     RECT [^\n]*\n} $text "\\1[join $strips \n]\n" text]} {
-  utl::error FLW 152 "No M6 obstruction in $bloated."
-}
-set output [open $view_dir/$design.lef w]
-puts -nonewline $output $text
-close $output
-file delete $bloated
-utl::info FLW 153 "[llength $free_tracks] free M6 tracks left open in $view_dir/$design.lef"
+# The floorplan's abstract and its file of top obstructions stand for the
+# routed lane too, because outline, pins, grid and free tracks are fixed
+# at the power grid stage. The routed lane must still keep every M6 wire
+# off the free tracks, which the top's buses take.
+file copy -force $pnr_dir/tlsrx_lane.lef $view_dir/$design.lef
+file copy -force $pnr_dir/tlsrx_lane.top_obs $view_dir/$design.top_obs
+exec python3 scripts/checks/free_tracks.py $pnr_dir/final.def $m6_offset $m6_pitch $m6_free_period >@ stdout

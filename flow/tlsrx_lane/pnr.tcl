@@ -14,6 +14,7 @@ set core_margin 1.08
 # Staging SRAMs
 # Each pair faces its pins into a shared channel for both banks' registers.
 set sram_channel 12.0
+set channel_density 65
 set macro_halo 1.0
 
 # Pins
