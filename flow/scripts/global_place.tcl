@@ -19,6 +19,16 @@ if {$place_routability} {
 }
 global_placement {*}$place_options
 
+# Partial blockages
+# The detailed placer takes a partial blockage as a hard one and would push
+# every cell out of it, so they are removed once the cells have their spread.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Scan port paths of the top
 # Each lane chain has a register next to its scan_in pin and one next to its
 # scan_out pin. The lanes have no timing view here, so the placer sees only
@@ -27,7 +37,6 @@ global_placement {*}$place_options
 # inverter, register) is moved to the spine's end on the pin's side, at the
 # row nearest the pin, and detailed placement legalizes them. Moving the
 # register alone left its inverter and buffer behind and made it worse.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set spine_low {}
