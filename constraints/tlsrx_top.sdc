@@ -68,10 +68,25 @@ set_output_delay {*}$core -max 424 $cpl_outputs
 set_output_delay {*}$core -min 0 $cpl_outputs
 
 # Resets and scan
-set core_inputs [get_ports {rst_n scan_en scan_in*}]
+# The ctrl_clk flops form the top's first chain (bit 288), so that chain's
+# ports take ctrl_clk and every other scan port clk.
+proc scan_ports {pattern clock_chain} {
+  set ports {}
+  foreach port [get_ports $pattern] {
+    if {[get_full_name $port] ne $clock_chain} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+set core_inputs [concat [get_ports {rst_n scan_en}] [scan_ports scan_in* {scan_in[288]}]]
 set_input_delay {*}$core -max 472 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set_input_delay {*}$control -max 472 [get_ports ctrl_rst_n]
-set_input_delay {*}$control -min 0 [get_ports ctrl_rst_n]
-set_output_delay {*}$core -max 472 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set control_inputs [get_ports {ctrl_rst_n scan_in[288]}]
+set_input_delay {*}$control -max 472 $control_inputs
+set_input_delay {*}$control -min 0 $control_inputs
+set core_scan_outputs [scan_ports scan_out* {scan_out[288]}]
+set_output_delay {*}$core -max 472 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$control -max 472 [get_ports {scan_out[288]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[288]}]

@@ -33,18 +33,33 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set control [at_mean_arrival ctrl_clk]
 
+# Scan ports by chain
+# The ctrl_clk flops form the top's first chain (bit 288), so that chain's
+# ports take ctrl_clk and every other scan port clk.
+proc scan_ports {pattern clock_chain} {
+  set ports {}
+  foreach port [get_ports $pattern] {
+    if {[get_full_name $port] ne $clock_chain} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
 # Ports of the core clock
-set core_inputs [get_ports -filter "direction == input" {rx_* wr_* cpl_* rst_n scan_en scan_in*}]
+set core_inputs [concat [get_ports -filter "direction == input" {rx_* wr_* cpl_* rst_n scan_en}] \
+  [scan_ports scan_in* {scan_in[288]}]]
 set_input_delay {*}$core -max 2500 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports -filter "direction == output" {rx_* wr_* cpl_* scan_out*}]
+set core_outputs [concat [get_ports -filter "direction == output" {rx_* wr_* cpl_*}] \
+  [scan_ports scan_out* {scan_out[288]}]]
 set_output_delay {*}$core -max 2500 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Ports of the control clock
-set control_inputs [get_ports -filter "direction == input" {axil_* ctrl_rst_n}]
+set control_inputs [get_ports -filter "direction == input" {axil_* ctrl_rst_n scan_in[288]}]
 set_input_delay {*}$control -max 2500 $control_inputs
 set_input_delay {*}$control -min 0 $control_inputs
-set control_outputs [get_ports -filter "direction == output" axil_*]
+set control_outputs [get_ports -filter "direction == output" {axil_* scan_out[288]}]
 set_output_delay {*}$control -max 2500 $control_outputs
 set_output_delay {*}$control -min 0 $control_outputs

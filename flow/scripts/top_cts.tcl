@@ -44,9 +44,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree is built without non-default rules. With double spacing on the
+# roots, global routing in the spine's crowded east end dropped the rule of
+# one clock net at a time (GRT-0273) and began its rounds again each time,
+# so the stage never ended.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets \
-  -dont_use_dummy_load -balance_levels
+  -dont_use_dummy_load -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

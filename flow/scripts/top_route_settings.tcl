@@ -24,8 +24,13 @@ set scan_repeater BUFx4_ASAP7_75t_L
 set scan_repeater_spacing 150.0
 
 # Global routing
-# The spine's height was judged at these adjustments.
-set top_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The router's gcells are 0.57 um, and it rounds each gcell's derated
+# capacity down, so any adjustment on M6 takes one of the three free tracks
+# over a lane (0.05 still cut M6 by 25%). M6 and M7 carry no pins and no
+# straps in the spine, so they get none. M4 and M5 take the lane's 0.15.
+# With 0.25 on all six, the tree's database kept 7,170 overflows after
+# three rounds, all horizontal in the spine between x = 800 and 950 um.
+set top_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.0 M7 0.0}
 
 # Lane timing views
 # Each corner takes the lane's view of its own corner once the lane's views
