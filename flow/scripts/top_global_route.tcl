@@ -36,7 +36,8 @@ proc stop_on_overflow {file} {
 }
 
 pin_access
-file delete $report_dir/congestion.rpt $report_dir/congestion_repair_design.rpt $report_dir/congestion_repair_timing.rpt
+file delete $report_dir/congestion.rpt $report_dir/congestion_repair_design.rpt $report_dir/congestion_repair_setup.rpt \
+  $report_dir/congestion_repair_timing.rpt
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion.rpt
 stop_on_overflow $report_dir/congestion.rpt
@@ -51,11 +52,22 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 stop_on_overflow $report_dir/congestion_repair_design.rpt
 
 # Timing repair
+# Setup goes first and alone, and each repair is bounded. With setup and
+# hold together, repair ran over 1,000 iterations with its worst slack
+# swinging between -82 and -293 ps in the completion queue.
 estimate_parasitics -global_routing
-# Hold is repaired here first, and its buffers may take up to half the
-# cell count, where the default of a fifth ran out at the clock tree stage.
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -repair_tns 100 -max_buffer_percent 50 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_setup.rpt
+stop_on_overflow $report_dir/congestion_repair_setup.rpt
+report_corner_slack "After setup repair"
+
+# Hold buffers may take up to half the cell count, where the default of a
+# fifth ran out at the clock tree stage.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow_setup_violations \
+  -repair_tns 100 -max_buffer_percent 50 -max_iterations 1000 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt
