@@ -4,8 +4,13 @@ source flow/scripts/route_settings.tcl
 load_corners $droute_source
 read_routed_timing
 
+# First pass to GDS
+# The lane's channels took the router 40 minutes an iteration on four
+# threads, so this pass stops after four iterations on eight and keeps the
+# violations left, which the stage reports and sign-off counts.
+set_thread_count 8
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/maze.log \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter 4 -drc_report_iter_step 1 -verbose 1
 
 check_antennas -report_file $report_dir/antennas_detail_route.rpt
 if {![design_is_routed -verbose]} {

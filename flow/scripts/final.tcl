@@ -38,6 +38,18 @@ set klayout_tech $pnr_dir/final.lyt
 exec python3 $flow_home/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt --output $klayout_tech \
   --lef-files $tech_lef {*}$cell_lefs $sram_lef {*}$extra_lefs --reference-dir $pnr_dir
+
+# KLayout also reads every LEF next to the DEF unless told not to, and the
+# lane's abstract there defines a second tlsrx_lane.
+set input [open $klayout_tech]
+set tech [read $input]
+close $input
+if {![regsub {<lefdef>} $tech "<lefdef>\n   <read-lef-with-def>false</read-lef-with-def>" tech]} {
+  utl::error FLW 142 "No lefdef section in $klayout_tech."
+}
+set output [open $klayout_tech w]
+puts -nonewline $output $tech
+close $output
 set layouts {}
 foreach vt {L R SL} {
   lappend layouts $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds

@@ -1,0 +1,92 @@
+Lane: SRAM channels held to a share of their sites
+==================================================
+
+The detailed route of ``route_lane_taps`` kept 15,832 violations after six
+iterations, and 15,560 of them lay in one place: x 80 to 100 um above the
+logic band, the channel of SRAM pair 1 (banks 1 and 5), mostly M3 shorts
+along bank 1's pin edge. The other three channels routed.
+
+Cause
+-----
+
+We counted the cells of each channel on the repaired database of that run
+(``11_repair``, cells whose origin lies in the channel above the SRAMs'
+lower edge, 1,008 um2 of channel each)::
+
+    channel   cell area   of which
+    pair 0    216.8 um2   bank data registers 93.3, read registers 19.0
+    pair 1    553.4 um2   write-data selects 187.5, ingress copy 52.9, write buffer 32.1
+    pair 2    420.3 um2   write-data selects 174.1, write buffer 14.6
+    pair 3    249.3 um2   bank data registers 93.3, read registers 31.0
+
+The write buffer and the ingress copy feed all eight banks' write data, so
+the placer put their registers and the repair buffers of their fan-out in
+the middle channels, where they joined the banks' own write-data selects.
+Each channel also takes both banks' pin edges (128-bit write data, read
+data and mask of two 256 x 128 SRAMs), and pair 1's channel had no room
+left for the router to reach them.
+
+Fix
+---
+
+``lane_macros.tcl`` puts a partial placement blockage over each channel,
+and ``global_place.tcl`` removes it after global placement, because the
+detailed placer takes a partial blockage as a hard one. We judged the
+share by global placement alone (probes on ``5_scan``, same options as the
+flow)::
+
+    max density   pair 1 cells   pair 2 cells   worst slack   placement area
+    30 %          73.0 um2       73.9 um2       -250.5 ps     +23.3 %
+    55 %          202.7          179.3          -3.5          +25.8
+    65 %          295.4          258.9          +102.7        +15.5
+    75 %          341.3          289.9          +98.4         +12.1
+    none          427.8          356.9          +86.9         +7.0
+
+At 30 % the banks' registers left the channels and timing fell apart. 65 %
+kept the best slack, and the flow takes it (``channel_density``).
+
+Result
+------
+
+``make route-lane`` at this change ran through repair; the global route
+took 19 minutes, against about 7 before, and ended with 0 overflow::
+
+    M2              574025        213007           37.11%             0 /  0 /  0
+    M3              764885        283651           37.08%             0 /  0 /  0
+    M4              673065        233290           34.66%             0 /  0 /  0
+    Total          3238982       1057702           32.66%             0 /  0 /  0
+
+After repair the channels held 194.3, 384.2, 341.3 and 223.0 um2 (pair 0
+to 3), setup was +20.2 ps at SS and hold +7.4 ps at FF on global-route
+parasitics, with 738 hold buffers and 18,525 um2 of cells (55 %).
+
+Detailed route
+--------------
+
+The first iteration of the detailed router then left 41,890 violations,
+against 51,429 before, and the second 16,491, against 27,856. On four
+threads an iteration took 40 minutes, so the stage now stops after four
+iterations on eight threads and keeps what is left for this first pass to
+GDS. After the second iteration the violations lay here::
+
+    place                          violations
+    channel of pair 1              5,510
+    logic band, x 75 to 175 um     7,830
+    channel of pair 2              1,009
+    logic band elsewhere           1,265
+    channels of pairs 0 and 3      94 and 0
+
+Pair 1's channel is still the worst, and the middle of the logic band,
+which took the cells that left the channels, has become the second.
+
+Fences tried
+------------
+
+The channels' own cells are 533 a pair: both banks' row and data registers
+and clock gates, and the read registers with their selects. We tried to
+keep every other cell out of the channels with an exclusive region for
+each channel holding those cells. Global placement diverged with every
+option set (GPL-0305, the regions' overflow fixed at 2.585 from the first
+iteration), and detailed placement of the 65 % placement with the regions
+added ran more than 15 minutes without ending, as it did with the partial
+blockages left in. Neither went into the flow.
