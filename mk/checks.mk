@@ -15,10 +15,10 @@ LANE_FINAL_ODB ?= build/tlsrx_lane/pnr/final.odb
 TOP_FINAL_ODB ?= build/tlsrx_top/pnr/final.odb
 LANE_FINAL_NETLIST ?= build/tlsrx_lane/pnr/final.v
 TOP_FINAL_NETLIST ?= build/tlsrx_top/pnr/final.v
-LANE_SPEF_slow ?= build/signoff/tlsrx_lane/parasitics/slow.spef
-LANE_SPEF_fast ?= build/signoff/tlsrx_lane/parasitics/fast.spef
-TOP_SPEF_slow ?= build/signoff/tlsrx_top/parasitics/slow.spef
-TOP_SPEF_fast ?= build/signoff/tlsrx_top/parasitics/fast.spef
+LANE_SPEF_slow ?= build/signoff/tlsrx_lane/parasitics/SS.spef
+LANE_SPEF_fast ?= build/signoff/tlsrx_lane/parasitics/FF.spef
+TOP_SPEF_slow ?= build/signoff/tlsrx_top/parasitics/SS.spef
+TOP_SPEF_fast ?= build/signoff/tlsrx_top/parasitics/FF.spef
 LANE_LIB_slow ?= build/tlsrx_lane/views/tlsrx_lane_slow.lib
 LANE_LIB_fast ?= build/tlsrx_lane/views/tlsrx_lane_fast.lib
 

@@ -1,6 +1,6 @@
 # Layout pictures for the README (doc/images), made from the saved databases
 
-.PHONY: pictures
+.PHONY: pictures pictures-lane-routed
 
 PICTURE_STAGE_tlsrx_lane ?= pnr/8_dplace
 
@@ -9,3 +9,10 @@ pictures:
 	LEVEL=tlsrx_lane STAGE=$(PICTURE_STAGE_tlsrx_lane) PICTURE=build/pictures/tlsrx_lane.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_init -exit flow/scripts/layout_picture.tcl > build/pictures/tlsrx_lane.log 2>&1
 	convert build/pictures/tlsrx_lane.png -resize 900x -colors 16 doc/images/tlsrx_lane_placed.png
+
+# The routed lane with its wires
+pictures-lane-routed: build/tlsrx_lane/pnr/final.odb
+	@mkdir -p build/pictures
+	LEVEL=tlsrx_lane STAGE=pnr/final WIRES=1 PICTURE=build/pictures/tlsrx_lane_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit flow/scripts/layout_picture.tcl > build/pictures/tlsrx_lane_routed.log 2>&1
+	convert build/pictures/tlsrx_lane_routed.png -resize 900x -colors 64 doc/images/tlsrx_lane_routed.png

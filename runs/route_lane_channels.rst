@@ -90,3 +90,67 @@ option set (GPL-0305, the regions' overflow fixed at 2.585 from the first
 iteration), and detailed placement of the 65 % placement with the regions
 added ran more than 15 minutes without ending, as it did with the partial
 blockages left in. Neither went into the flow.
+
+First pass to GDS and sign-off
+------------------------------
+
+``make route-lane views-lane`` at commit 3b6f7b5 carried that placement to
+GDS and the hand-off views. The detailed route went 41,890, 16,491, 13,570,
+6,404 and 5,553 violations in its five iterations; the fourth report puts
+4,214 of the 5,553 in pair 1's channel, mostly at y 45 to 70 um, where the
+read data pins of both banks sit, and 813 in the logic band under it. The
+read registers of every channel ended in the logic band (channel 1's spread
+from x 63 to 157 um), so all 256 read data nets of a pair leave its
+channel. The abstract check found no M6 shape on the 692 free tracks::
+
+    FREE_TRACKS PASS 42960 M6 shapes, none on the 692 free tracks
+
+``signoff run signoff/tlsrx_lane.toml -j 8 --record`` on that layout then
+ran every check::
+
+    SIGNOFF FAIL tlsrx_lane (not signed off): 9 passed; failed: equiv, rtl, crossings, placement, macros, grid, antenna, corners, parasitics, goals, record; open: gatesim, structure, routing, power, ir, drc, lvs, slack, clocks, electrical
+
+Every check in the failed list passed its items and failed only on its
+own pending row, which is now removed. The open ones, with the run's own
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -31.3 ps at SS (2 endpoints), hold -8.0 ps at FF (88 endpoints, bank data registers to their SRAM's write data)
+   * - routing
+     - 5,478 markers of the router's checker, 1,915 shorts in the trace
+   * - lvs, drc
+     - 48 shorts; 202 markers of non-stock rules in the 73 windows the deck ran
+   * - clocks
+     - clock slew 401.8 ps at TT against 60 at 37 pins, port register skew 93.9 ps against 47.2, both on the ingress copy's gated tree
+   * - electrical
+     - 125 pins over the 0.32 ns slew limit at SS
+   * - gatesim
+     - every run fails at time 0 with registers started at one (below)
+   * - structure, power, ir
+     - configuration faults: ``res_verdict[2]`` is constant by design and is now listed, and the workload named its run without the seed
+
+The gate-level runs with registers started at one stop at the first clock
+edge on an assertion of the top's completion queue, which is guarded by
+the top's pipelined reset. That reset reads deasserted until the reset
+input has passed the pipe, so the assertion sees state that was never
+reset. The RTL runs and the gate-level runs from three random starting
+states show no error. The fix
+(assertions that wait for a first reset) changes the RTL and was not made
+in this pass.
+
+The project's own checks on the same layout: the cell report passed
+(51,615 logic cells, 0 excluded, SLVT 0.07 %), the scan shift passed (36
+chains, 7,903 flops, longest 220), and the clock tree check failed with
+154.6 ps of register skew at SS and 120.1 ps at FF against 60.
+
+The next fix is therefore for the read side: keep each channel's read
+registers and selects in the channel, at the height of their pins, and the
+write buffer's and ingress copy's registers out of it. A probe of that
+placement (registers locked in the channels during global placement, the
+others moved to the band after it) gave +81.5 ps after detailed placement;
+its route had not finished at the time of writing.

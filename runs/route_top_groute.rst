@@ -51,7 +51,7 @@ rounds and 21 minutes. Setup repair after it stalled for 12 minutes at
 -292.0 ps on ``scan_out[288]``: that port belongs to the ctrl_clk chain, and
 the SDC timed every scan port against clk. The chain's two ports now take
 ctrl_clk in both modes, which gave +1,187.7 ps on that port on the same
-tree. ``make route-top`` at commit 432503c then gave +7.3 ps setup at SS
+tree. ``make route-top`` at commit 432503c gave +7.3 ps setup at SS
 and -170.8 ps hold after the clock tree stage, against -421.8 ps before.
 
 Not yet known: whether the detailed router finds M6 in the spine's east

@@ -32,3 +32,9 @@ route_lane_channel20_trial,tlsrx_lane,detailed route,,,,,46468,,same trial; firs
 route_first_top,tlsrx_top,global route probe,,,,1186,,,45 um spine; lane abstract with M1 to M4 whole and the M5 band; M5 and M6 shapes as top obstructions; placed; two rounds
 route_lane_taps,tlsrx_lane,detailed route,,,,,16437,,make route-lane at 583facd; after five iterations on four threads; not finished
 route_lane_taps,tlsrx_lane,detailed route,,,,,15832,,make route-lane at 583facd; after six iterations; 15560 of them in the channel of pair 1; not finished
+gp_channel_density,tlsrx_lane,global placement probe,102.7,0,,,,,channels held to 65% by partial blockages; pair 1 channel 295.4 um2 of cells against 427.8 without; probes at 30 55 75 100% in route_lane_channels
+route_lane_channels,tlsrx_lane,global route repair,20.2,0,7.4,0,,18525,make route-lane at fd98cd7; 738 hold buffers; global-route parasitics; hold at FF
+route_lane_channels,tlsrx_lane,detailed route,,,,,5553,,make route-lane at 3b6f7b5; five iterations on eight threads (41890 16491 13570 6404 5553); 4214 in the channel of pair 1
+route_lane_channels,tlsrx_lane,final,-31.3,-62.6,-8.0,,5553,18525,make route-lane at 3b6f7b5; flow extraction; hold at FF
+signoff_lane_first,tlsrx_lane,sign-off,-31.3,-62.6,-8.0,,5478,,signoff run at 3b6f7b5; SIGNOFF FAIL; router checker 5478 markers; 1915 trace shorts; 48 LVS shorts; 202 DRC markers in 73 of 364 windows
+route_top_groute,tlsrx_top,global route,-146.9,-24670.9,-302.2,0,,,make route-top at 465054d; after setup repair; hold before its repair; lanes untimed

@@ -37,6 +37,13 @@ output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# The lane decides only pass, tag error and unsynced (codes 0 to 2). Write
+# error and bad descriptor (3 and 4) are set at the top.
+[[allow]]
+what = "constant_output"
+names = ["res_verdict[2]"]
+reason = "the lane's verdicts are codes 0 to 2, so bit 2 is always 0; codes 3 and 4 come from the top"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -44,4 +51,4 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=12"

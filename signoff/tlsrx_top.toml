@@ -34,7 +34,7 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=12"
 # Bump array: each rail's bumps 50 um apart, the two rails' grids half a
 # pitch apart both ways, 16 um pads. A bump feeds the M9 straps of its rail
 # under its pad at three points each. flow/tlsrx_top/bumps.py writes these

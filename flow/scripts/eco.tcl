@@ -12,8 +12,8 @@ set_dont_use $dont_use_cells
 # Parasitics
 # Sign-off's own extraction is preferred when it is there, one file a
 # corner. The flow's extraction of the start stands in otherwise.
-foreach corner {slow fast} {
-  set spef build/signoff/$level/parasitics/$corner.spef
+foreach {corner signoff_corner} {slow SS fast FF} {
+  set spef build/signoff/$level/parasitics/$signoff_corner.spef
   if {![file exists $spef]} {
     set spef [file rootname $start].spef
   }

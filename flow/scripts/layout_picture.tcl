@@ -10,6 +10,8 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 
-# Cells and macros only, without wires
-gui::set_display_controls "Layers/*" visible false
+# Cells and macros only, unless the wires are asked for
+if {![info exists ::env(WIRES)]} {
+  gui::set_display_controls "Layers/*" visible false
+}
 save_image -resolution 0.15 -area [list 0 0 $width $height] $picture

@@ -10,39 +10,45 @@ the plaintext as 64-byte writes with a cache-injection hint. The top merges the
 lanes' writes onto one 512-bit AXI4 write manager and posts one completion a
 record, in arrival order. The target is ASAP7 at 1.06 GHz.
 
-![Placed lane](doc/images/tlsrx_lane_placed.png)
+![Routed lane](doc/images/tlsrx_lane_routed.png)
 
 ![Top after its clock tree](doc/images/tlsrx_top_clock_tree.png)
 
-**The design is not signed off.** Both levels are synthesized at full size
-and placed. The lane has its clock tree, a global route without overflow and
-repair on global-route parasitics; its detailed route had not finished at
-the last landing. The top has its clock trees and scan chains, but its
-global route still overflows. There is no GDS, no hand-off view and no whole
-sign-off run at either level yet, and every miss stands in
-`signoff/pending`. The pictures show the placed lane (`make pictures`) and
-the top after its clock tree (`make pictures-top-clock-tree`), both drawn by
-`flow/scripts/layout_picture.tcl`.
+**The design is not signed off.** The lane has reached GDS and its
+hand-off views (netlist, SPEF, SDC, LEF abstract with the top's
+obstructions, Liberty at SS, TT and FF, each written in a session of its
+own), and the sign-off command has run on it once, with every check:
+SIGNOFF FAIL, with the open items in `signoff/pending`. Its detailed route
+still stops with 5,553 violations, most of them in one SRAM channel. The
+top has its clock trees, scan chains and a global route without overflow,
+but has not reached detailed routing. The pictures show the routed lane
+(`make pictures-lane-routed`) and the top after its clock tree (`make
+pictures-top-clock-tree`), both drawn by `flow/scripts/layout_picture.tcl`.
 
 ## Targets and results
 
 Each row names its run in `runs/runs.csv`. The bench, coverage and mutant
-figures are from commit 32ad3f1, the placed lane's from 32ad3f1, the lane's
-global route repair from 583facd and the top's from 26d0e92 and ed5a0a7.
+figures are from commit 32ad3f1 and were measured again by the lane's
+sign-off run; the lane's layout figures come from `make route-lane
+views-lane` and `signoff run signoff/tlsrx_lane.toml` at commit 3b6f7b5,
+and the top's from 432503c and 465054d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, `signoff run --only bench` |
-| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20 | `signoff run --only lock,design,bench,coverage,mutants` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane +12.2 ps on global-route parasitics after repair; top -421.8 ps after its clock tree (one scan port path, placement parasitics, lanes untimed) | `route_lane_taps`, `route_first_top` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane -0.1 ps at FF on global-route parasitics; top -132.2 ps before repair | `route_lane_taps`, `route_first_top` |
-| Routing | no overflow, no DRC | lane: global route 0 overflow, detailed route not finished (15,832 violations after six iterations, almost all in one SRAM channel); top: 1,186 overflows in a two-round probe of the placed top, 27,246 after the clock tree with the earlier abstract | `route_lane_taps`, `route_first_top` |
-| Excluded cells at any level | 0 | lane 0 after global route repair; top 0 placed | `route_lane_taps`, placed reports |
-| SLVT share, each level | at most 28% | lane 0.05% after global route repair, top under 1% placed | `route_lane_taps`, placed reports |
-| Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the netlist after global route repair; top 71 `clk` chains of at most 186 and one `ctrl_clk` chain of 55, not shifted | `route_lane_taps`, `route_first_top` |
-| Clock skew at each level | 60 ps at most | lane 95.5 ps at its clock tree stage (placement parasitics); not measured on a final layout | `route_lane_taps` |
-| Static IR drop | lane 0.6%, top 1.4% | not measured | |
-| Lane cells (estimate) | about 26,000 | 52,033 logic cells after global route repair (46,482 synthesized), 7,903 flops | `route_lane_taps` |
+| AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, lane sign-off run |
+| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20; the lane's sign-off run passed bench, coverage and mutants again | `signoff run --only lock,design,bench,coverage,mutants`, `signoff_lane_first` |
+| Gate-level runs | pass from every starting state | lane: the runs from three random states show no error, every run from all ones stops at time 0 on an assertion of the top's completion queue | `signoff_lane_first` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane -31.3 ps (2 endpoints); top -146.9 ps on global-route parasitics after setup repair, lanes untimed | `signoff_lane_first`, `route_top_groute` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane -8.0 ps at FF (88 endpoints); top -302.2 ps before its hold repair | `signoff_lane_first`, `route_top_groute` |
+| Routing, DRC, LVS | no overflow, no DRC, no short | lane: global route 0 overflow, detailed route 5,553 violations after five iterations (sign-off's checker 5,478), 202 DRC markers of non-stock rules, 48 LVS shorts; top: global route 0 overflow, no detailed route yet | `route_lane_channels`, `signoff_lane_first`, `route_top_groute` |
+| Equivalence, crossings, power grid, macros | pass | lane passes | `signoff_lane_first` |
+| Clock slew and port register skew | sign-off's limits (60 ps, 47.2 ps at the lane) | lane 401.8 ps at 37 pins and 93.9 ps, on the ingress copy's gated tree | `signoff_lane_first` |
+| Excluded cells at any level | 0 | lane 0 on the final layout; top 0 placed | `signoff_lane_first`, placed reports |
+| SLVT share, each level | at most 28% | lane 0.07% on the final layout, top under 1% placed | `signoff_lane_first`, placed reports |
+| Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the final netlist; top 71 `clk` chains of at most 186 and one `ctrl_clk` chain of 55, not shifted | `signoff_lane_first`, `route_first_top` |
+| Clock skew at each level | 60 ps at most | lane 154.6 ps at SS and 120.1 ps at FF on the final layout; top not measured | `signoff_lane_first` |
+| Static IR drop | lane 0.6%, top 1.4% | not measured (the lane's power check named its workload wrongly) | |
+| Lane cells (estimate) | about 26,000 | 51,615 logic cells on the final layout (46,486 synthesized), 7,903 flops | `signoff_lane_first` |
 | Top cells of its own (estimate) | about 16,000 | 47,857 synthesized (44,571 logic cells against the sign-off's bar of 48,000) | `synth_top_rework` |
 | Record hold-off, 16 KB records mixed with 256-byte records | stated, not bounded | 24,682 cycles in all, longest 11,157 | bench run `mixed_holdoff` |
 
@@ -62,9 +68,10 @@ Debian packages that the checks use.
 | `make cells` | Approved cell views from the installed kit, under `build/cells` |
 | `make synth-lane`, `make synth-top` | ORFS synthesis of each level |
 | `make place-lane`, `make place-top` | The project's own stages from floorplan to detailed placement |
-| `make route-lane`, `make views-lane` | Clock tree, routing and the lane's views for the top |
+| `make route-lane`, `make views-lane` | Clock tree, routing, GDS and the lane's views for the top |
 | `make route-top` | The top's clock trees, scan chains and routing |
 | `make checks` | The project's own checks on final layouts: cells by Vt, reset, scan shift, IR split, clock slew, flat timing, clock skew |
+| `make pictures`, `make pictures-lane-routed` | Layout pictures for this file |
 | `make signoff` | Every level to GDS, then the sign-off command and the own checks |
 
 ## Testing
@@ -97,30 +104,31 @@ Closed:
 - Approved cell list and constraints by mode; both levels synthesized and
   placed with zero excluded cells; `signoff run --early` passes at both
   levels.
-- The lane's clock tree, global route (0 overflow) and repair on
-  global-route parasitics, with the SRAM clock feeds chosen again on those
-  parasitics (`runs/route_lane_taps.rst`).
-- The project's own checks for flat timing and clock skew are written and
-  fail on their bad cases; they have not run on a final layout.
+- The lane to GDS and its hand-off views, with a whole sign-off run
+  (`runs/route_lane_channels.rst`). Equivalence, crossings, the power grid,
+  macros, placement, parasitics and corners pass there.
+- The top's global route after its clock tree ends with 0 overflow in 21
+  minutes (`runs/route_top_groute.rst`).
+- The project's own checks for flat timing, clock skew and the lane's free
+  M6 tracks fail on their bad cases; the cell report, scan shift, clock
+  tree and free track checks have run on the lane's final layout.
 
 Open:
-- The lane's detailed route, fill, GDS, views and sign-off run. Its first
-  detailed route of the committed flow kept 15,832 violations after six
-  iterations, 15,560 of them M3 shorts and spacing in the channel of SRAM
-  pair 1, which also holds most of the write buffer's flops.
-- The lane's gated trees for the write buffer and the ingress copy arrive up
-  to 300 ps late with global-route wires, because their flops sit in two
-  channels and the router takes the nets between them down to the logic
-  band and back.
-- The top's global route after the clock tree has not converged. The
-  router counted no capacity over the lanes until the lane's abstract left
-  its M5 and M6 shapes to the top as obstructions (`runs/route_first_top.rst`);
-  the hand-off abstract written by `flow/scripts/lane_views.tcl` still has
-  the old form. The top's detailed route, fill and final stages have never
-  run, and the `ctrl_clk` scan chain's path to its port misses setup by
-  421.8 ps.
-- Flat timing, IR drop, clock slew, clock skew on final layouts, scan shift
-  of the final netlists, and every layout, timing and deck check of the
-  sign-off.
+- The lane's detailed route keeps 5,553 violations after its five
+  iterations, 4,214 in the channel of SRAM pair 1, where the read data of
+  both banks leaves the channel because the read registers were placed in
+  the logic band. DRC (202 markers) and LVS (48 shorts) follow from them.
+- The lane's setup (-31.3 ps) and hold (-8.0 ps) misses, clock slew and port
+  register skew on the ingress copy's gated tree, 125 pins over the slew
+  limit, and 154.6 ps of register skew against the specification's 60 ps.
+- Gate-level runs from all ones stop at time 0 on an assertion of the top's
+  completion queue, which reads state before the pipelined reset reaches
+  it. The fix changes the RTL's assertions and is not made yet.
+- The lane's power and IR figures: its configuration named the workload
+  without its seed, which is now fixed, and has not been run on the layout.
+- The top: hold repair, detailed route, fill, GDS and its sign-off run; its
+  clk registers arrive between 768 and 985 ps after the tree, so its skew
+  is far over 60 ps. Flat timing and the IR split wait for it.
+- The ECO stage (`make eco-lane`) has not run on the routed lane.
 - The per-lane B-response counting of the completion queue is checked by the
   testbench only, not by the Murphi models.
