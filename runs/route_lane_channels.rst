@@ -143,6 +143,12 @@ states show no error. The fix
 (assertions that wait for a first reset) changes the RTL and was not made
 in this pass.
 
+With the workload named with its seed and the constant output listed,
+``signoff run --only structure,power,ir`` on the same layout passed all
+three items (commit 65cf0f3): 62.05 mW in the workload run, 47.85 mW of it
+the SRAMs' Liberty figure, and a static drop of 0.27 % (1.87 mV) with the
+supplies fed at the lane's M6 pins.
+
 The project's own checks on the same layout: the cell report passed
 (51,615 logic cells, 0 excluded, SLVT 0.07 %), the scan shift passed (36
 chains, 7,903 flops, longest 220), and the clock tree check failed with

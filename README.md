@@ -42,12 +42,13 @@ and the top's from 432503c and 465054d.
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane -8.0 ps at FF (88 endpoints); top -302.2 ps before its hold repair | `signoff_lane_first`, `route_top_groute` |
 | Routing, DRC, LVS | no overflow, no DRC, no short | lane: global route 0 overflow, detailed route 5,553 violations after five iterations (sign-off's checker 5,478), 202 DRC markers of non-stock rules, 48 LVS shorts; top: global route 0 overflow, no detailed route yet | `route_lane_channels`, `signoff_lane_first`, `route_top_groute` |
 | Equivalence, crossings, power grid, macros | pass | lane passes | `signoff_lane_first` |
+| Lane power in the workload run | estimate | 62.05 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate) | `signoff_lane_power` |
 | Clock slew and port register skew | sign-off's limits (60 ps, 47.2 ps at the lane) | lane 401.8 ps at 37 pins and 93.9 ps, on the ingress copy's gated tree | `signoff_lane_first` |
 | Excluded cells at any level | 0 | lane 0 on the final layout; top 0 placed | `signoff_lane_first`, placed reports |
 | SLVT share, each level | at most 28% | lane 0.07% on the final layout, top under 1% placed | `signoff_lane_first`, placed reports |
 | Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the final netlist; top 71 `clk` chains of at most 186 and one `ctrl_clk` chain of 55, not shifted | `signoff_lane_first`, `route_first_top` |
 | Clock skew at each level | 60 ps at most | lane 154.6 ps at SS and 120.1 ps at FF on the final layout; top not measured | `signoff_lane_first` |
-| Static IR drop | lane 0.6%, top 1.4% | not measured (the lane's power check named its workload wrongly) | |
+| Static IR drop | lane 0.6%, top 1.4% | lane 0.27% (1.87 mV) at 62.05 mW in the workload run, of which the SRAMs' Liberty gives 47.85 mW; top not measured | `signoff_lane_power` |
 | Lane cells (estimate) | about 26,000 | 51,615 logic cells on the final layout (46,486 synthesized), 7,903 flops | `signoff_lane_first` |
 | Top cells of its own (estimate) | about 16,000 | 47,857 synthesized (44,571 logic cells against the sign-off's bar of 48,000) | `synth_top_rework` |
 | Record hold-off, 16 KB records mixed with 256-byte records | stated, not bounded | 24,682 cycles in all, longest 11,157 | bench run `mixed_holdoff` |
@@ -106,7 +107,8 @@ Closed:
   levels.
 - The lane to GDS and its hand-off views, with a whole sign-off run
   (`runs/route_lane_channels.rst`). Equivalence, crossings, the power grid,
-  macros, placement, parasitics and corners pass there.
+  macros, placement, parasitics and corners pass there, and power and IR
+  drop pass in a run of their own.
 - The top's global route after its clock tree ends with 0 overflow in 21
   minutes (`runs/route_top_groute.rst`).
 - The project's own checks for flat timing, clock skew and the lane's free
@@ -124,8 +126,6 @@ Open:
 - Gate-level runs from all ones stop at time 0 on an assertion of the top's
   completion queue, which reads state before the pipelined reset reaches
   it. The fix changes the RTL's assertions and is not made yet.
-- The lane's power and IR figures: its configuration named the workload
-  without its seed, which is now fixed, and has not been run on the layout.
 - The top: hold repair, detailed route, fill, GDS and its sign-off run; its
   clk registers arrive between 768 and 985 ps after the tree, so its skew
   is far over 60 ps. Flat timing and the IR split wait for it.
