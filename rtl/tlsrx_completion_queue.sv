@@ -275,9 +275,19 @@ module tlsrx_completion_queue (
   assign post = head_ready_held & ~cpl_valid;
 
   // Every response belongs to a record in the queue, and none comes after
-  // the record's last write
+  // the record's last write. The checks wait for a first reset, because
+  // registers that power up at one hold reset_n high until the reset pipe
+  // has filled.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       assert (!response_held || allocated[response_held_tag]);
       assert (!(head_allocated && head_result_in && counting[head_lane] && counting_tag[head_lane] == head && counted[head_lane] > head_lines));
     end

@@ -139,9 +139,11 @@ edge on an assertion of the top's completion queue, which is guarded by
 the top's pipelined reset. That reset reads deasserted until the reset
 input has passed the pipe, so the assertion sees state that was never
 reset. The RTL runs and the gate-level runs from three random starting
-states show no error. The fix
-(assertions that wait for a first reset) changes the RTL and was not made
-in this pass.
+states show no error. The completion queue's checks now wait for a first
+reset (a register with an initial value of zero, set while reset_n is
+low), and ``signoff run --only bench,gatesim,mutants`` on the lane then
+passed 24 of 24 gate-level runs, the bench and the mutant bars; the top's
+``--only lock,design,bench,coverage,mutants`` passed as well.
 
 With the workload named with its seed and the constant output listed,
 ``signoff run --only structure,power,ir`` on the same layout passed all

@@ -37,7 +37,7 @@ and the top's from 432503c and 465054d.
 |---|---|---|---|
 | AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, lane sign-off run |
 | Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20; the lane's sign-off run passed bench, coverage and mutants again | `signoff run --only lock,design,bench,coverage,mutants`, `signoff_lane_first` |
-| Gate-level runs | pass from every starting state | lane: the runs from three random states show no error, every run from all ones stops at time 0 on an assertion of the top's completion queue | `signoff_lane_first` |
+| Gate-level runs | pass from every starting state | lane: 24 of 24 runs pass (synthesized and final netlists) once the completion queue's checks wait for a first reset | `signoff_lane_gatesim` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane -31.3 ps (2 endpoints); top -146.9 ps on global-route parasitics after setup repair, lanes untimed | `signoff_lane_first`, `route_top_groute` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane -8.0 ps at FF (88 endpoints); top -302.2 ps before its hold repair | `signoff_lane_first`, `route_top_groute` |
 | Routing, DRC, LVS | no overflow, no DRC, no short | lane: global route 0 overflow, detailed route 5,553 violations after five iterations (sign-off's checker 5,478), 202 DRC markers of non-stock rules, 48 LVS shorts; top: global route 0 overflow, no detailed route yet | `route_lane_channels`, `signoff_lane_first`, `route_top_groute` |
@@ -123,9 +123,6 @@ Open:
 - The lane's setup (-31.3 ps) and hold (-8.0 ps) misses, clock slew and port
   register skew on the ingress copy's gated tree, 125 pins over the slew
   limit, and 154.6 ps of register skew against the specification's 60 ps.
-- Gate-level runs from all ones stop at time 0 on an assertion of the top's
-  completion queue, which reads state before the pipelined reset reaches
-  it. The fix changes the RTL's assertions and is not made yet.
 - The top: hold repair, detailed route, fill, GDS and its sign-off run; its
   clk registers arrive between 768 and 985 ps after the tree, so its skew
   is far over 60 ps. Flat timing and the IR split wait for it.
