@@ -159,6 +159,16 @@ chains, 7,903 flops, longest 220), and the clock tree check failed with
 The next fix is therefore for the read side: keep each channel's read
 registers and selects in the channel, at the height of their pins, and the
 write buffer's and ingress copy's registers out of it. A probe of that
-placement (registers locked in the channels during global placement, the
-others moved to the band after it) gave +81.5 ps after detailed placement;
-its route had not finished at the time of writing.
+placement (the channels' data registers, read registers and read selects
+locked at the height of their pins during global placement, the write
+buffer's and ingress copy's registers and the placement buffers moved to
+the band after it) gave +81.5 ps after detailed placement and +20.5 ps
+after its clock tree, but its global route kept overflow after 30 rounds
+and began dropping the rule of channel 1's read clock net
+(``clknet_0_u_staging/g_channel[1].u_read.gated_clk``), so we stopped it
+after 45 minutes. The channels then held 245, 456, 370 and 259 um2 of
+cells (pairs 0 to 3): the locked registers came on top of the write-data
+selects rather than in place of them, and pair 1's channel, which the
+write buffer and ingress copy feed from the middle of the lane, is still
+the fullest. Channels of unequal width (wider for the middle pairs) and
+placing the write-data selects at the channels' mouths are not tried.

@@ -40,3 +40,4 @@ signoff_lane_first,tlsrx_lane,sign-off,-31.3,-62.6,-8.0,,5478,,signoff run at 3b
 route_top_groute,tlsrx_top,global route,-146.9,-24670.9,-302.2,0,,,make route-top at 465054d; after setup repair; hold before its repair; lanes untimed
 signoff_lane_power,tlsrx_lane,sign-off power and IR,,,,,,,signoff run --only structure,power,ir at 65cf0f3 on the layout of 3b6f7b5; 62.05 mW; IR drop 0.27% (1.87 mV); structure passes with res_verdict[2] listed
 signoff_lane_gatesim,tlsrx_lane,sign-off gate-level runs,,,,,,,signoff run --only bench,gatesim,mutants with the completion queue's checks waiting for a first reset; 24 of 24 gate-level runs pass
+probe_channel_registers,tlsrx_lane,global route probe,20.5,0,10.8,,,,channel registers locked at their pins in global placement; write buffer and ingress copy moved out; CTS figures; global route kept overflow after 30 rounds and dropped channel 1's read clock rule; stopped
