@@ -30,8 +30,9 @@ pictures-top-clock-tree`), both drawn by `flow/scripts/layout_picture.tcl`.
 Each row names its run in `runs/runs.csv`. The bench, coverage and mutant
 figures are from commit 32ad3f1 and were measured again by the lane's
 sign-off run; the lane's layout figures come from `make route-lane
-views-lane` and `signoff run signoff/tlsrx_lane.toml` at commit 3b6f7b5,
-and the top's from 432503c and 465054d.
+views-lane` and `signoff run signoff/tlsrx_lane.toml` at commit 3b6f7b5
+(power and IR drop at 65cf0f3, the gate-level runs at fc37769), and the
+top's from 432503c and 465054d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
