@@ -1,7 +1,7 @@
 # The project's own checks on what the sign-off command does not measure
 
-.PHONY: checks check-cells check-cells-synth check-reset check-reset-netlist check-scan check-ir check-clock-slew \
-  check-flat-timing check-clock-tree check-cases
+.PHONY: checks check-cells check-cells-synth check-reset check-reset-netlist check-scan check-scan-isolation check-ir \
+  check-clock-slew check-flat-timing check-clock-tree check-cases
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -22,7 +22,7 @@ TOP_SPEF_fast ?= build/signoff/tlsrx_top/parasitics/FF.spef
 LANE_LIB_slow ?= build/tlsrx_lane/views/tlsrx_lane_slow.lib
 LANE_LIB_fast ?= build/tlsrx_lane/views/tlsrx_lane_fast.lib
 
-checks: check-cells check-reset check-reset-netlist check-scan check-ir check-clock-slew check-flat-timing check-clock-tree
+checks: check-cells check-reset check-reset-netlist check-scan check-scan-isolation check-ir check-clock-slew check-flat-timing check-clock-tree
 
 # Both levels run before either one fails the target
 both_levels = failed=0; { $(1); } || failed=1; { $(2); } || failed=1; exit $$failed
@@ -50,6 +50,12 @@ check-reset-netlist:
 check-scan:
 	$(call both_levels,$(PYTHON) $(CHECKS)/scan_shift.py tlsrx_lane $(LANE_FINAL_NETLIST),\
 	  $(PYTHON) $(CHECKS)/scan_shift.py tlsrx_top $(TOP_FINAL_NETLIST) $(LANE_FINAL_NETLIST))
+
+# Scan inputs cut off from the function while scan_en is low
+# The top's false paths through the lanes' scan_in pins in functional mode
+# stand on this proof.
+check-scan-isolation:
+	$(PYTHON) $(CHECKS)/scan_isolation.py tlsrx_lane $(LANE_FINAL_NETLIST)
 
 # IR drop shared between the levels
 check-ir:
@@ -137,8 +143,8 @@ check-clock-tree:
 	exit $$failed
 
 # Bad cases
-# Each check must fail on its own bad case, for the reason given, and the
-# scan shift check must also pass its good case.
+# Each check must fail on its own bad case, for the reason given, and pass
+# its good case where it has one.
 CASES = tests/cases
 CASES_OUT = $(CHECKS_OUT)/cases
 
@@ -187,6 +193,10 @@ check-cases:
 	  --out $(CASES_OUT)/scan_shift/broken_link,fail,SCAN_SHIFT: chain 0 after flop0 reaches nothing)
 	$(call expect,scan_shift_enable_tied,$(PYTHON) $(CHECKS)/scan_shift.py scan_case $(CASES)/scan_shift/enable_tied.v \
 	  --out $(CASES_OUT)/scan_shift/enable_tied,fail,SCAN_SHIFT: chain 1 .* differs)
+	$(call expect,scan_isolation_leaky,$(PYTHON) $(CHECKS)/scan_isolation.py isolation_case $(CASES)/scan_isolation/leaky.v \
+	  --out $(CASES_OUT)/scan_isolation/leaky,fail,SCAN_ISOLATION FAIL isolation_case: 1 of 2 scan inputs .*scan_in\[0\] reaches the data of flop flop0)
+	$(call expect,scan_isolation_isolated,$(PYTHON) $(CHECKS)/scan_isolation.py isolation_case $(CASES)/scan_isolation/isolated.v \
+	  --out $(CASES_OUT)/scan_isolation/isolated,pass,SCAN_ISOLATION PASS isolation_case: 2 scan inputs)
 	$(call expect,ir_split_lane_over,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_over.json \
 	  --top $(CASES)/ir_split/top_within.json,fail,IR_SPLIT FAIL: tlsrx_lane 0.720% over 0.6%)
 	$(call expect,ir_split_no_figure,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_within.json \
