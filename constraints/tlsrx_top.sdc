@@ -90,3 +90,15 @@ set_output_delay {*}$core -max 472 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$control -max 472 [get_ports {scan_out[288]}]
 set_output_delay {*}$control -min 0 [get_ports {scan_out[288]}]
+
+# Scan data at the lanes' pins
+# In this mode scan_en is held low, so a lane's scan_in pins reach only the
+# scan inputs of flops that take their data input, and its scan_out pins
+# carry only what the chains' last flops hold; neither path carries data
+# that the function uses. The links run up to the die's width, from the
+# scan ports on the west edge to the lanes' pins, and shift mode times them
+# at the tester's clock. The proof that the lanes' scan_in pins reach no
+# flop's data in this mode is the scan isolation check (make check-scan-isolation).
+set lanes [get_cells -filter "ref_name == tlsrx_lane" *]
+set_false_path -through [get_pins -of_objects $lanes -filter "direction == input && name =~ scan_in*"]
+set_false_path -through [get_pins -of_objects $lanes -filter "direction == output && name =~ scan_out*"]

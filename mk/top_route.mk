@@ -12,7 +12,8 @@ TOP_ROUTE_INPUTS = flow/scripts/route_settings.tcl flow/scripts/top_route_settin
 
 # Stages
 $(eval $(call pnr_stage,tlsrx_top,10_cts,top_cts,8_dplace,$(TOP_ROUTE_INPUTS) flow/scripts/top_scan_stitch.tcl))
-$(eval $(call pnr_stage,tlsrx_top,11_groute,top_global_route,10_cts,$(TOP_ROUTE_INPUTS)))
+$(eval $(call pnr_stage,tlsrx_top,11_route,top_global_route,10_cts,$(TOP_ROUTE_INPUTS)))
+$(eval $(call pnr_stage,tlsrx_top,11_groute,top_groute_repair,11_route,$(TOP_ROUTE_INPUTS)))
 $(eval $(call pnr_stage,tlsrx_top,12_droute,detail_route,11_groute,$(TOP_ROUTE_INPUTS)))
 $(eval $(call pnr_stage,tlsrx_top,13_fill,fill,12_droute,$(TOP_ROUTE_INPUTS)))
 $(eval $(call pnr_stage,tlsrx_top,final,final,13_fill,$(TOP_ROUTE_INPUTS) $(wildcard $(LANE_GDS))))

@@ -148,6 +148,120 @@ proc tree_roots {port_net} {
   return $roots
 }
 
+# Scan chains
+# Stitched only now, so that they can follow the tree's leaves.
+# The chains' long links and the ctrl_clk chain's run to the east edge get
+# their buffers here, ahead of timing repair.
+source flow/scripts/top_scan_stitch.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# The clock nets are held through this repair. Left free, it put long-wire
+# buffers on leaf nets of the built tree, which made those leaves up to
+# 120 ps late and left hold misses of 104 ps into them.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+repair_design
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Skew trim
+# The tree builder balances gated branches against free ones only coarsely.
+# After the tree the clk registers arrived between 768 and 985 ps at the
+# slow corner, 2,354 of them before 800 ps, and 7,094 endpoints missed hold,
+# which hold repair after global route could not mend in 730 iterations.
+# Each leaf driver whose registers arrive on average more than
+# trim_tolerance ps before the target gets one delay buffer ahead of its
+# clock input a round, until its mean comes within the tolerance. The target
+# is near the latest arrival, since late branches cannot be made earlier
+# here: with the 75th percentile as target (926 ps) the registers still
+# spread from 897 to 1,018 ps, and 10,664 endpoints missed hold. Lanes are
+# left to their own branch.
+set trim_percentile 0.98
+set trim_tolerance 8.0
+set trim_rounds 16
+
+proc leaf_groups {clock} {
+  global lane_master
+  set groups [dict create]
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    if {[get_property $cell ref_name] eq $lane_master} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      dict lappend groups [get_full_name $driver] $pin
+    }
+  }
+  return $groups
+}
+
+proc group_mean {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  mean $arrivals
+}
+
+proc trim_skew {clock} {
+  global trim_percentile trim_tolerance trim_rounds clock_delay_buffer dbu
+  set arrivals [register_arrivals $clock]
+  set target [lindex $arrivals [expr {int($trim_percentile * ([llength $arrivals] - 1))}]]
+  set groups [leaf_groups $clock]
+  set inserted 0
+  for {set round 1} {$round <= $trim_rounds} {incr round} {
+    set early 0
+    dict for {driver pins} $groups {
+      if {[group_mean $pins] >= $target - $trim_tolerance} {
+        continue
+      }
+      incr early
+      set inst [get_cells -of_objects [get_pins $driver]]
+      set input {}
+      foreach name {A CLK} {
+        set pin [get_pins -quiet [get_full_name $inst]/$name]
+        if {[llength $pin]} {
+          set input $pin
+          break
+        }
+      }
+      if {$input eq {}} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $input] getAvgXY] - x y
+      incr inserted
+      insert_buffer -buffer_cell $clock_delay_buffer -net [get_full_name [get_nets -of_objects $input]] \
+        -load_pins $input -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${clock}_trim_$inserted -net_name ${clock}_trim_net_$inserted
+    }
+    utl::info FLW 213 [format "%s skew trim round %d: %d of %d leaf drivers under %.1f ps" \
+      $clock $round $early [dict size $groups] [expr {$target - $trim_tolerance}]]
+    if {$early == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set arrivals [register_arrivals $clock]
+  utl::info FLW 214 [format "%s skew trim: %d delay buffers, target %.1f ps, registers now %.1f to %.1f ps, mean %.1f" \
+    $clock $inserted $target [lindex $arrivals 0] [lindex $arrivals end] [mean $arrivals]]
+}
+
+trim_skew clk
+detailed_placement
+estimate_parasitics -placement
+
 # Balance to the lanes
 # A lane's flops see its pin's arrival plus the lane's own insertion, and
 # the top's clk flops are brought to the same mean by delay stages at the
@@ -180,17 +294,6 @@ delay_tree $control_net [tree_roots $control_net] ctrl_clk_delay [mean [clk_arri
 detailed_placement
 estimate_parasitics -placement
 
-# Scan chains
-# Stitched only now, so that they can follow the tree's leaves.
-# The chains' long links and the ctrl_clk chain's run to the east edge get
-# their buffers here, ahead of timing repair.
-source flow/scripts/top_scan_stitch.tcl
-detailed_placement
-estimate_parasitics -placement
-repair_design
-detailed_placement
-estimate_parasitics -placement
-
 # Tree figures
 foreach clock {clk ctrl_clk} {
   set arrivals [register_arrivals $clock]
@@ -210,10 +313,17 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 report_corner_slack "CTS, before repair"
 
-# Hold waits for global route. At this stage 7,299 endpoints missed hold,
-# mostly scan links between leaves and ports into the late ends of the
-# spine, and hold repair stopped at its buffer limit (RSZ-0060).
+# Setup first, then hold, each bounded. Hold is mended here on placement
+# parasitics, where each repair is cheap; after global route, repair ran
+# about ten seconds an iteration and only a short round follows there.
+# Without the skew trim, 7,299 endpoints missed hold at this stage and
+# repair stopped at the default buffer limit (RSZ-0060); hold buffers may
+# now take up to half the cell count. Hold repair may not spend setup
+# slack, since with -allow_setup_violations it took the scan input stages
+# from -156 to -610 ps.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -repair_tns 100 -max_buffer_percent 50 -max_iterations 1000 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

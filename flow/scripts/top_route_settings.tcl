@@ -43,7 +43,8 @@ foreach {corner view} {slow slow fast fast typical typical} {
 }
 
 # Lane clock insertion
-# The slow view gives it as the largest max_clock_tree_path of the clk pin,
+# The slow view gives it as the largest rising max_clock_tree_path of the
+# clk pin (its flops take the rising edge),
 # the setting otherwise.
 proc lane_insertion_delay {} {
   global lane_views lane_clock_insertion
@@ -63,7 +64,7 @@ proc lane_insertion_delay {} {
   set start 0
   while {[set at [string first max_clock_tree_path $text $start]] >= 0} {
     set start [expr {$at + 1}]
-    if {[regexp -start $at {values\s*\(([^;]*)\)\s*;} $text - numbers]} {
+    if {[regexp -start $at {cell_rise[^\{]*\{\s*values\s*\(([^;]*)\)\s*;} $text - numbers]} {
       foreach value [regexp -all -inline {[-0-9.eE+]+} $numbers] {
         set value [expr {$value * $scale}]
         if {$largest eq {} || $value > $largest} {
@@ -102,9 +103,18 @@ proc spine_bounds {} {
 }
 
 # Register clock arrivals at the slow corner, sorted
+# Lanes have timing views with setup checks, so the timer counts them among
+# the registers: they are left out, since their flops sit behind their own
+# tree.
 proc register_arrivals {clock} {
+  global lane_master
   set arrivals {}
-  set registers [all_registers -clock $clock -edge_triggered -cells]
+  set registers {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    if {[get_property $cell ref_name] ne $lane_master} {
+      lappend registers $cell
+    }
+  }
   foreach pin [get_pins -of_objects $registers -filter "is_clock"] {
     lappend arrivals [get_property $pin arrival_max_rise]
   }

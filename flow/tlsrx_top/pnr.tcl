@@ -46,3 +46,66 @@ set place_density 0.62
 # judged by the global route of the placed report.
 set place_routability 0
 set max_routing_layer M7
+
+# Cells over a lane
+# Electrical repair buffers a long net at even spacing, so a net that
+# crosses a lane can get a buffer over it, out of the legaliser's reach
+# (DPL-0036 on one buffer 14 um inside a lane). Before each legalisation at
+# the top, such cells move just past the lane's nearest edge inside the core.
+proc move_cells_off_lanes {} {
+  global lane_master macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set core [$block getCoreArea]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+      set box [$inst getBBox]
+      lappend lanes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach lane $lanes {
+      lassign $lane x0 y0 x1 y1
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+        continue
+      }
+      set best {}
+      foreach {x y} [list [expr {$x0 - $width}] [$box yMin] $x1 [$box yMin] \
+                          [$box xMin] [expr {$y0 - $height}] [$box xMin] $y1] {
+        if {$x < [$core xMin] || $x + $width > [$core xMax] || $y < [$core yMin] || $y + $height > [$core yMax]} {
+          continue
+        }
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $x $y]
+        }
+      }
+      if {$best ne {}} {
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
+      }
+      break
+    }
+  }
+  if {$moved > 0} {
+    utl::info FLW 240 "$moved cells moved off the lanes ahead of legalisation."
+  }
+}
+
+if {[info commands tlsrx_builtin_detailed_placement] eq ""} {
+  rename detailed_placement tlsrx_builtin_detailed_placement
+  proc detailed_placement {args} {
+    move_cells_off_lanes
+    tlsrx_builtin_detailed_placement {*}$args
+  }
+}
