@@ -44,7 +44,7 @@ views: views-lane
 # Each step runs even when an earlier one failed, and the target fails at the end.
 signoff:
 	failed=0; \
-	$(MAKE) route-lane views-lane || failed=1; \
+	$(MAKE) route-lane views-lane eco-lane || failed=1; \
 	$(SIGNOFF) run signoff/tlsrx_lane.toml -j $(THREADS) || failed=1; \
 	$(MAKE) route-top || failed=1; \
 	$(SIGNOFF) run signoff/tlsrx_top.toml -j $(THREADS) || failed=1; \

@@ -11,9 +11,9 @@ CHECKS_OUT = build/checks
 # Netlists, databases and parasitics of each level
 LANE_SYNTH_NETLIST ?= build/tlsrx_lane/synth/1_synth.v
 TOP_SYNTH_NETLIST ?= build/tlsrx_top/synth/1_synth.v
-LANE_FINAL_ODB ?= build/tlsrx_lane/pnr/final.odb
+LANE_FINAL_ODB ?= build/tlsrx_lane/eco/final.odb
 TOP_FINAL_ODB ?= build/tlsrx_top/pnr/final.odb
-LANE_FINAL_NETLIST ?= build/tlsrx_lane/pnr/final.v
+LANE_FINAL_NETLIST ?= build/tlsrx_lane/eco/final.v
 TOP_FINAL_NETLIST ?= build/tlsrx_top/pnr/final.v
 LANE_SPEF_slow ?= build/signoff/tlsrx_lane/parasitics/SS.spef
 LANE_SPEF_fast ?= build/signoff/tlsrx_lane/parasitics/FF.spef

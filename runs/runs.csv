@@ -41,3 +41,7 @@ route_top_groute,tlsrx_top,global route,-146.9,-24670.9,-302.2,0,,,make route-to
 signoff_lane_power,tlsrx_lane,sign-off power and IR,,,,,,,signoff run --only structure,power,ir at 65cf0f3 on the layout of 3b6f7b5; 62.05 mW; IR drop 0.27% (1.87 mV); structure passes with res_verdict[2] listed
 signoff_lane_gatesim,tlsrx_lane,sign-off gate-level runs,,,,,,,signoff run --only bench,gatesim,mutants with the completion queue's checks waiting for a first reset; 24 of 24 gate-level runs pass
 probe_channel_registers,tlsrx_lane,global route probe,20.5,0,10.8,,,,channel registers locked at their pins in global placement; write buffer and ingress copy moved out; CTS figures; global route kept overflow after 30 rounds and dropped channel 1's read clock rule; stopped
+eco_lane_first,tlsrx_lane,ECO final,10.2,0,5.6,,4038,,make eco-lane at c1b2f92; flow extraction; 311 hold buffers; 336 cells changed; nine router iterations (8921 to 4038); 3867 in the channel of pair 1
+signoff_lane_eco,tlsrx_lane,sign-off,10.2,0,4.6,,4004,,signoff run --record on make eco-lane at c1b2f92; SIGNOFF FAIL; slack passes; 1472 trace shorts; 42 LVS shorts; 186 DRC markers in 73 of 364 windows; clock slew 389.1 ps; port skew 86.0 ps
+route_top_skew,tlsrx_top,clock tree,-624.1,-15962.6,-150.9,,,,make route-top at c1b2f92; placement parasitics after setup and hold repair; 1635 trim buffers; 13827 hold buffers; clk registers 921.6 to 1083.9 ps at SS
+route_top_skew,tlsrx_top,global route,,,,26,,,make route-top at c1b2f92; 30 rounds in 1 h 54 min; 8 edges; route stage stops

@@ -2,10 +2,11 @@
 include = "signoff/tlsrx_lane.limits.toml"
 design = "designs/tlsrx_lane.json"
 
+# The routed lane after its ECO (make eco-lane)
 [files]
 synth = "build/tlsrx_lane/synth/1_synth.v"
-odb = "build/tlsrx_lane/pnr/final.odb"
-gds = "build/tlsrx_lane/pnr/final.gds"
+odb = "build/tlsrx_lane/eco/final.odb"
+gds = "build/tlsrx_lane/eco/final.gds"
 
 [[mode]]
 name = "func"
