@@ -92,3 +92,24 @@ What is left to try: scan chains ordered by clock leaf as well as by
 place, so that links stay inside one branch; a tree without the builder's
 net repair, or a check of leaf nets that bypasses those buffers; and hold
 repair that keeps off the port nets.
+
+Global route
+------------
+
+Global route and its repair are now two stages (``11_route`` and
+``11_groute``), so that a repair can be tried again without routing anew.
+On this tree, with 13,827 hold buffers and 1,635 trim buffers more in the
+spine than the tree of 432503c, the router took 30 rounds and 1 h 54 min
+and kept 26 overflows on 8 edges::
+
+    M4             1981257        905238           45.69%             1 /  0 / 11
+    M5             1827024        322936           17.68%             0 /  1 /  1
+    M6             4065378        717136           17.64%             2 /  0 / 14
+    Total         20545552       3540418           17.23%             3 /  1 / 26
+
+Five of the edges are in the spine's east end (x 848 to 895 um, among the
+completion queue's and drain 2's nets), two are on the free M6 tracks over
+lane 7 and one is at the spine's west end. The stage stops on any overflow,
+so ``make route-top-congested`` takes the database it saved on through
+detailed route, fill and GDS in a folder of its own, without the repair
+after global route, for a first look at the routed top and its sign-off.
