@@ -194,9 +194,9 @@ check-cases:
 	$(call expect,scan_shift_enable_tied,$(PYTHON) $(CHECKS)/scan_shift.py scan_case $(CASES)/scan_shift/enable_tied.v \
 	  --out $(CASES_OUT)/scan_shift/enable_tied,fail,SCAN_SHIFT: chain 1 .* differs)
 	$(call expect,scan_isolation_leaky,$(PYTHON) $(CHECKS)/scan_isolation.py isolation_case $(CASES)/scan_isolation/leaky.v \
-	  --out $(CASES_OUT)/scan_isolation/leaky,fail,SCAN_ISOLATION FAIL isolation_case: 1 of 2 scan inputs .*scan_in\[0\] reaches the data of flop flop0)
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(CASES_OUT)/scan_isolation/leaky,fail,SCAN_ISOLATION FAIL isolation_case: 1 of 2 scan inputs .*scan_in\[0\] reaches the data of flop flop0)
 	$(call expect,scan_isolation_isolated,$(PYTHON) $(CHECKS)/scan_isolation.py isolation_case $(CASES)/scan_isolation/isolated.v \
-	  --out $(CASES_OUT)/scan_isolation/isolated,pass,SCAN_ISOLATION PASS isolation_case: 2 scan inputs)
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(CASES_OUT)/scan_isolation/isolated,pass,SCAN_ISOLATION PASS isolation_case: 2 scan inputs)
 	$(call expect,ir_split_lane_over,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_over.json \
 	  --top $(CASES)/ir_split/top_within.json,fail,IR_SPLIT FAIL: tlsrx_lane 0.720% over 0.6%)
 	$(call expect,ir_split_no_figure,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_within.json \

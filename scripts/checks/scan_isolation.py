@@ -74,14 +74,14 @@ def run(command, log):
     return result
 
 
-def liberty_files(cells):
+def liberty_files(cells, folder):
     files = []
     for flavour in sorted({cell.rsplit("_", 1)[1] for cell in cells}):
         for part in cell_models.LIBERTY_PARTS:
             pattern = f"asap7sc7p5t_{part}_{cell_models.FLAVOURS[flavour]}_{CORNER}_nldm_*.lib*"
-            found = sorted(LIBERTY_DIR.glob(pattern))
+            found = sorted(folder.glob(pattern))
             if not found:
-                raise CheckError(f"no Liberty {pattern} in {LIBERTY_DIR}")
+                raise CheckError(f"no Liberty {pattern} in {folder}")
             files.append(found[0])
     return files
 
@@ -331,6 +331,7 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--out", type=Path)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--liberty", type=Path, default=LIBERTY_DIR, help="folder of the cells' Liberty files")
     args = parser.parse_args()
 
     def on_alarm(signum, frame):
@@ -349,7 +350,7 @@ def main():
 
     # Models and their proof
     cells = cell_models.used_cells([args.netlist])
-    libraries = liberty_files(cells)
+    libraries = liberty_files(cells, args.liberty)
     models = write_models(cells, work)
     proven = prove_models(cells, libraries, models, work)
 
