@@ -81,8 +81,9 @@ column copies at up to -120 ps at FF), and hold repair stops on them
 (``RSZ-0064``).
 
 Hold repair also cost setup. Without ``-allow_setup_violations`` it still
-put buffers on the scan input ports' nets, and the scan input stages went
-from -156 to -624 ps at SS::
+put buffers on the scan input ports' nets, and the worst setup slack at SS
+went from -156.5 ps after setup repair to -624.1 ps, on the scan input
+stages::
 
     275.9 1710.8 ^ scan_in[47] (in)
     250.0 1960.8 ^ hold40818/Y (BUFx2_ASAP7_75t_R)

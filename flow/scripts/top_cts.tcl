@@ -319,8 +319,9 @@ report_corner_slack "CTS, before repair"
 # Without the skew trim, 7,299 endpoints missed hold at this stage and
 # repair stopped at the default buffer limit (RSZ-0060); hold buffers may
 # now take up to half the cell count. Hold repair may not spend setup
-# slack, since with -allow_setup_violations it took the scan input stages
-# from -156 to -610 ps.
+# slack: with -allow_setup_violations it took the worst setup slack from
+# -156 to -610 ps. Without it the slack still fell to -624 ps, through hold
+# buffers on the scan input ports' nets.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -repair_tns 100 -max_buffer_percent 50 -max_iterations 1000 -verbose
