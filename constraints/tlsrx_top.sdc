@@ -97,8 +97,10 @@ set_output_delay {*}$control -min 0 [get_ports {scan_out[288]}]
 # carry only what the chains' last flops hold; neither path carries data
 # that the function uses. The links run up to the die's width, from the
 # scan ports on the west edge to the lanes' pins, and shift mode times them
-# at the tester's clock. The proof that the lanes' scan_in pins reach no
-# flop's data in this mode is the scan isolation check (make check-scan-isolation).
+# at the tester's clock. The scan isolation check (make check-scan-isolation)
+# proves both claims: on the lane's netlist for scan_in, and on the top's
+# for scan_out, which reaches only the stage flops and through them only
+# the scan_out ports.
 set lanes [get_cells -filter "ref_name == tlsrx_lane" *]
 set_false_path -through [get_pins -of_objects $lanes -filter "direction == input && name =~ scan_in*"]
 set_false_path -through [get_pins -of_objects $lanes -filter "direction == output && name =~ scan_out*"]

@@ -53,9 +53,12 @@ check-scan:
 
 # Scan inputs cut off from the function while scan_en is low
 # The top's false paths through the lanes' scan_in pins in functional mode
-# stand on this proof.
+# stand on the lane's proof, and those through their scan_out pins on the
+# top's, where each lane scan_out pin may reach only a stage flop and that
+# flop only scan_out ports.
 check-scan-isolation:
-	$(PYTHON) $(CHECKS)/scan_isolation.py tlsrx_lane $(LANE_FINAL_NETLIST)
+	$(call both_levels,$(PYTHON) $(CHECKS)/scan_isolation.py tlsrx_lane $(LANE_FINAL_NETLIST),\
+	  $(PYTHON) $(CHECKS)/scan_isolation.py tlsrx_top $(TOP_SYNTH_NETLIST) --lane-outputs tlsrx_lane)
 
 # IR drop shared between the levels
 check-ir:
@@ -197,6 +200,10 @@ check-cases:
 	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(CASES_OUT)/scan_isolation/leaky,fail,SCAN_ISOLATION FAIL isolation_case: 1 of 2 scan inputs .*scan_in\[0\] reaches the data of flop flop0)
 	$(call expect,scan_isolation_isolated,$(PYTHON) $(CHECKS)/scan_isolation.py isolation_case $(CASES)/scan_isolation/isolated.v \
 	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(CASES_OUT)/scan_isolation/isolated,pass,SCAN_ISOLATION PASS isolation_case: 2 scan inputs)
+	$(call expect,scan_isolation_lane_out_leak,$(PYTHON) $(CHECKS)/scan_isolation.py lane_out_case $(CASES)/scan_isolation/lane_out_leak.v \
+	  --lane-outputs tiny_lane --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(CASES_OUT)/scan_isolation/lane_out_leak,fail,SCAN_ISOLATION FAIL lane_out_case: .*u_lane/scan_out reaches data_gate/B)
+	$(call expect,scan_isolation_lane_out_clean,$(PYTHON) $(CHECKS)/scan_isolation.py lane_out_case $(CASES)/scan_isolation/lane_out_clean.v \
+	  --lane-outputs tiny_lane --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(CASES_OUT)/scan_isolation/lane_out_clean,pass,SCAN_ISOLATION PASS lane_out_case: 1 lane scan outputs)
 	$(call expect,ir_split_lane_over,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_over.json \
 	  --top $(CASES)/ir_split/top_within.json,fail,IR_SPLIT FAIL: tlsrx_lane 0.720% over 0.6%)
 	$(call expect,ir_split_no_figure,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_within.json \

@@ -46,9 +46,11 @@ tester's clock. The proof for the ``scan_in`` side is a check of its own,
 ``scripts/checks/scan_isolation.py`` (``make check-scan-isolation``): with
 ``scan_en`` tied low it propagates constants through the lane's routed
 netlist and passes (36 scan inputs, 20 s); it fails on
-``tests/cases/scan_isolation/leaky.v``. The ``scan_out`` side rests on the
-RTL: the lanes' scan_out pins feed only the top's ``scan_out_stage``
-flops, which feed only the ``scan_out`` ports. No check covers that yet.
+``tests/cases/scan_isolation/leaky.v``. For the ``scan_out`` side the same
+script, with ``--lane-outputs tlsrx_lane``, walks the top's synthesized
+netlist: each of the 288 lane scan_out pins reaches only the D pin of one
+``scan_out_stage`` flop, and that flop only ``scan_out`` ports (passes in
+15 s; fails on ``tests/cases/scan_isolation/lane_out_leak.v``).
 
 Skew trim
 ---------

@@ -54,6 +54,10 @@ GATES = {
     "$_AOI4_": (("A", "B", "C", "D"), lambda a, b, c, d: 1 - ((a & b) | (c & d))),
     "$_OAI4_": (("A", "B", "C", "D"), lambda a, b, c, d: 1 - ((a | b) & (c | d))),
 }
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(L|R|SL)$")
+KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(L|R|SL)$")
+FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_(L|R|SL)$")
+FLOP_OUTPUTS = ("Q", "QN")
 PIN_ROLES = {"D": "data", "C": "clock", "E": "enable", "R": "reset", "S": "set", "AD": "load data", "L": "load"}
 
 
@@ -325,6 +329,188 @@ def scan_inputs(ports):
     return bits
 
 
+def read_top(top, lane, netlist, libraries, work):
+    """The top flattened down to the kit cells, with the lane and the SRAMs as black boxes."""
+    script = [f"read_liberty -lib {path}" for path in libraries]
+    script += [f"read_verilog -lib {path}" for path in MACROS.values()]
+    script += [f"read_verilog {netlist}", f"hierarchy -top {top}", "setattr -mod -unset keep_hierarchy",
+               "flatten -noscopeinfo", f"write_json {work / 'top.json'}"]
+    (work / "read_top.ys").write_text("\n".join(script) + "\n")
+    run(["yosys", "-q", "-s", str(work / "read_top.ys")], work / "read_top.log")
+    design = json.loads((work / "top.json").read_text())
+    if top not in design["modules"]:
+        raise CheckError(f"no module {top} in {netlist}")
+    if lane in design["modules"]:
+        raise CheckError(f"{netlist} defines {lane}, which must stay a black box")
+    return design["modules"][top]
+
+
+class TopNetlist:
+    def __init__(self, module, lane):
+        self.cells = module["cells"]
+        unknown = set()
+        for cell in self.cells.values():
+            kind = cell["type"]
+            if kind != lane and kind not in MACROS and not (KIT_CELL.match(kind) and "port_directions" in cell):
+                unknown.add(kind)
+        if unknown:
+            raise CheckError(f"cells of unknown type {' '.join(sorted(unknown)[:5])}")
+
+        # Drivers and loads
+        # The lane has no definition here. Its scan_out pins count as drivers
+        # and every other lane pin as a load, whatever its direction.
+        self.drivers = {}
+        self.loads = {}
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for pin, bits in cell["connections"].items():
+                if cell["type"] == lane:
+                    output = SCAN_OUTPUT.match(pin) is not None
+                elif pin in directions:
+                    output = directions[pin] == "output"
+                else:
+                    raise CheckError(f"cell {name} of type {cell['type']} has no direction for pin {pin}")
+                for index, bit in enumerate(bits):
+                    if isinstance(bit, str):
+                        continue
+                    entry = (name, pin, index)
+                    if output or directions.get(pin) == "inout":
+                        self.drivers.setdefault(bit, []).append(entry)
+                    if not output or directions.get(pin) == "inout":
+                        self.loads.setdefault(bit, []).append(entry)
+        self.port_widths = {port: len(data["bits"]) for port, data in module["ports"].items()}
+        for port, data in module["ports"].items():
+            offset = data.get("offset", 0)
+            for index, bit in enumerate(data["bits"]):
+                if isinstance(bit, str):
+                    continue
+                entry = (None, port, offset + index)
+                if data["direction"] != "output":
+                    self.drivers.setdefault(bit, []).append(entry)
+                if data["direction"] != "input":
+                    self.loads.setdefault(bit, []).append(entry)
+
+    def label(self, entry):
+        name, pin, index = entry
+        if name is None:
+            return f"port {pin}[{index}]" if self.port_widths[pin] > 1 or index else f"port {pin}"
+        cell = self.cells[name]
+        width = len(cell["connections"][pin])
+        return f"{name}/{pin}{f'[{index}]' if width > 1 else ''} ({cell['type']})"
+
+    def forward(self, start, source):
+        """Loads beyond buffers and inverters, or a reason why the walk stops."""
+        found = []
+        pending = [(start, source)]
+        seen = {start}
+        while pending:
+            bit, driver = pending.pop()
+            others = [entry for entry in self.drivers.get(bit, []) if entry != driver]
+            if others:
+                return None, f"its net is also driven by {self.label(others[0])}"
+            for entry in self.loads.get(bit, []):
+                name = entry[0]
+                if name is not None and PASS_THROUGH.match(self.cells[name]["type"]):
+                    for index, output in enumerate(self.cells[name]["connections"]["Y"]):
+                        if output not in seen:
+                            seen.add(output)
+                            pending.append((output, (name, "Y", index)))
+                else:
+                    found.append(entry)
+        return found, None
+
+    def stage(self, instance, pin, index, bit):
+        """Stage flops behind one lane scan_out bit, or a reason to fail."""
+        origin = f"{instance}/{pin}[{index}]" if len(self.cells[instance]["connections"][pin]) > 1 else f"{instance}/{pin}"
+        loads, problem = self.forward(bit, (instance, pin, index))
+        if problem:
+            return origin, [], problem
+        if not loads:
+            return origin, [], "has no load"
+        flops = []
+        for entry in loads:
+            name, load_pin, _ = entry
+            if name is None or not FLOP.match(self.cells[name]["type"]) or load_pin != "D":
+                return origin, [], f"reaches {self.label(entry)}"
+            flops.append(name)
+        for flop in flops:
+            connections = self.cells[flop]["connections"]
+            outputs = [(p, b) for p in FLOP_OUTPUTS if p in connections for b in connections[p]
+                       if not isinstance(b, str)]
+            if not outputs:
+                return origin, flops, f"reaches stage flop {flop}, whose output is unconnected"
+            for flop_pin, flop_bit in outputs:
+                ports, problem = self.forward(flop_bit, (flop, flop_pin, 0))
+                if problem:
+                    return origin, flops, f"reaches stage flop {flop}, and {problem}"
+                if not ports:
+                    return origin, flops, f"reaches stage flop {flop}, whose {flop_pin} has no load"
+                for entry in ports:
+                    if entry[0] is not None or not SCAN_OUTPUT.match(entry[1]):
+                        return origin, flops, f"reaches stage flop {flop}, whose {flop_pin} reaches {self.label(entry)}"
+        return origin, flops, None
+
+
+def lane_outputs(args, work, started):
+    cells = cell_models.used_cells([args.netlist])
+    libraries = liberty_files(cells, args.liberty)
+    top = TopNetlist(read_top(args.level, args.lane_outputs, args.netlist, libraries, work), args.lane_outputs)
+
+    # Walk from every lane scan_out bit
+    lanes = sorted(name for name, cell in top.cells.items() if cell["type"] == args.lane_outputs)
+    if not lanes:
+        raise CheckError(f"no instance of {args.lane_outputs} in {args.level}")
+    failures = []
+    report = []
+    count = 0
+    for instance in lanes:
+        pins = sorted(pin for pin in top.cells[instance]["connections"] if SCAN_OUTPUT.match(pin))
+        if not pins:
+            failures.append(f"{instance} has no scan_out pin")
+            continue
+        for pin in pins:
+            if not top.cells[instance]["connections"][pin]:
+                count += 1
+                failures.append(f"{instance}/{pin} is unconnected")
+                report.append(f"{instance}/{pin}: unconnected")
+                continue
+            for index, bit in enumerate(top.cells[instance]["connections"][pin]):
+                count += 1
+                if isinstance(bit, str):
+                    label = f"{instance}/{pin}[{index}]"
+                    failures.append(f"{label} is unconnected")
+                    report.append(f"{label}: unconnected")
+                    continue
+                origin, flops, problem = top.stage(instance, pin, index, bit)
+                if problem:
+                    failures.append(f"{origin} {problem}")
+                report.append(f"{origin}: {problem or 'stage flops ' + ' '.join(flops)}")
+
+    # Every lane must show the same scan_out pins and widths
+    shapes = {}
+    for instance in lanes:
+        connections = top.cells[instance]["connections"]
+        shape = tuple(sorted((pin, len(bits)) for pin, bits in connections.items() if SCAN_OUTPUT.match(pin)))
+        shapes.setdefault(shape, []).append(instance)
+    if len(shapes) > 1:
+        failures.append("the lanes differ in their scan_out pins, " + ", ".join(
+            f"{names[0]} has {' '.join(f'{pin}[{width}]' for pin, width in shape) or 'none'}"
+            for shape, names in list(shapes.items())[:EXAMPLES]))
+
+    elapsed = time.monotonic() - started
+    summary = [f"level {args.level}, netlist {args.netlist}, lane {args.lane_outputs}",
+               f"{len(top.cells)} cells after flattening, {len(lanes)} lanes, {count} lane scan outputs",
+               f"{elapsed:.0f} s"]
+    (work / "report.txt").write_text("\n".join(summary + report) + "\n")
+
+    if failures:
+        print(f"SCAN_ISOLATION FAIL {args.level}: {len(failures)} fault{'s' if len(failures) > 1 else ''} among {count} lane scan outputs, "
+              + "; ".join(failures[:EXAMPLES]))
+        return 1
+    print(f"SCAN_ISOLATION PASS {args.level}: {count} lane scan outputs reach only scan_out ports through one stage flop")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
@@ -332,6 +518,9 @@ def main():
     parser.add_argument("--out", type=Path)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--liberty", type=Path, default=LIBERTY_DIR, help="folder of the cells' Liberty files")
+    parser.add_argument("--lane-outputs", metavar="CELL",
+                        help="prove instead that the scan_out pins of this black-box lane reach only scan_out ports "
+                             "through one stage flop")
     args = parser.parse_args()
 
     def on_alarm(signum, frame):
@@ -347,6 +536,8 @@ def main():
     for path in [ICG_MODELS] + list(MACROS.values()):
         if not path.is_file():
             raise CheckError(f"{path} not found")
+    if args.lane_outputs:
+        return lane_outputs(args, work, started)
 
     # Models and their proof
     cells = cell_models.used_cells([args.netlist])

@@ -118,9 +118,10 @@ Closed:
   parasitics, corners, power, IR drop, the bench, coverage, mutants and
   the gate-level runs.
 - The top is placed and its trees are built with the lanes' timing views;
-  scan data through the lanes' scan_in pins is proved isolated from the
-  function with scan_en low, which stands behind the functional-mode
-  false paths there (`runs/route_top_skew.rst`).
+  scan data through the lanes' scan pins is proved isolated from the
+  function with scan_en low (on the lane's netlist for scan_in, on the
+  top's synthesized netlist for scan_out), which stands behind the
+  functional-mode false paths there (`runs/route_top_skew.rst`).
 - The project's own checks for flat timing, clock skew, scan isolation and
   the lane's free M6 tracks fail on their bad cases; the cell report, scan
   shift, scan isolation, clock tree and free track checks have run on the
@@ -145,7 +146,5 @@ Open:
   and the IR split wait for its GDS.
 - The top carries the lane as routed before the ECO, whose views and GDS it
   reads.
-- The false paths through the lanes' scan_out pins rest on the RTL, not on a
-  check.
 - The per-lane B-response counting of the completion queue is checked by the
   testbench only, not by the Murphi models.
