@@ -91,10 +91,14 @@ stages::
     250.0 1960.8 ^ hold40818/Y (BUFx2_ASAP7_75t_R)
     296.7 2257.5 ^ input551/Y (BUFx2_ASAP7_75t_L)
 
-What is left to try: scan chains ordered by clock leaf as well as by
-place, so that links stay inside one branch; a tree without the builder's
-net repair, or a check of leaf nets that bypasses those buffers; and hold
-repair that keeps off the port nets.
+A probe built the tree without the builder's net repair
+(``-repair_clock_nets`` left out) on the same placement: the trim's target,
+the 98th percentile of the clk registers' arrivals, rose from 968 to
+1,496 ps, so the long leaf nets need that repair, and the probe was
+stopped. What is left to try: scan chains ordered by clock leaf as well as
+by place, so that links stay inside one branch; leaf clusters that keep
+far sinks off long nets, so that the builder's repair is not needed there;
+and hold repair that keeps off the port nets.
 
 Global route
 ------------
@@ -116,3 +120,8 @@ lane 7 and one is at the spine's west end. The stage stops on any overflow,
 so ``make route-top-congested`` takes the database it saved on through
 detailed route, fill and GDS in a folder of its own, without the repair
 after global route, for a first look at the routed top and its sign-off.
+
+The first iteration of that detailed route (eight threads, 37 minutes)
+ended with 118,910 violations, against 41,890 for the lane's first
+iteration. The session ended in its second iteration, so the top has no
+routed database, GDS or sign-off run yet.

@@ -45,3 +45,4 @@ eco_lane_first,tlsrx_lane,ECO final,10.2,0,5.6,,4038,,make eco-lane at c1b2f92; 
 signoff_lane_eco,tlsrx_lane,sign-off,10.2,0,4.6,,4004,,signoff run --record on make eco-lane at c1b2f92; SIGNOFF FAIL; slack passes; 1472 trace shorts; 42 LVS shorts; 186 DRC markers in 73 of 364 windows; clock slew 389.1 ps; port skew 86.0 ps
 route_top_skew,tlsrx_top,clock tree,-624.1,-15962.6,-150.9,,,,make route-top at c1b2f92; placement parasitics after setup and hold repair; 1635 trim buffers; 13827 hold buffers; clk registers 921.6 to 1083.9 ps at SS
 route_top_skew,tlsrx_top,global route,,,,26,,,make route-top at c1b2f92; 30 rounds in 1 h 54 min; 8 edges; route stage stops
+route_top_skew,tlsrx_top,detailed route,,,,,118910,,make route-top-congested at 70e499f; first iteration of five on eight threads (37 min); stopped in the second

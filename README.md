@@ -44,7 +44,7 @@ c1b2f92.
 | Gate-level runs | pass from every starting state | lane: 24 of 24 runs pass (synthesized and final netlists) | `signoff_lane_eco` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane +10.2 ps; top -624.1 ps after its tree stage on placement parasitics | `signoff_lane_eco`, `route_top_skew` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +4.6 ps at FF; top -150.9 ps at SS and -120.1 ps at FF after its tree stage | `signoff_lane_eco`, `route_top_skew` |
-| Routing, DRC, LVS | no overflow, no DRC, no short | lane: global route 0 overflow, 4,038 router violations after the ECO (sign-off's checker 4,004, 1,472 traced shorts), 186 DRC markers of non-stock rules, 42 LVS shorts; top: global route 26 overflows on 8 edges, no detailed route yet | `eco_lane_first`, `signoff_lane_eco`, `route_top_skew` |
+| Routing, DRC, LVS | no overflow, no DRC, no short | lane: global route 0 overflow, 4,038 router violations after the ECO (sign-off's checker 4,004, 1,472 traced shorts), 186 DRC markers of non-stock rules, 42 LVS shorts; top: global route 26 overflows on 8 edges, 118,910 router violations after the first detailed-route iteration | `eco_lane_first`, `signoff_lane_eco`, `route_top_skew` |
 | Equivalence, crossings, power grid, macros | pass | lane passes | `signoff_lane_eco` |
 | Lane power in the workload run | estimate | 62.06 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate) | `signoff_lane_eco` |
 | Clock slew and port register skew | sign-off's limits (60 ps, 47.2 ps at the lane) | lane 389.1 ps at 49 pins and 86.0 ps, on the ingress copy's gated tree | `signoff_lane_eco` |
@@ -139,7 +139,8 @@ Open:
 - The top: its global route keeps 26 overflows on 8 edges and its route
   stage stops there; `make route-top-congested` takes that database on
   through detailed route and GDS for a first look, without the repair after
-  global route. After the tree stage its setup misses by 624.1 ps (the scan
+  global route. Its detailed route left 118,910 violations after the first
+  iteration and has not finished. After the tree stage its setup misses by 624.1 ps (the scan
   input stages, after hold buffers on their port nets) and its hold by
   150.9 ps, mostly on scan links between gated branches whose leaves the
   tree builder's long-wire buffers make late. Its sign-off run, flat timing
