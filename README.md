@@ -40,7 +40,7 @@ c1b2f92.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, lane sign-off run |
-| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20; the lane's sign-off run passed bench, coverage and mutants again | `signoff run --only lock,design,bench,coverage,mutants`, `signoff_lane_first` |
+| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20; the lane's sign-off run after the ECO passed bench, coverage and mutants again | `signoff run --only lock,design,bench,coverage,mutants`, `signoff_lane_eco` |
 | Gate-level runs | pass from every starting state | lane: 24 of 24 runs pass (synthesized and final netlists) | `signoff_lane_eco` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane +10.2 ps; top -624.1 ps after its tree stage on placement parasitics | `signoff_lane_eco`, `route_top_skew` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +4.6 ps at FF; top -150.9 ps at SS and -120.1 ps at FF after its tree stage | `signoff_lane_eco`, `route_top_skew` |
@@ -48,12 +48,12 @@ c1b2f92.
 | Equivalence, crossings, power grid, macros | pass | lane passes | `signoff_lane_eco` |
 | Lane power in the workload run | estimate | 62.06 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate) | `signoff_lane_eco` |
 | Clock slew and port register skew | sign-off's limits (60 ps, 47.2 ps at the lane) | lane 389.1 ps at 49 pins and 86.0 ps, on the ingress copy's gated tree | `signoff_lane_eco` |
-| Excluded cells at any level | 0 | lane 0 on the final layout; top 0 placed | `signoff_lane_first`, placed reports |
-| SLVT share, each level | at most 28% | lane 0.07% on the final layout, top under 1% placed | `signoff_lane_first`, placed reports |
-| Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the final netlist; top 71 `clk` chains of at most 186 and one `ctrl_clk` chain of 55, not shifted | `signoff_lane_first`, `route_first_top` |
+| Excluded cells at any level | 0 | lane 0 on the layout after the ECO; top 0 placed | `signoff_lane_eco`, placed reports |
+| SLVT share, each level | at most 28% | lane 0.09% on the layout after the ECO, top under 1% placed | `signoff_lane_eco`, placed reports |
+| Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the netlist after the ECO; top 71 `clk` chains of at most 186 and one `ctrl_clk` chain of 55, not shifted | `signoff_lane_eco`, `route_top_skew` |
 | Clock skew at each level | 60 ps at most | lane 147.8 ps in the sign-off run after the ECO; top registers from 921.6 to 1,083.9 ps at SS after the tree | `signoff_lane_eco`, `route_top_skew` |
 | Static IR drop | lane 0.6%, top 1.4% | lane 0.27% (1.87 mV) at 62.06 mW in the workload run, of which the SRAMs' Liberty gives 47.85 mW; top not measured | `signoff_lane_eco` |
-| Lane cells (estimate) | about 26,000 | 51,615 logic cells on the final layout (46,486 synthesized), 7,903 flops | `signoff_lane_first` |
+| Lane cells (estimate) | about 26,000 | 51,946 logic cells on the layout after the ECO (46,486 synthesized), 7,903 flops | `signoff_lane_eco` |
 | Top cells of its own (estimate) | about 16,000 | 47,857 synthesized (44,571 logic cells against the sign-off's bar of 48,000) | `synth_top_rework` |
 | Record hold-off, 16 KB records mixed with 256-byte records | stated, not bounded | 24,682 cycles in all, longest 11,157 | bench run `mixed_holdoff` |
 
