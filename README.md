@@ -140,11 +140,11 @@ Open:
   stage stops there; `make route-top-congested` takes that database on
   through detailed route and GDS for a first look, without the repair after
   global route. Its detailed route left 118,910 violations after the first
-  iteration and has not finished. After the tree stage its setup misses by 624.1 ps (the scan
-  input stages, after hold buffers on their port nets) and its hold by
-  150.9 ps, mostly on scan links between gated branches whose leaves the
-  tree builder's long-wire buffers make late. Its sign-off run, flat timing
-  and the IR split wait for its GDS.
+  iteration and has not finished. After the tree stage its setup misses by
+  624.1 ps (the scan input stages, after hold buffers on their port nets)
+  and its hold by 150.9 ps, mostly on scan links between gated branches
+  whose leaves the tree builder's long-wire buffers make late. Its sign-off
+  run, flat timing, its own checks and the IR split wait for its GDS.
 - The top carries the lane as routed before the ECO, whose views and GDS it
   reads.
 - The per-lane B-response counting of the completion queue is checked by the
