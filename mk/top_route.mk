@@ -42,7 +42,8 @@ pictures-top: build/tlsrx_top/pnr/final.odb
 # The route stage stops on any overflow and saves its database apart. This
 # takes that database on through detailed route, fill and GDS in a folder of
 # its own, without the repair after global route, so that the top's layout
-# and sign-off can be judged while the overflow is worked on.
+# and sign-off can be judged while the overflow is worked on. The router
+# stops after its second iteration, since each took about 35 minutes.
 TOP_CONGESTED = build/tlsrx_top/congested
 TOP_CONGESTED_ENV = $(PNR_ENV_tlsrx_top) PNR_DIR=$(TOP_CONGESTED)
 
@@ -52,7 +53,7 @@ route-top-congested:
 	@test -f build/tlsrx_top/pnr/11_route_congested.odb || { echo "No congested global route to take on."; exit 1; }
 	@mkdir -p $(TOP_CONGESTED)/logs
 	cp build/tlsrx_top/pnr/11_route_congested.odb $(TOP_CONGESTED)/11_groute.odb
-	$(TOP_CONGESTED_ENV) $(OPENROAD) -threads 8 -no_init -exit flow/scripts/detail_route.tcl \
+	$(TOP_CONGESTED_ENV) ROUTE_LAST_ITERATION=1 $(OPENROAD) -threads 8 -no_init -exit flow/scripts/detail_route.tcl \
 	  > $(TOP_CONGESTED)/logs/12_droute.log 2>&1 || { tail -20 $(TOP_CONGESTED)/logs/12_droute.log; exit 1; }
 	$(TOP_CONGESTED_ENV) $(OPENROAD) -threads 4 -no_init -exit flow/scripts/fill.tcl \
 	  > $(TOP_CONGESTED)/logs/13_fill.log 2>&1 || { tail -20 $(TOP_CONGESTED)/logs/13_fill.log; exit 1; }

@@ -46,3 +46,5 @@ signoff_lane_eco,tlsrx_lane,sign-off,10.2,0,4.6,,4004,,signoff run --record on m
 route_top_skew,tlsrx_top,clock tree,-624.1,-15962.6,-150.9,,,,make route-top at c1b2f92; placement parasitics after setup and hold repair; 1635 trim buffers; 13827 hold buffers; clk registers 921.6 to 1083.9 ps at SS
 route_top_skew,tlsrx_top,global route,,,,26,,,make route-top at c1b2f92; 30 rounds in 1 h 54 min; 8 edges; route stage stops
 route_top_skew,tlsrx_top,detailed route,,,,,118910,,make route-top-congested at 70e499f; first iteration of five on eight threads (37 min); stopped in the second
+scan_order_top,tlsrx_top,clock tree,-623.0,-15488.0,-153.1,,,,make route-top with chains of whole clock leaves; placement parasitics after setup and hold repair; 9362 hold buffers; 6395 hold endpoints before repair
+scan_order_top,tlsrx_top,global route,,,,50,,,same run; 30 rounds in 2 h 2 min; 23 edges at x 848.7 and 894.3 um and over lane 3; route stage stops

@@ -3,10 +3,15 @@ include = "signoff/tlsrx_top.limits.toml"
 design = "designs/tlsrx_top.json"
 patience = 3
 
+# The layout's folder: pnr, or congested for the first pass past a global
+# route that kept overflow (-D layout=congested)
+[vars]
+layout = "pnr"
+
 [files]
 synth = "build/tlsrx_top/synth/1_synth.v"
-odb = "build/tlsrx_top/pnr/final.odb"
-gds = "build/tlsrx_top/pnr/final.gds"
+odb = "build/tlsrx_top/$layout/final.odb"
+gds = "build/tlsrx_top/$layout/final.gds"
 
 [[mode]]
 name = "func"

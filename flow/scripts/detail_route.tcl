@@ -7,10 +7,15 @@ read_routed_timing
 # First pass to GDS
 # The lane's channels took the router 40 minutes an iteration on four
 # threads, so this pass stops after four iterations on eight and keeps the
-# violations left, which the stage reports and sign-off counts.
+# violations left, which the stage reports and sign-off counts. The top's
+# pass after a congested global route takes fewer (ROUTE_LAST_ITERATION).
+set last_iteration 4
+if {[info exists ::env(ROUTE_LAST_ITERATION)]} {
+  set last_iteration $::env(ROUTE_LAST_ITERATION)
+}
 set_thread_count 8
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/maze.log \
-  -droute_end_iter 4 -drc_report_iter_step 1 -verbose 1
+  -droute_end_iter $last_iteration -drc_report_iter_step 1 -verbose 1
 
 check_antennas -report_file $report_dir/antennas_detail_route.rpt
 if {![design_is_routed -verbose]} {

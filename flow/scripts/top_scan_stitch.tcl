@@ -82,10 +82,16 @@ foreach port $ports {
 
 # Port buffers
 # Each goes at the spine's end on its pin's side, in the row of the chain's
-# first or last flop.
+# first or last flop, kept inside the spine.
 set buffer_master [$db findMaster $port_buffer]
+proc spine_row {y} {
+  global spine_low spine_high dbu
+  expr {min(max($y, $spine_low), $spine_high - 2 * $dbu)}
+}
+
 proc port_buffer {name term y} {
   global block buffer_master core dbu
+  set y [spine_row $y]
   lassign [pin_center $term] x
   if {$x < [$core xMin] + [$core dx] / 2} {
     set x [expr {[$core xMin] + round(1.0 * $dbu)}]
@@ -101,11 +107,13 @@ proc port_buffer {name term y} {
 # Repeaters on a long run
 # A chain whose last flop lies far from the east edge, such as the ctrl_clk
 # chain at the west end, gets a repeater every scan_repeater_spacing on its
-# way there. Timing repair's own buffering left -352 ps at scan_out[288].
+# way to the scan_out buffer. Unbuffered, such a run missed the shift mode's
+# output budget by 3.7 ns.
 proc repeat {net from to y name} {
   global block db dbu scan_repeater scan_repeater_spacing
   set steps [expr {int(abs($to - $from) / ($scan_repeater_spacing * $dbu))}]
   set master [$db findMaster $scan_repeater]
+  set y [spine_row $y]
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$from + ($to - $from) * $step / ($steps + 1)}]
     set buffer [odb::dbInst_create $block $master ${name}_$step]
@@ -118,58 +126,86 @@ proc repeat {net from to y name} {
   return $net
 }
 
-# Band order, one clock leaf after the other
-proc order_band {members} {
-  set leaves [dict create]
-  foreach member $members {
-    dict lappend leaves [[[lindex $member 0] findITerm CLK] getNet] $member
+# Nearest-neighbour walk through one leaf's flops
+proc walk_leaf {members x y} {
+  set order {}
+  while {[llength $members]} {
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach member $members {
+      set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set member [lindex $members $best]
+    set members [lreplace $members $best $best]
+    lappend order $member
+    lassign $member - x y
   }
-  set groups {}
-  dict for {net leaf} $leaves {
+  return $order
+}
+
+# One clock's leaves in scan order
+# Leaves are taken whole, west to east, each walked from its westmost flop.
+# A link inside a leaf shares the clock path down to the leaf's driver, so
+# the 5% derate is charged only on the leaf wire. Chains cut across the
+# spine in thin bands took one flop from each leaf in turn, and 2,924 of
+# their links missed hold at the slow corner, with a median of -142 ps of
+# clock skew, most of it the derate on two separate 970 ps paths.
+proc scan_leaves {flops} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[$inst findITerm CLK] getNet] [concat [list $inst] [center $inst]]
+  }
+  set placed {}
+  dict for {net members} $leaves {
     set x 0
-    foreach member $leaf {
+    foreach member $members {
       incr x [lindex $member 1]
     }
-    lappend groups [list [expr {$x / [llength $leaf]}] [lsort -integer -index 1 $leaf]]
+    lappend placed [list [expr {$x / [llength $members]}] $members]
   }
   set order {}
-  foreach group [lsort -integer -index 0 $groups] {
-    lappend order {*}[lindex $group 1]
+  foreach leaf [lsort -integer -index 0 $placed] {
+    set members [lsort -integer -index 1 [lindex $leaf 1]]
+    lassign [lindex $members 0] - x y
+    lappend order [walk_leaf $members $x $y]
   }
   return $order
 }
 
 # Stitching
 # The scan inputs are on the west edge and the outputs on the east edge, so
-# each chain runs the spine's length once. A clock's flops are cut into as
-# many horizontal bands as it has chains, equal numbers of flops to a band,
-# and each band is stitched west to east. Chains dealt by x slices instead
-# needed a wire from the west edge to their slice and another on to the
-# east edge, up to 1,000 um from a port buffer (-3.7 ns at scan_out[291]).
-# A band takes one clock leaf after the other, west to east, because a band
-# stitched by x alone wove between leaves, and 3,964 of its links then
-# missed hold at the fast corner.
+# each chain runs the spine's length once. Leaves are dealt in scan order,
+# each whole to the chain that holds the fewest flops so far, so every
+# chain collects leaves from the west end to the east end and its links
+# between leaves stay short. Chains that took a run of neighbouring leaves
+# each were fed and drained over runs of up to 1,000 um, which missed setup
+# by 812 ps in functional mode, and leaves dealt with those of their clock
+# gate kept together gave links of up to 500 um (-681 ps).
 set record [open $report_dir/scan_chains.txt w]
 set scan_wire 0
 set report_lines {}
 dict for {clock flops} $members {
-  set placed {}
-  foreach inst $flops {
-    lappend placed [concat [list $inst] [center $inst]]
-  }
-  set placed [lsort -integer -index 2 $placed]
-  set flop_count [llength $placed]
   set clock_ports [dict get $chain_ports $clock]
   set chain_count [llength $clock_ports]
-  set first 0
+  set bands [lrepeat $chain_count {}]
+  foreach leaf [scan_leaves $flops] {
+    set fewest 0
+    for {set chain 1} {$chain < $chain_count} {incr chain} {
+      if {[llength [lindex $bands $chain]] < [llength [lindex $bands $fewest]]} {
+        set fewest $chain
+      }
+    }
+    lset bands $fewest [concat [lindex $bands $fewest] $leaf]
+  }
   set longest 0
-  set position 0
-  foreach port $clock_ports {
+  foreach port $clock_ports band $bands {
     lassign $port index input output
-    set size [expr {$flop_count / $chain_count + ($position < $flop_count % $chain_count)}]
-    incr position
-    set band [order_band [lrange $placed $first [expr {$first + $size - 1}]]]
-    incr first $size
 
     set order {}
     lassign [lindex $band 0] - x y
@@ -221,7 +257,10 @@ dict for {clock flops} $members {
     set longest [expr {max($longest, $length)}]
     puts $record "chain $index ($clock) -> scan_out\[$index\] $length flops, $length inversions: [join $names]"
   }
-  lappend report_lines [format "%d %s flops in %d chains of at most %d" $flop_count $clock $chain_count $longest]
+  if {$longest > $max_chain_length} {
+    utl::error FLW 224 "A $clock chain holds $longest flops, over $max_chain_length."
+  }
+  lappend report_lines [format "%d %s flops in %d chains of at most %d" [llength $flops] $clock $chain_count $longest]
 }
 close $record
 utl::info FLW 223 [format "%s, %.0f um between flops, order in %s" [join $report_lines {; }] \
