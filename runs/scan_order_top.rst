@@ -95,8 +95,19 @@ Most of the remaining hold misses are functional: the 288 receive inputs
 into the four receive entries (1,040 endpoints, -85 ps on average at SS)
 and the scan input ports into their stage flops (259), where a port with a
 minimum input delay of zero meets a 970 ps tree under the 5% derate, and
-the lanes' drain outputs into the drain registers. The setup miss is the
-scan input stages again: their flops sit away from the west edge, so the
-hold buffers on the port nets drive long wires. Both point at the same two
-fixes, a shallower top tree and the scan stage flops placed at their ports,
-which were not tried in this run.
+the lanes' drain outputs into the drain registers (629).
+
+The setup miss is a scan input port again. The scan_in pins spread over
+the whole west edge (y 3 to 317 um), beside lanes 0 and 4, while their
+input buffers and stage flops sit in the spine at x 5 to 16 um. Hold
+repair put its buffer on the port's net at the pin, over lane 4, and the
+legaliser moved it off the lane into the channel at x 265 um::
+
+    275.9 1710.8 ^ scan_in[47] (in)                  pin at (0.0, 40.7)
+    250.3 1961.0 ^ hold41082/Y (BUFx2_ASAP7_75t_R)    at (265.5, 94.2)
+    296.4 2257.5 ^ input551/Y (BUFx2_ASAP7_75t_L)     at (16.0, 144.2)
+                            -621.7   slack (VIOLATED)
+
+Neither fix was tried in this run: scan pins on the spine's part of the
+edges (or hold repair kept off the port nets, with the delay put after the
+input buffer), and a shallower top tree for the port hold misses.
