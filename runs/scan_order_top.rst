@@ -92,10 +92,10 @@ What is left
 ------------
 
 Most of the remaining hold misses are functional: the 288 receive inputs
-into the four receive entries (1,040 endpoints, -85 ps on average at SS)
-and the scan input ports into their stage flops (259), where a port with a
+into the four receive entries (1,040 endpoints in the probe, -85 ps on average at SS)
+and the scan input ports into their stage flops (265), where a port with a
 minimum input delay of zero meets a 970 ps tree under the 5% derate, and
-the lanes' drain outputs into the drain registers (629).
+the lanes' drain outputs into the drain registers (709).
 
 The setup miss is a scan input port again. The scan_in pins spread over
 the whole west edge (y 3 to 317 um), beside lanes 0 and 4, while their
