@@ -47,7 +47,7 @@ pictures-top: build/tlsrx_top/pnr/final.odb
 TOP_CONGESTED = build/tlsrx_top/congested
 TOP_CONGESTED_ENV = $(PNR_ENV_tlsrx_top) PNR_DIR=$(TOP_CONGESTED)
 
-.PHONY: route-top-congested
+.PHONY: route-top-congested pictures-top-congested
 
 route-top-congested:
 	@test -f build/tlsrx_top/pnr/11_route_congested.odb || { echo "No congested global route to take on."; exit 1; }
@@ -59,3 +59,6 @@ route-top-congested:
 	  > $(TOP_CONGESTED)/logs/13_fill.log 2>&1 || { tail -20 $(TOP_CONGESTED)/logs/13_fill.log; exit 1; }
 	$(TOP_CONGESTED_ENV) $(OPENROAD) -threads 4 -no_init -exit flow/scripts/final.tcl \
 	  > $(TOP_CONGESTED)/logs/final.log 2>&1 || { tail -20 $(TOP_CONGESTED)/logs/final.log; exit 1; }
+
+pictures-top-congested:
+	$(call top_picture,congested/final,tlsrx_top_routed)
