@@ -95,8 +95,10 @@ proc middle {pins} {
 
 set trunk [clock_net lane_clock_trunk]
 clock_buffer lane_clock_root [expr {([middle $west] + [middle $east]) / 2}] $spine_middle $port_net $trunk
+# Buffers and nets get different names, since a Verilog module holds both
+# in one namespace.
 foreach side {west east} {
-  set net [clock_net lane_clock_$side]
+  set net [clock_net lane_clock_${side}_net]
   clock_buffer lane_clock_$side [middle [set $side]] $spine_middle $trunk $net
   foreach pin [set $side] {
     [[lindex $pin 1] findITerm clk] connect $net

@@ -15,6 +15,8 @@ import cell_models  # noqa: E402
 MODELS = [Path("tb/models/fakeram_256x128.v"), Path("tb/models/icg_asap7.v")]
 SCAN_FLOP = re.compile(r"^SDF([HL])x\d+_ASAP7_75t_")
 FLOP = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_")
+# The top registers its scan ports in plain flops
+STAGE_FLOP = re.compile(r"^DFF([HL])Q(N?)x\d+_ASAP7_75t_")
 # Lockup latches pass a bit within the cycle, so they count as repeaters
 REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV|DLL|DHL)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
@@ -73,8 +75,12 @@ class Netlist:
         return self.cells[name]["connections"][pin][0]
 
     def next_stage(self, bit):
-        """Follow a net through repeaters to the scan inputs and scan outputs that it reaches."""
+        """Follow a net through repeaters to the scan inputs and scan outputs that it reaches.
+
+        A plain flop's data input counts only where the net reaches no scan input or scan output.
+        """
         found = []
+        stages = []
         pending = [(bit, 0)]
         seen = set()
         while pending:
@@ -89,11 +95,13 @@ class Netlist:
                 kind = self.cells[name]["type"]
                 if SCAN_FLOP.match(kind) and pin == "SI":
                     found.append(("flop", name, inversions))
+                elif STAGE_FLOP.match(kind) and pin == "D":
+                    stages.append(("stage", name, inversions))
                 elif REPEATER.match(kind):
                     outputs = [p for p, d in self.cells[name]["port_directions"].items() if d == "output"]
                     step = 1 if INVERTER.match(kind) else 0
                     pending.append((self.output_bit(name, outputs[0]), inversions + step))
-        return found
+        return found or stages
 
 
 def trace(netlist):
@@ -121,7 +129,14 @@ def trace(netlist):
                 break
             on_chain.add(target)
             flops.append(target)
-            edges.append(SCAN_FLOP.match(netlist.cells[target]["type"]).group(1))
+            kind_name = netlist.cells[target]["type"]
+            if kind == "stage":
+                edge, inverted = STAGE_FLOP.match(kind_name).groups()
+                edges.append(edge)
+                inversions += 1 if inverted else 0
+                bit = netlist.output_bit(target, "QN" if inverted else "Q")
+                continue
+            edges.append(SCAN_FLOP.match(kind_name).group(1))
             inversions += 1
             bit = netlist.output_bit(target, "QN")
     outputs = [chain["out"] for chain in chains]
