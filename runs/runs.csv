@@ -48,3 +48,7 @@ route_top_skew,tlsrx_top,global route,,,,26,,,make route-top at c1b2f92; 30 roun
 route_top_skew,tlsrx_top,detailed route,,,,,118910,,make route-top-congested at 70e499f; first iteration of five on eight threads (37 min); stopped in the second
 scan_order_top,tlsrx_top,clock tree,-623.0,-15488.0,-153.1,,,,make route-top with chains of whole clock leaves; placement parasitics after setup and hold repair; 9362 hold buffers; 6395 hold endpoints before repair
 scan_order_top,tlsrx_top,global route,,,,50,,,same run; 30 rounds in 2 h 2 min; 23 edges at x 848.7 and 894.3 um and over lane 3; route stage stops
+route_top_first_gds,tlsrx_top,detailed route,,,,,52043,,make route-top-congested at d1ebb15; two iterations on eight threads (116852 then 52043); 35527 markers in the stage report
+route_top_first_gds,tlsrx_top,final,-1066.3,-657394.3,-642.0,,52043,286286,same run; flow extraction; no repair after global route; hold at SS
+probe_lane_gate_copies,tlsrx_lane,global route repair,22.1,0,7.7,0,,18495,probe from 628bbc0 with a clock gate copy for each SRAM column and gate clusters of 30 um; global-route parasitics; 28 clock pins over 60 ps at TT against 76
+probe_lane_read_selects,tlsrx_lane,detailed route,,,,,8974,,probe from 628bbc0 with read selects moved next to their SRAM pins; second iteration on four threads against 16491; 2164 in pair 1's channel against 6090

@@ -1,0 +1,115 @@
+Top: first pass to GDS and sign-off
+===================================
+
+The global route of ``scan_order_top`` kept 50 overflow, so the route
+stage stopped and ``make route-top-congested`` took its saved database
+through detailed route, fill and the final stage in
+``build/tlsrx_top/congested``, without the repair after global route. This
+is the first routed top and its first GDS. The lanes in it are the routed
+lane before its ECO, whose views and GDS the top reads.
+
+Detailed route
+--------------
+
+The router ran two iterations on eight threads (35 and about 33 minutes)::
+
+    [INFO DRT-0199]   Number of violations = 116852.
+    [INFO DRT-0199]   Number of violations = 52043.
+    [INFO FLW-0131] 35527 routing violations left.
+
+Fill covered every row site (1,447,951 filler instances), and the final
+stage wrote the DEF, netlist, GDS (390 MB, the lanes' layout merged from
+the routed lane) and the flow's own extraction.
+
+Timing on the flow's extraction
+-------------------------------
+
+::
+
+    [INFO FLW-0101] Final slow: setup WNS -1066.3 ps, TNS -657394.3 ps, hold WNS -642.0 ps, TNS -1082299.0 ps
+    [INFO FLW-0101] Final fast: setup WNS -757.4 ps, TNS -126144.7 ps, hold WNS -545.1 ps, TNS -1073346.2 ps
+
+After the tree stage the top read -623.0 ps setup and -153.1 ps hold at
+SS. The worst setup paths are still the scan input ports
+(``scan_in[225]`` to its stage flop, -1,066.3 ps). The worst hold path
+shows what the unrepaired, congested route did to the clock: a leaf net of
+30 registers in the third drain column carries 95.4 fF, and its far
+register sees a 781.6 ps clock slew::
+
+    13  100.0   21.6   30.9  842.5 ^ wire35016/Y (BUFx16f_ASAP7_75t_SL)
+     1    0.9   45.0  380.0 1222.5 ^ clk_trim_3735971/Y (BUFx4_ASAP7_75t_L)
+    30   95.4   86.4   47.2 1269.7 ^ clkbuf_leaf_103_clk_regs/Y (BUFx8_ASAP7_75t_L)
+               781.6  261.1 1530.8 ^ gen_column[2].u_drain/line_last_byte_out[4]$_DFF_P_/CLK
+                           -642.0   slack (VIOLATED)
+
+The tree is built without non-default rules (the reason is in
+``top_cts.tcl``), so its nets compete for the same tracks in the spine's
+crowded east end. Timing of this layout is not meaningful until the
+overflow is gone and the router converges.
+
+Netlist names
+-------------
+
+Yosys refused the first netlist of this layout::
+
+    ERROR: Cannot add cell `\lane_clock_east' because a signal with the same name was already created
+
+The tree stage named the lane branch's buffers and their nets alike
+(``lane_clock_west`` and ``lane_clock_east``). ``top_cts.tcl`` now names
+the nets ``lane_clock_west_net`` and ``lane_clock_east_net``. The database
+of this pass was renamed the same way in a one-off session (``$net rename``
+on the two nets, then ``write_db`` and ``write_verilog`` as the final
+stage writes them), which changes no shape, so the next ``make route-top``
+gives the same netlist from the committed scripts.
+
+Own checks on this layout
+-------------------------
+
+::
+
+    CELL_REPORT PASS tlsrx_top: 69153 logic cells, SLVT 70 (0.10%, limit 28%), 0 excluded, 1457585 physical-only, 8 macros
+    SCAN_ISOLATION PASS tlsrx_top: 288 lane scan outputs reach only scan_out ports through one stage flop
+    RESET_XCHECK PASS: 10 control outputs known for 89 clk cycles after reset, three register reads (netlist)
+
+The reset check ran on the top's final netlist with the lane's netlist
+after its ECO. The scan shift check at first found no chain through the
+top, because the top registers each scan port in a plain flop, which the
+check did not follow; it now takes a plain flop's data input as a chain
+stage where the net reaches no scan input, and its three cases still give
+their verdicts.
+
+The scan shift check then passed on the routed top with the lane's netlist
+after its ECO::
+
+    SCAN_SHIFT PASS tlsrx_top: every chain shifted a 287-cycle pattern; 360 chains, 77019 flops, longest 222
+
+The clock tree check, on sign-off's extraction of this layout::
+
+    CLOCK_TREE FAIL tlsrx_top slow: clk skew 637.5 ps over 60 ps at 13740 registers; ... clk registers mean 1076.5 skew 637.5, ctrl_clk registers mean 926.2 skew 4.9 ps
+    CLOCK_TREE FAIL tlsrx_top fast: clk skew 553.9 ps over 60 ps at 13740 registers
+
+Six of the eight lanes' registers arrive 150 to 203 ps ahead of the top's
+mean at SS, because the congested route made the top's own leaves late.
+
+Flat timing
+-----------
+
+``make check-flat-timing`` read the top's netlist of this pass with eight
+copies of the lane's netlist after its ECO, sign-off's SPEF of each level
+and each mode's SDC, one corner a session::
+
+    FLAT_TIMING FAIL slow func: setup WNS -670.7 ps, TNS -156364.4 ps over 2175 endpoints; hold WNS -545.4 ps, TNS -275279.7 ps over 3662 endpoints
+    FLAT_TIMING FAIL slow shift: hold WNS -370.4 ps, TNS -18924.9 ps over 331 endpoints; setup WNS 5200.0
+    FLAT_TIMING FAIL fast func: setup WNS -462.3 ps, TNS -5542.5 ps over 45 endpoints; hold WNS -468.5 ps, TNS -470642.1 ps over 8333 endpoints
+    FLAT_TIMING FAIL fast shift: hold WNS -377.8 ps, TNS -33485.8 ps over 1014 endpoints; setup WNS 5895.5
+
+The worst setup paths are the scan input ports into their stage flops
+(``scan_in[225]``), and the worst hold paths run from the lanes' drain
+line registers into the third drain column, whose leaf has the slow clock
+shown above::
+
+    Startpoint: gen_lane[2].u_lane/u_drain/u_line.u_register.q[121]$_SDFF_PN1_
+    Endpoint: gen_column[2].u_drain/line_last_byte_out[4]$_DFF_P_
+                                -545.4   slack (VIOLATED)
+
+The full reports are ``build/checks/flat_timing/*.rpt``.

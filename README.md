@@ -10,23 +10,22 @@ the plaintext as 64-byte writes with a cache-injection hint. The top merges the
 lanes' writes onto one 512-bit AXI4 write manager and posts one completion a
 record, in arrival order. The target is ASAP7 at 1.06 GHz.
 
-![Routed lane](doc/images/tlsrx_lane_routed.png)
+![Routed top](doc/images/tlsrx_top_routed.png)
 
-![Top after its clock tree](doc/images/tlsrx_top_clock_tree.png)
-
-**The design is not signed off.** The lane has reached GDS, its hand-off
-views (netlist, SPEF, SDC, LEF abstract with the top's obstructions,
-Liberty at SS, TT and FF, each written in a session of its own) and a
-timing ECO on the routed database (`make eco-lane`). The sign-off command
-has run on the lane after its ECO with every check: SIGNOFF FAIL, with
-setup and hold now met and routing, DRC, LVS, clock slew, port skew and
-pin slew open in `signoff/pending`. The lane's router still leaves 4,038
-violations, nearly all in one SRAM channel. The top has its clock trees,
-scan chains and a global route that keeps 26 overflows; it has not reached
-GDS, and the sign-off command has not run on it. The pictures show the
-routed lane (`make pictures-lane-routed`) and the top after its clock tree
-(`make pictures-top-clock-tree`), both drawn by
-`flow/scripts/layout_picture.tcl`.
+**The design is not signed off.** Both levels have reached GDS. The lane
+has its hand-off views (netlist, SPEF, SDC, LEF abstract with the top's
+obstructions, Liberty at SS, TT and FF, each written in a session of its
+own) and a timing ECO on the routed database (`make eco-lane`); the
+sign-off command has run on it after the ECO with every check (SIGNOFF
+FAIL: setup and hold met, routing, DRC, LVS, clock slew, port skew and pin
+slew open). The top's global route keeps 50 overflow, so its first GDS
+comes from `make route-top-congested`, which takes that route through two
+detailed-route iterations (52,043 violations left), fill and GDS without
+repair. The sign-off command has run on that layout in three parts, which
+together take every check (`runs/route_top_first_gds.rst`); its misses are
+in `signoff/pending`. The picture is the routed top (`make
+pictures-top-congested`, drawn by `flow/scripts/layout_picture.tcl`): the
+eight lanes in black, the spine and the channels filled with cells.
 
 ## Targets and results
 
@@ -34,27 +33,29 @@ Each row names its run in `runs/runs.csv`. The bench, coverage and mutant
 figures are from commit 32ad3f1 and were measured again by the lane's
 sign-off runs; the lane's layout figures come from `make eco-lane` and
 `signoff run signoff/tlsrx_lane.toml` at commit c1b2f92 (the routed lane
-before its ECO from 3b6f7b5), and the top's from `make route-top` at
-c1b2f92.
+before its ECO from 3b6f7b5), and the top's from `make route-top` and
+`make route-top-congested` with the scripts of commit d1ebb15, its
+sign-off parts and own checks at commit 6e8e6ea and later
+(`scan_order_top`, `route_top_first_gds`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, lane sign-off run |
 | Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20; the lane's sign-off run after the ECO passed bench, coverage and mutants again | `signoff run --only lock,design,bench,coverage,mutants`, `signoff_lane_eco` |
-| Gate-level runs | pass from every starting state | lane: 24 of 24 runs pass (synthesized and final netlists) | `signoff_lane_eco` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane +10.2 ps; top -624.1 ps after its tree stage on placement parasitics | `signoff_lane_eco`, `route_top_skew` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +4.6 ps at FF; top -150.9 ps at SS and -120.1 ps at FF after its tree stage | `signoff_lane_eco`, `route_top_skew` |
-| Routing, DRC, LVS | no overflow, no DRC, no short | lane: global route 0 overflow, 4,038 router violations after the ECO (sign-off's checker 4,004, 1,472 traced shorts), 186 DRC markers of non-stock rules, 42 LVS shorts; top: global route 26 overflows on 8 edges, 118,910 router violations after the first detailed-route iteration | `eco_lane_first`, `signoff_lane_eco`, `route_top_skew` |
-| Equivalence, crossings, power grid, macros | pass | lane passes | `signoff_lane_eco` |
+| Gate-level runs | pass from every starting state | lane: 24 of 24 runs pass (synthesized and final netlists); top: 24 of 24 | `signoff_lane_eco`, `signoff_top_first` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane +10.2 ps; top -623.0 ps after its tree stage, -1,066.3 ps on the flow's extraction of the congested pass, -670.7 ps in flat timing | `signoff_lane_eco`, `scan_order_top`, `route_top_first_gds` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +4.6 ps at FF; top -153.1 ps at SS and -121.0 ps at FF after its tree stage, -642.0 ps at SS on the flow's extraction of the congested pass, -545.4 ps in flat timing at SS | `signoff_lane_eco`, `scan_order_top`, `route_top_first_gds` |
+| Routing, DRC, LVS | no overflow, no DRC, no short | lane: global route 0 overflow, 4,038 router violations after the ECO (sign-off's checker 4,004, 1,472 traced shorts), 186 DRC markers of non-stock rules, 42 LVS shorts; top: global route 50 overflow on 23 edges, 52,043 router violations after two detailed-route iterations | `eco_lane_first`, `signoff_lane_eco`, `scan_order_top`, `route_top_first_gds` |
+| Equivalence, crossings, power grid, macros | pass | lane passes; top equivalence passes, crossings open (16 from the lanes' constant `res_verdict[2]`) | `signoff_lane_eco`, `signoff_top_first` |
 | Lane power in the workload run | estimate | 62.06 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate) | `signoff_lane_eco` |
-| Clock slew and port register skew | sign-off's limits (60 ps, 47.2 ps at the lane) | lane 389.1 ps at 49 pins and 86.0 ps, on the ingress copy's gated tree | `signoff_lane_eco` |
-| Excluded cells at any level | 0 | lane 0 on the layout after the ECO; top 0 placed | `signoff_lane_eco`, placed reports |
-| SLVT share, each level | at most 28% | lane 0.09% on the layout after the ECO, top under 1% placed | `signoff_lane_eco`, placed reports |
-| Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the netlist after the ECO; top 71 `clk` chains of at most 186 and one `ctrl_clk` chain of 55, not shifted | `signoff_lane_eco`, `route_top_skew` |
-| Clock skew at each level | 60 ps at most | lane 147.8 ps in the sign-off run after the ECO; top registers from 921.6 to 1,083.9 ps at SS after the tree | `signoff_lane_eco`, `route_top_skew` |
+| Clock slew and port register skew | sign-off's limits (60 ps, 47.2 ps at the lane) | lane 389.1 ps at 49 pins (31 on the write buffer's gated tree) and 86.0 ps | `signoff_lane_eco` |
+| Excluded cells at any level | 0 | lane 0 on the layout after the ECO; top 0 on its routed layout (69,153 logic cells) | `signoff_lane_eco`, `route_top_first_gds` |
+| SLVT share, each level | at most 28% | lane 0.09% on the layout after the ECO, top 0.10% on its routed layout | `signoff_lane_eco`, `route_top_first_gds` |
+| Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the netlist after the ECO; top 71 `clk` chains of at most 201 and one `ctrl_clk` chain of 55; all 360 chains of the routed top (77,019 flops, longest 222 with the lanes' port stages) shifted | `signoff_lane_eco`, `route_top_first_gds` |
+| Clock skew at each level | 60 ps at most | lane 147.8 ps at SS after the ECO; top 637.5 ps at SS and 553.9 ps at FF on the congested pass, its lanes' registers 150 to 203 ps ahead of the top's mean at SS | `signoff_lane_eco`, `route_top_first_gds` |
 | Static IR drop | lane 0.6%, top 1.4% | lane 0.27% (1.87 mV) at 62.06 mW in the workload run, of which the SRAMs' Liberty gives 47.85 mW; top not measured | `signoff_lane_eco` |
 | Lane cells (estimate) | about 26,000 | 51,946 logic cells on the layout after the ECO (46,486 synthesized), 7,903 flops | `signoff_lane_eco` |
-| Top cells of its own (estimate) | about 16,000 | 47,857 synthesized (44,571 logic cells against the sign-off's bar of 48,000) | `synth_top_rework` |
+| Top cells of its own (estimate) | about 16,000 | 47,919 synthesized (44,631 without buffers) against the sign-off's bar of 48,000; 69,153 logic cells routed | `scan_order_top`, `route_top_first_gds` |
 | Record hold-off, 16 KB records mixed with 256-byte records | stated, not bounded | 24,682 cycles in all, longest 11,157 | bench run `mixed_holdoff` |
 
 ## Using the repository
@@ -122,29 +123,49 @@ Closed:
   function with scan_en low (on the lane's netlist for scan_in, on the
   top's synthesized netlist for scan_out), which stands behind the
   functional-mode false paths there (`runs/route_top_skew.rst`).
+- The top to GDS (first pass, `runs/route_top_first_gds.rst`), with scan
+  chains built from whole clock leaves, which took its hold buffers from
+  13,827 to 9,362 (`runs/scan_order_top.rst`). The sign-off command has
+  run on the top's layout in parts that together take every check; of
+  those that have reported, gate-level runs (24 of 24), equivalence,
+  placement and the function checks pass.
 - The project's own checks for flat timing, clock skew, scan isolation and
-  the lane's free M6 tracks fail on their bad cases; the cell report, scan
-  shift, scan isolation, clock tree and free track checks have run on the
-  lane.
+  the lane's free M6 tracks fail on their bad cases. At both levels the
+  cell report (0 excluded cells, SLVT 0.09% and 0.10%), scan shift (360
+  chains through the whole top) and scan isolation pass, and the four-state
+  reset check passes on the netlists; flat timing and clock skew run and
+  fail (`signoff/pending`).
 
 Open:
 - The lane's router keeps 4,038 violations after the ECO, 3,867 of them in
-  the channel of SRAM pair 1, where the read data of both banks leaves the
-  channel because the read registers were placed in the logic band. DRC
-  (186 markers) and LVS (42 shorts) follow from them. More router
-  iterations converge too slowly to be the fix.
-- The lane's clock slew and port register skew on the ingress copy's gated
-  tree, 70 pins over the slew limit, and 147.8 ps of register skew against
-  the specification's 60 ps.
-- The top: its global route keeps 26 overflows on 8 edges and its route
-  stage stops there; `make route-top-congested` takes that database on
-  through detailed route and GDS for a first look, without the repair after
-  global route. Its detailed route left 118,910 violations after the first
-  iteration and has not finished. After the tree stage its setup misses by
-  624.1 ps (the scan input stages, after hold buffers on their port nets)
-  and its hold by 150.9 ps, mostly on scan links between gated branches
-  whose leaves the tree builder's long-wire buffers make late. Its sign-off
-  run, flat timing, its own checks and the IR split wait for its GDS.
+  the channel of SRAM pair 1. A probe outside the flow found why: global
+  placement filled that channel with pair 0's write-data selects, the
+  ingress copy and the write buffer, and left 225 of the pair's 256 read
+  selects under the SRAMs. Moving each read select next to its SRAM pin
+  after global placement cut the router's violations after two iterations
+  from 16,491 to 8,974 (6,090 to 2,164 in the channel, `runs/lane_probes.rst`);
+  the write-data half of the cause is still open. DRC (186 markers) and LVS (42 shorts) follow
+  from these violations.
+- The lane's clock slew (389.1 ps at 49 pins, 31 of them on the write
+  buffer's gated tree and the worst on an unbuffered branch of the ingress
+  copy's tree that the router took round through the logic band), port
+  register skew (86.0 ps), 70 pins over the slew limit, and 147.8 ps of
+  register skew against the specification's 60 ps. A probe that gives
+  each SRAM column's registers a copy of their clock gate brought both
+  trees under 70 ps at global route (`runs/lane_probes.rst`); it is not in
+  the flow yet.
+- The top's global route keeps 50 overflow at x 848.7 and 894.3 um in the
+  spine's east end, so its GDS comes from the congested first pass (two
+  router iterations, 52,043 violations, no repair after global route),
+  whose timing is far off (-1,066.3 ps setup, -642.0 ps hold on the flow's
+  extraction). Hold misses at the ports and the scan input ports' setup
+  come from the 970 ps top tree under the 5% derate and from scan pins
+  spread over the whole west edge (`runs/scan_order_top.rst`).
+- Synthesis merged the top's reset pipeline copies into single registers,
+  which breaks the intended distribution along the spine and fails
+  sign-off's RTL comparison; the constant outputs and unread inputs of the
+  top are not yet listed with their reasons, nor the lanes' constant
+  verdict bit as a crossing.
 - The top carries the lane as routed before the ECO, whose views and GDS it
   reads.
 - The per-lane B-response counting of the completion queue is checked by the
