@@ -113,3 +113,57 @@ shown above::
                                 -545.4   slack (VIOLATED)
 
 The full reports are ``build/checks/flat_timing/*.rpt``.
+
+Sign-off
+--------
+
+``signoff run signoff/tlsrx_top.toml -D layout=congested`` ran in three
+parts, each with ``--only``: the function checks and size (their own
+``--out``), the logic, layout and timing checks, and the decks (their own
+``--out``). The first two reported::
+
+    PASS  lock, design, bench, coverage, mutants, size
+    FAIL  gatesim      24 of 25 items passed      (only the stale pending row)
+    FAIL  equiv        6 of 7 items passed        (only the stale pending row)
+    FAIL  placement    4 of 5 items passed        (only the stale pending row)
+    FAIL  corners      11 of 12 items passed      (only the stale pending row)
+    FAIL  parasitics   3 of 4 items passed        (only the stale pending row)
+    FAIL  grid         7 of 8 items passed        (only the stale pending row)
+    FAIL  antenna      0 of 1 items passed        (the kit has no antenna rules; only the stale pending row)
+    OPEN  structure    4 of 6 items passed
+    OPEN  crossings    1 of 2 items passed
+    OPEN  rtl          3 of 6 items passed
+    OPEN  electrical   1 of 13 items passed
+    OPEN  slack        15 of 30 items passed
+
+The rows that failed only on their own pending entry are removed. The
+open ones:
+
+- ``slack``: setup -760.8 ps at SS (``scan_in[225]`` into its stage flop,
+  1,735 endpoints), output setup -242.0 ps (``cpl_data[28]``), hold
+  -566.3 ps at SS and -476.2 ps at FF (the lanes' drain outputs into the
+  third drain column), pulse width -463.4 ps at a drain column clock pin.
+- ``electrical``: 1,268 pins over the 0.32 ns slew limit at SS (worst
+  1.325 ns) and 79 over their capacitance limit.
+- ``rtl``: synthesis merged the reset pipeline's copies, so
+  ``column_reset_n[1:3]``, ``lane_reset_n[1:7]`` and one of the two
+  half-die stages are gone from the netlist, and the reset of lanes 0, 1,
+  4 and 5 and 8,068 registers downstream differ from the RTL in the
+  check's random cycles; two outputs (``wr_awuser[8]``, ``wr_wstrb[0]``)
+  are unmatched. Equivalence with the synthesized netlist passes, so this
+  comes from synthesis, not from the layout. It also means one register
+  drives the reset of every lane across the die.
+- ``structure``: 32 constant outputs (``axil_bresp``, ``axil_rresp``,
+  ``cpl_data[55]`` and more) and 37 unread inputs (address bits 1:0 and
+  unused write data) are by design but not yet listed under ``[[allow]]``.
+- ``crossings``: 16 crossings from the lanes' ``res_verdict[2]``, which
+  the lane ties to zero, so its timing view gives it no clock.
+
+The remaining layout checks (macros, routing, power, IR drop, clocks and
+the SDC checks) had not reported when the session ended. The decks' first
+run was killed by the kernel for memory beside the other parts::
+
+    Out of memory: Killed process 32108 (python3) total-vm:23138480kB, anon-rss:21498408kB
+
+and the second, alone on two jobs, was still running the DRC deck over its
+windows at the end. Neither DRC nor LVS has a result for the top.

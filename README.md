@@ -21,9 +21,9 @@ FAIL: setup and hold met, routing, DRC, LVS, clock slew, port skew and pin
 slew open). The top's global route keeps 50 overflow, so its first GDS
 comes from `make route-top-congested`, which takes that route through two
 detailed-route iterations (52,043 violations left), fill and GDS without
-repair. The sign-off command has run on that layout in three parts, which
-together take every check (`runs/route_top_first_gds.rst`); its misses are
-in `signoff/pending`. The picture is the routed top (`make
+repair. The sign-off command has run on that layout in three parts; DRC,
+LVS and the remaining layout checks had not reported when the session
+ended (`runs/route_top_first_gds.rst`). Every miss is in `signoff/pending`. The picture is the routed top (`make
 pictures-top-congested`, drawn by `flow/scripts/layout_picture.tcl`): the
 eight lanes in black, the spine and the channels filled with cells.
 
@@ -126,9 +126,11 @@ Closed:
 - The top to GDS (first pass, `runs/route_top_first_gds.rst`), with scan
   chains built from whole clock leaves, which took its hold buffers from
   13,827 to 9,362 (`runs/scan_order_top.rst`). The sign-off command has
-  run on the top's layout in parts that together take every check; of
-  those that have reported, gate-level runs (24 of 24), equivalence,
-  placement and the function checks pass.
+  run on the top's layout in parts; of those that reported, gate-level
+  runs (24 of 24), equivalence, placement, the power grid, corners,
+  parasitics and the function checks pass. Macros, routing, power, IR
+  drop, clocks, the SDC checks, DRC and LVS did not report within the
+  session (the decks' first run ran out of memory).
 - The project's own checks for flat timing, clock skew, scan isolation and
   the lane's free M6 tracks fail on their bad cases. At both levels the
   cell report (0 excluded cells, SLVT 0.09% and 0.10%), scan shift (360
