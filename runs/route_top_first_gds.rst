@@ -165,5 +165,12 @@ run was killed by the kernel for memory beside the other parts::
 
     Out of memory: Killed process 32108 (python3) total-vm:23138480kB, anon-rss:21498408kB
 
-and the second, alone on two jobs, was still running the DRC deck over its
-windows at the end. Neither DRC nor LVS has a result for the top.
+and the second, alone on two jobs, reported LVS and was still running the
+DRC deck over its windows at the end::
+
+    OPEN  lvs          6 of 7 items passed, 1644 s
+            fail shorts: 773 shorts: wr_wdata[12] to wr_wdata[97], VDD to VSS to _0019_ to _0673_, net801 to wr_awaddr[60], ...
+            note: traced to their pins, and not checked inside: tlsrx_lane
+
+The shorts follow from the router's violations. DRC has no result for the
+top.

@@ -21,9 +21,8 @@ FAIL: setup and hold met, routing, DRC, LVS, clock slew, port skew and pin
 slew open). The top's global route keeps 50 overflow, so its first GDS
 comes from `make route-top-congested`, which takes that route through two
 detailed-route iterations (52,043 violations left), fill and GDS without
-repair. The sign-off command has run on that layout in three parts; DRC,
-LVS and the remaining layout checks had not reported when the session
-ended (`runs/route_top_first_gds.rst`). Every miss is in `signoff/pending`. The picture is the routed top (`make
+repair. The sign-off command has run on that layout in three parts; DRC
+and the remaining layout checks had not reported when the session ended (`runs/route_top_first_gds.rst`). Every miss is in `signoff/pending`. The picture is the routed top (`make
 pictures-top-congested`, drawn by `flow/scripts/layout_picture.tcl`): the
 eight lanes in black, the spine and the channels filled with cells.
 
@@ -45,7 +44,7 @@ sign-off parts and own checks at commit 6e8e6ea and later
 | Gate-level runs | pass from every starting state | lane: 24 of 24 runs pass (synthesized and final netlists); top: 24 of 24 | `signoff_lane_eco`, `signoff_top_first` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane +10.2 ps; top -623.0 ps after its tree stage, -1,066.3 ps on the flow's extraction of the congested pass, -670.7 ps in flat timing | `signoff_lane_eco`, `scan_order_top`, `route_top_first_gds` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +4.6 ps at FF; top -153.1 ps at SS and -121.0 ps at FF after its tree stage, -642.0 ps at SS on the flow's extraction of the congested pass, -545.4 ps in flat timing at SS | `signoff_lane_eco`, `scan_order_top`, `route_top_first_gds` |
-| Routing, DRC, LVS | no overflow, no DRC, no short | lane: global route 0 overflow, 4,038 router violations after the ECO (sign-off's checker 4,004, 1,472 traced shorts), 186 DRC markers of non-stock rules, 42 LVS shorts; top: global route 50 overflow on 23 edges, 52,043 router violations after two detailed-route iterations | `eco_lane_first`, `signoff_lane_eco`, `scan_order_top`, `route_top_first_gds` |
+| Routing, DRC, LVS | no overflow, no DRC, no short | lane: global route 0 overflow, 4,038 router violations after the ECO (sign-off's checker 4,004, 1,472 traced shorts), 186 DRC markers of non-stock rules, 42 LVS shorts; top: global route 50 overflow on 23 edges, 52,043 router violations after two detailed-route iterations, 773 LVS shorts, DRC not finished | `eco_lane_first`, `signoff_lane_eco`, `scan_order_top`, `route_top_first_gds` |
 | Equivalence, crossings, power grid, macros | pass | lane passes; top equivalence passes, crossings open (16 from the lanes' constant `res_verdict[2]`) | `signoff_lane_eco`, `signoff_top_first` |
 | Lane power in the workload run | estimate | 62.06 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate) | `signoff_lane_eco` |
 | Clock slew and port register skew | sign-off's limits (60 ps, 47.2 ps at the lane) | lane 389.1 ps at 49 pins (31 on the write buffer's gated tree) and 86.0 ps | `signoff_lane_eco` |
@@ -128,9 +127,9 @@ Closed:
   13,827 to 9,362 (`runs/scan_order_top.rst`). The sign-off command has
   run on the top's layout in parts; of those that reported, gate-level
   runs (24 of 24), equivalence, placement, the power grid, corners,
-  parasitics and the function checks pass. Macros, routing, power, IR
-  drop, clocks, the SDC checks, DRC and LVS did not report within the
-  session (the decks' first run ran out of memory).
+  parasitics and the function checks pass, and LVS traces 773 shorts.
+  Macros, routing, power, IR drop, clocks, the SDC checks and DRC did not
+  report within the session (the decks' first run ran out of memory).
 - The project's own checks for flat timing, clock skew, scan isolation and
   the lane's free M6 tracks fail on their bad cases. At both levels the
   cell report (0 excluded cells, SLVT 0.09% and 0.10%), scan shift (360
