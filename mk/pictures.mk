@@ -11,8 +11,8 @@ pictures:
 	convert build/pictures/tlsrx_lane.png -resize 900x -colors 16 doc/images/tlsrx_lane_placed.png
 
 # The routed lane with its wires
-pictures-lane-routed: build/tlsrx_lane/pnr/final.odb
+pictures-lane-routed: build/tlsrx_lane/eco/final.odb
 	@mkdir -p build/pictures
-	LEVEL=tlsrx_lane STAGE=pnr/final WIRES=1 PICTURE=build/pictures/tlsrx_lane_routed.png QT_QPA_PLATFORM=offscreen \
+	LEVEL=tlsrx_lane STAGE=eco/final WIRES=1 PICTURE=build/pictures/tlsrx_lane_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_init -exit flow/scripts/layout_picture.tcl > build/pictures/tlsrx_lane_routed.log 2>&1
 	convert build/pictures/tlsrx_lane_routed.png -resize 900x -colors 64 doc/images/tlsrx_lane_routed.png

@@ -17,28 +17,6 @@ $(eval $(call pnr_stage,tlsrx_lane,final,final,13_fill,$(ROUTE_INPUTS)))
 
 route-lane: build/tlsrx_lane/pnr/final.odb
 
-# Views
-# Each Liberty corner is written in a session of its own.
-LANE_VIEWS = build/tlsrx_lane/views
-LANE_VIEW_KEY = $(LANE_VIEWS)/views.key
-LANE_VIEW_FILES = $(foreach corner,slow typical fast,$(LANE_VIEWS)/tlsrx_lane_$(corner).lib) $(LANE_VIEWS)/tlsrx_lane.lef
-
-$(LANE_VIEW_KEY): build/tlsrx_lane/pnr/final.key pnr-keys
-	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/lane_views.tcl $(ROUTE_INPUTS))
-
-define lane_view
-$(1): $(LANE_VIEW_KEY) | build/tlsrx_lane/pnr/final.odb
-	@rm -f $$@
-	@echo "tlsrx_lane: views, $(2)"
-	@$$(PNR_ENV_tlsrx_lane) VIEW=$(2) $$(OPENROAD) -threads 4 -no_init -exit flow/scripts/lane_views.tcl \
-	  > build/tlsrx_lane/pnr/logs/views_$(2).log 2>&1 || { tail -20 build/tlsrx_lane/pnr/logs/views_$(2).log; exit 1; }
-endef
-
-$(foreach corner,slow typical fast,$(eval $(call lane_view,$(LANE_VIEWS)/tlsrx_lane_$(corner).lib,$(corner))))
-$(eval $(call lane_view,$(LANE_VIEWS)/tlsrx_lane.lef,abstract))
-
-views-lane: $(LANE_VIEW_FILES)
-
 # ECO
 # The ECO starts from the routed lane, which make still builds from the
 # frozen scripts, and writes its own final database, netlist and GDS.
@@ -62,3 +40,27 @@ $(LANE_ECO)/final.odb: $(LANE_ECO)/eco.odb
 	  > $(LANE_ECO)/logs/final.log 2>&1 || { tail -20 $(LANE_ECO)/logs/final.log; exit 1; }
 
 eco-lane: $(LANE_ECO)/final.odb
+
+# Views
+# They are written from the ECO's final database, whose netlist, GDS and
+# parasitics the top carries. Each Liberty corner is written in a session
+# of its own.
+LANE_VIEWS = build/tlsrx_lane/views
+LANE_VIEW_KEY = $(LANE_VIEWS)/views.key
+LANE_VIEW_FILES = $(foreach corner,slow typical fast,$(LANE_VIEWS)/tlsrx_lane_$(corner).lib) $(LANE_VIEWS)/tlsrx_lane.lef
+
+$(LANE_VIEW_KEY): $(LANE_ECO)/eco.key pnr-keys
+	$(call pnr_key,$(LANE_ECO)/eco.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/lane_views.tcl $(ROUTE_INPUTS))
+
+define lane_view
+$(1): $(LANE_VIEW_KEY) | $(LANE_ECO)/final.odb
+	@rm -f $$@
+	@echo "tlsrx_lane: views, $(2)"
+	@$$(LANE_ECO_ENV) VIEW=$(2) $$(OPENROAD) -threads 4 -no_init -exit flow/scripts/lane_views.tcl \
+	  > $(LANE_ECO)/logs/views_$(2).log 2>&1 || { tail -20 $(LANE_ECO)/logs/views_$(2).log; exit 1; }
+endef
+
+$(foreach corner,slow typical fast,$(eval $(call lane_view,$(LANE_VIEWS)/tlsrx_lane_$(corner).lib,$(corner))))
+$(eval $(call lane_view,$(LANE_VIEWS)/tlsrx_lane.lef,abstract))
+
+views-lane: $(LANE_VIEW_FILES)

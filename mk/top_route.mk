@@ -7,7 +7,7 @@
 # the routed lane's GDS goes into the top's. Each joins a stage's key when
 # it appears, so that stage and the later ones run again.
 LANE_TIMING_VIEWS = $(wildcard build/tlsrx_lane/views/tlsrx_lane_*.lib)
-LANE_GDS = build/tlsrx_lane/pnr/final.gds
+LANE_GDS = build/tlsrx_lane/eco/final.gds
 TOP_ROUTE_INPUTS = flow/scripts/route_settings.tcl flow/scripts/top_route_settings.tcl $(TOP_SDC) $(LANE_TIMING_VIEWS)
 
 # Stages

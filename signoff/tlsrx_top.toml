@@ -28,7 +28,7 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "tlsrx_lane"
 lef = "build/tlsrx_lane/views/tlsrx_lane.lef"
-gds = "build/tlsrx_lane/pnr/final.gds"
+gds = "build/tlsrx_lane/eco/final.gds"
 lib = { slow = "build/tlsrx_lane/views/tlsrx_lane_slow.lib", typical = "build/tlsrx_lane/views/tlsrx_lane_typical.lib", fast = "build/tlsrx_lane/views/tlsrx_lane_fast.lib" }
 report = "build/signoff/tlsrx_lane/report.json"
 

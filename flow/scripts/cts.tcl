@@ -12,6 +12,79 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Clock gates by SRAM column
+# Registers of one gate in different SRAM columns are joined only over the
+# banks or round through the logic band. The tree builder counts a straight
+# wire, but the router went round: the ingress copy's branch net to
+# channels 0 and 2 got 452 um of wire for 184 um of pins and 389 ps of slew.
+# The registers of each column but the fullest get a copy of the gate among
+# them; those in the band stay with the original.
+set band_top {}
+set column_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend column_edges [$box xMax]
+    if {$band_top eq {} || [$box yMin] < $band_top} {
+      set band_top [$box yMin]
+    }
+  }
+}
+
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set columns [dict create]
+  foreach iterm [$gated_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[$iterm isOutputSignal] || $y < $band_top} {
+      continue
+    }
+    set column 0
+    foreach edge $column_edges {
+      if {$x >= $edge} {
+        incr column
+      }
+    }
+    dict lappend columns $column $iterm
+  }
+  set kept {}
+  dict for {column iterms} $columns {
+    if {$kept eq {} || [llength $iterms] > [llength [dict get $columns $kept]]} {
+      set kept $column
+    }
+  }
+  dict for {column iterms} $columns {
+    if {$column == $kept} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_column_$column"]
+    foreach iterm [$gate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getNet] ne "NULL" && $pin ne "GCLK"} {
+        [$copy findITerm $pin] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_column_$column"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] register_x register_y
+      incr x $register_x
+      incr y $register_y
+    }
+    $copy setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 115 "[$copy getName] clocks [llength $iterms] registers in SRAM column $column."
+  }
+}
+
 # Scan enable tree
 # Under case analysis scan_en is a constant, which port buffering and
 # electrical repair both pass over, so it reaches its 7,000 loads straight
@@ -39,10 +112,12 @@ foreach inst [$block getInsts] {
 
 # Dummy loads would only add leakage, so the builder balances without them.
 # Clusters are kept to 30 um, because at 50 um the flops in the SRAM
-# channels got leaf buffers outside them and arrived 100 ps late.
+# channels got leaf buffers outside them and arrived 100 ps late. The clock
+# gates, which the builder clusters as macros, are held to the same 30 um:
+# at its own 168 um one net fed gates in two SRAM columns.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets \
-  -dont_use_dummy_load
+  -macro_clustering_max_diameter 30 -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

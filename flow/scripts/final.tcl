@@ -32,7 +32,7 @@ write_verilog -remove_cells $physical $pnr_dir/final.v
 # as an instance of the kit's layout. The technology file lists the LEFs
 # relative to the DEF's folder, which is why it is written next to it. The
 # staging SRAM has no layout and stays an empty cell. At the top the lane's
-# routed layout is merged once it exists; until then the lanes are empty
+# layout after its ECO is merged once it exists; until then the lanes are empty
 # cells too, and the stage log says so.
 set klayout_tech $pnr_dir/final.lyt
 exec python3 $flow_home/util/generate_klayout_tech.py \
@@ -56,7 +56,7 @@ foreach vt {L R SL} {
 }
 set empty_cells $sram_master
 if {$level eq "tlsrx_top"} {
-  set lane_gds build/tlsrx_lane/pnr/final.gds
+  set lane_gds build/tlsrx_lane/eco/final.gds
   if {[file exists $lane_gds]} {
     lappend layouts $lane_gds
     utl::info FLW 260 "Lane layout from $lane_gds."

@@ -116,6 +116,42 @@ if {$spine_low ne {}} {
 }
 utl::info FLW 60 "$moved cells of scan port paths moved to the spine's ends."
 
+# Read selects
+# Global placement filled the channel of pair 1 with write-data selects and
+# the ingress copy and left 225 of the pair's 256 read selects under its
+# SRAMs, so their read data crossed the pin edges and the channel's mouth.
+# Each cell on an SRAM's read data is moved next to its pin, where the placer
+# had put them in pairs 0 and 3, and detailed placement legalizes them.
+set halo [expr {round($macro_halo * $dbu)}]
+set read_selects 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set box [$sram getBBox]
+  set west_facing [expr {[$sram getOrient] eq "R0"}]
+  foreach iterm [$sram getITerms] {
+    if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set y [[$iterm getBBox] yMin]
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $sram || [$inst isFixed]} {
+        continue
+      }
+      if {$west_facing} {
+        set x [expr {[$box xMin] - $halo - [[$inst getMaster] getWidth]}]
+      } else {
+        set x [expr {[$box xMax] + $halo}]
+      }
+      $inst setLocation $x $y
+      incr read_selects
+    }
+  }
+}
+utl::info FLW 63 "$read_selects read selects moved next to their SRAM pins."
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

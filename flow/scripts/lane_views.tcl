@@ -54,7 +54,8 @@ write_sdc -no_timestamp $view_dir/$design.sdc
 # The floorplan's abstract and its file of top obstructions stand for the
 # routed lane too, because outline, pins, grid and free tracks are fixed
 # at the power grid stage. The routed lane must still keep every M6 wire
-# off the free tracks, which the top's buses take.
-file copy -force $pnr_dir/tlsrx_lane.lef $view_dir/$design.lef
-file copy -force $pnr_dir/tlsrx_lane.top_obs $view_dir/$design.top_obs
+# off the free tracks, which the top's buses take. The views come from the
+# ECO's folder, the abstract from the placement stages' own.
+file copy -force build/$level/pnr/tlsrx_lane.lef $view_dir/$design.lef
+file copy -force build/$level/pnr/tlsrx_lane.top_obs $view_dir/$design.top_obs
 exec python3 scripts/checks/free_tracks.py $pnr_dir/final.def $m6_offset $m6_pitch $m6_free_period >@ stdout
