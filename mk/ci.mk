@@ -2,11 +2,12 @@
 
 .PHONY: ci unit gate-lane early
 
-# Unit benches of the lane's units and of the lane
+# Unit benches of the lane's units, the lane and the top with lane models
 unit:
 	$(MAKE) -C tests/unit/aes
 	bash tests/unit/ghash/run.sh
 	$(MAKE) -C tests/unit/lane
+	bash tests/unit/top/run_smoke.sh
 
 # Placed lane: constraints, macros and supplies
 # The gate fails on any STA warning in its log, which is how a constraint

@@ -9,9 +9,12 @@ module tlsrx_reset_pipe (
   output logic [7:0] lane_reset_n
 );
 
+  // Copies for distant parts of the die
+  // Each copy is a flop of its own, marked keep, because synthesis would
+  // otherwise merge copies with the same input into one flop.
   logic       pin_reset_n;
-  logic       west_half_reset_n;
-  logic       east_half_reset_n;
+  logic [1:0] half_reset_n;
+  logic [5:0] spine_reset_n;
   logic [3:0] column_late_reset_n;
 
   // Pin register in the middle of the spine
@@ -21,31 +24,52 @@ module tlsrx_reset_pipe (
 
   assign port_reset_n = pin_reset_n;
 
-  // One copy for each half of the spine
-  always_ff @(posedge clk) begin
-    west_half_reset_n <= pin_reset_n;
-    east_half_reset_n <= pin_reset_n;
+  // One copy for each half of the spine, then one for each block of the top
+  // logic, so all of it leaves reset three edges from the pin and the
+  // column phase counters stay aligned. Lanes leave reset two cycles after
+  // the top, before any beat can reach them.
+  for (genvar half = 0; half < 2; half++) begin : gen_half
+    (* keep *) logic reset_n;
+
+    always_ff @(posedge clk) begin
+      reset_n <= pin_reset_n;
+    end
+
+    assign half_reset_n[half] = reset_n;
   end
 
-  // Every copy for the top logic is three edges from the pin, so all of it
-  // leaves reset in the same cycle and the column phase counters stay aligned
-  always_ff @(posedge clk) begin
-    west_reset_n <= west_half_reset_n;
-    column_reset_n[0] <= west_half_reset_n;
-    column_reset_n[1] <= west_half_reset_n;
-    column_reset_n[2] <= east_half_reset_n;
-    column_reset_n[3] <= east_half_reset_n;
-    east_reset_n <= east_half_reset_n;
+  for (genvar copy = 0; copy < 6; copy++) begin : gen_spine
+    (* keep *) logic reset_n;
+
+    always_ff @(posedge clk) begin
+      reset_n <= half_reset_n[copy / 3];
+    end
+
+    assign spine_reset_n[copy] = reset_n;
   end
 
-  // Lanes leave reset two cycles after the top, before any beat can reach them
-  always_ff @(posedge clk) begin
-    column_late_reset_n <= column_reset_n;
+  assign west_reset_n   = spine_reset_n[0];
+  assign column_reset_n = spine_reset_n[4:1];
+  assign east_reset_n   = spine_reset_n[5];
+
+  for (genvar column = 0; column < 4; column++) begin : gen_column
+    (* keep *) logic late_reset_n;
+
+    always_ff @(posedge clk) begin
+      late_reset_n <= column_reset_n[column];
+    end
+
+    assign column_late_reset_n[column] = late_reset_n;
   end
 
-  always_ff @(posedge clk) begin
-    lane_reset_n[3:0] <= column_late_reset_n;
-    lane_reset_n[7:4] <= column_late_reset_n;
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
+    (* keep *) logic reset_n;
+
+    always_ff @(posedge clk) begin
+      reset_n <= column_late_reset_n[lane % 4];
+    end
+
+    assign lane_reset_n[lane] = reset_n;
   end
 
 endmodule

@@ -321,9 +321,9 @@ module tlsrx_top_smoke;
     repeat (400000) @(posedge clk);
     $display("smoke: watchdog, %0d records sent, %0d completions, rx_tready %b, dispatch state %0d, queue %0d, entries %0d",
              records_sent, completions, rx_tready, dut.u_dispatch.state, dut.u_receive.queue_count, dut.u_receive.entries_used);
-    $display("smoke: head %0d allocated %b result %b count %0d lines %0d record verdict %0d, outstanding %0d, b queue %0d",
+    $display("smoke: head %0d allocated %b result %b counted %b lines %0d record verdict %0d, outstanding %0d, b queue %0d",
              dut.u_completion_queue.head, dut.u_completion_queue.allocated[dut.u_completion_queue.head],
-             dut.u_completion_queue.result_in[dut.u_completion_queue.head], dut.u_completion_queue.response_count[dut.u_completion_queue.head],
+             dut.u_completion_queue.result_in[dut.u_completion_queue.head], dut.u_completion_queue.head_counted,
              dut.u_completion_queue.head_lines, dut.u_completion_queue.head_record_verdict, outstanding, b_queue.size());
     $display("FAIL");
     $finish;
