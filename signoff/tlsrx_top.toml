@@ -32,6 +32,55 @@ gds = "build/tlsrx_lane/eco/final.gds"
 lib = { slow = "build/tlsrx_lane/views/tlsrx_lane_slow.lib", typical = "build/tlsrx_lane/views/tlsrx_lane_typical.lib", fast = "build/tlsrx_lane/views/tlsrx_lane_fast.lib" }
 report = "build/signoff/tlsrx_lane/report.json"
 
+# Ports held by the interface
+# Reasons from "Interface of the TLS receive engine", sections Write
+# manager, Completions and Registers.
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[55]"]
+reason = "bit 55 of the completion word is reserved and zero"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_awaddr[0]", "wr_awaddr[1]", "wr_awaddr[2]", "wr_awaddr[3]", "wr_awaddr[4]", "wr_awaddr[5]"]
+reason = "every write is one whole 64-byte line, so the address's six low bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_awlen", "wr_awsize", "wr_awburst", "wr_awprot", "wr_wlast"]
+reason = "every write is a single INCR beat of 64 bytes: awlen 0, awsize 6, awburst 1, awprot 0, wlast 1"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_awcache[0]", "wr_awcache[1]", "wr_awcache[2]"]
+reason = "both write hints, 0b1111 and 0b0111, set bits 2:0; only bit 3 (allocate) follows the record"
+
+[[allow]]
+what = "constant_output"
+names = ["wr_wstrb[0]"]
+reason = "only a record's last line has a partial strobe, and its bytes start at byte 0, so bit 0 is always set"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "register addresses are word aligned and bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[2]", "axil_wdata[3]", "axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "the only writable bits are CONTROL bits 1:0 and COUNTER_CLEAR bit 0, all in byte 0"
+
+# Lane verdicts
+[[crossing]]
+scheme = "static"
+from = ["gen_lane[*].u_lane.res_verdict[2]"]
+reason = "a lane's verdicts are codes 0 to 2, so the lane ties bit 2 to zero and its timing view gives that pin no clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
