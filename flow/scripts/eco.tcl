@@ -10,12 +10,14 @@ read_routed_timing
 set_dont_use $dont_use_cells
 
 # Parasitics
-# Sign-off's own extraction is preferred when it is there, one file a
-# corner. The flow's extraction of the start stands in otherwise.
+# The flow's extraction of the start database, unless ECO_PARASITICS names
+# a folder of sign-off's own extraction of that same layout (SS.spef and
+# FF.spef). Sign-off's folder is not read by default, because it may hold
+# the extraction of an older layout.
 foreach {corner signoff_corner} {slow SS fast FF} {
-  set spef build/signoff/$level/parasitics/$signoff_corner.spef
-  if {![file exists $spef]} {
-    set spef [file rootname $start].spef
+  set spef [file rootname $start].spef
+  if {[info exists ::env(ECO_PARASITICS)]} {
+    set spef $::env(ECO_PARASITICS)/$signoff_corner.spef
   }
   utl::info FLW 160 "$corner corner parasitics from $spef"
   read_spef -corner $corner $spef
