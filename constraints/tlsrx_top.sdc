@@ -28,6 +28,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Slew limit
+# The lanes' timing views give their input pins no limit, so repair left
+# the lanes' reset and scan nets with up to 6.6 ns of slew. The cells' own
+# 320 ps is set on the whole design.
+set_max_transition 320 [current_design]
+
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -11,7 +11,6 @@ set droute_source 11_groute
 # path.
 set lane_views build/tlsrx_lane/views
 set lane_clock_insertion 350.0
-set lane_clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # Scan chains
