@@ -53,3 +53,4 @@ route_top_first_gds,tlsrx_top,final,-1066.3,-657394.3,-642.0,,52043,286286,same 
 probe_lane_gate_copies,tlsrx_lane,global route repair,22.1,0,7.7,0,,18495,probe from 628bbc0 with a clock gate copy for each SRAM column and gate clusters of 30 um; global-route parasitics; 28 clock pins over 60 ps at TT against 76
 probe_lane_read_selects,tlsrx_lane,detailed route,,,,,8974,,probe from 628bbc0 with read selects moved next to their SRAM pins; second iteration on four threads against 16491; 2164 in pair 1's channel against 6090
 signoff_top_first,tlsrx_top,sign-off parts,-760.8,,-566.3,,,,signoff run --only on make route-top-congested; gatesim 24 of 24; equiv placement grid corners parasitics pass; slack electrical rtl structure crossings open; hold -476.2 ps at FF; LVS 773 shorts; DRC and the remaining layout checks did not report
+top_clock_trunk,tlsrx_top,clock tree,-105.9,,1.8,,,,tree stage with the own trunk on the placed top of scan_order_top and the lane views of 3b6f7b5; placement parasitics after repair; 3723 hold buffers; registers 803.8 to 836.2 ps at SS

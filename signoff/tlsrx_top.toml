@@ -4,9 +4,12 @@ design = "designs/tlsrx_top.json"
 patience = 3
 
 # The layout's folder: pnr, or congested for the first pass past a global
-# route that kept overflow (-D layout=congested)
+# route that kept overflow (-D layout=congested). The lane's views, GDS
+# included, come from the folder that the lane's flow writes; a layout
+# built on older views names a copy of them (-D lane_views=...).
 [vars]
 layout = "pnr"
+lane_views = "build/tlsrx_lane/views"
 
 [files]
 synth = "build/tlsrx_top/synth/1_synth.v"
@@ -27,9 +30,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "tlsrx_lane"
-lef = "build/tlsrx_lane/views/tlsrx_lane.lef"
-gds = "build/tlsrx_lane/eco/final.gds"
-lib = { slow = "build/tlsrx_lane/views/tlsrx_lane_slow.lib", typical = "build/tlsrx_lane/views/tlsrx_lane_typical.lib", fast = "build/tlsrx_lane/views/tlsrx_lane_fast.lib" }
+lef = "$lane_views/tlsrx_lane.lef"
+gds = "$lane_views/tlsrx_lane.gds"
+lib = { slow = "$lane_views/tlsrx_lane_slow.lib", typical = "$lane_views/tlsrx_lane_typical.lib", fast = "$lane_views/tlsrx_lane_fast.lib" }
 report = "build/signoff/tlsrx_lane/report.json"
 
 # Ports held by the interface
