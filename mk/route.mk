@@ -19,25 +19,34 @@ route-lane: build/tlsrx_lane/pnr/final.odb
 
 # ECO
 # The ECO starts from the routed lane, which make still builds from the
-# frozen scripts, and writes its own final database, netlist and GDS.
+# frozen scripts, and writes its own final database, netlist and GDS. It
+# runs in two rounds, the second from the first's final database and its
+# extraction: the first round's reroute took setup from +10.3 ps on its
+# estimate to -22.1 ps, and its router stopped with 72 violations.
 LANE_ECO = build/tlsrx_lane/eco
 LANE_ECO_ENV = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(LANE_ECO)
 
 $(LANE_ECO)/eco.key: build/tlsrx_lane/pnr/final.key pnr-keys
-	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/eco.tcl $(ROUTE_INPUTS))
+	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/eco.tcl mk/route.mk $(ROUTE_INPUTS))
+
+lane_eco_round = $(LANE_ECO_ENV) $(1) $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
+	  > $(LANE_ECO)/logs/eco$(2).log 2>&1 || { tail -20 $(LANE_ECO)/logs/eco$(2).log; exit 1; }
+lane_eco_final = $(LANE_ECO_ENV) FINAL_SOURCE=eco $(OPENROAD) -threads 4 -no_init -exit flow/scripts/final.tcl \
+	  > $(LANE_ECO)/logs/final$(1).log 2>&1 || { tail -20 $(LANE_ECO)/logs/final$(1).log; exit 1; }
 
 $(LANE_ECO)/eco.odb: $(LANE_ECO)/eco.key | build/tlsrx_lane/pnr/final.odb
 	@mkdir -p $(LANE_ECO)/logs
 	@rm -f $@
-	@echo "tlsrx_lane: eco"
-	@$(LANE_ECO_ENV) $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
-	  > $(LANE_ECO)/logs/eco.log 2>&1 || { tail -20 $(LANE_ECO)/logs/eco.log; exit 1; }
+	@echo "tlsrx_lane: eco, first round"
+	@$(call lane_eco_round,,_1)
+	@$(call lane_eco_final,_1)
+	@echo "tlsrx_lane: eco, second round"
+	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb,)
 
 $(LANE_ECO)/final.odb: $(LANE_ECO)/eco.odb
 	@rm -f $@
 	@echo "tlsrx_lane: eco final"
-	@$(LANE_ECO_ENV) FINAL_SOURCE=eco $(OPENROAD) -threads 4 -no_init -exit flow/scripts/final.tcl \
-	  > $(LANE_ECO)/logs/final.log 2>&1 || { tail -20 $(LANE_ECO)/logs/final.log; exit 1; }
+	@$(call lane_eco_final,)
 
 eco-lane: $(LANE_ECO)/final.odb
 
