@@ -54,3 +54,8 @@ probe_lane_gate_copies,tlsrx_lane,global route repair,22.1,0,7.7,0,,18495,probe 
 probe_lane_read_selects,tlsrx_lane,detailed route,,,,,8974,,probe from 628bbc0 with read selects moved next to their SRAM pins; second iteration on four threads against 16491; 2164 in pair 1's channel against 6090
 signoff_top_first,tlsrx_top,sign-off parts,-760.8,,-566.3,,,,signoff run --only on make route-top-congested; gatesim 24 of 24; equiv placement grid corners parasitics pass; slack electrical rtl structure crossings open; hold -476.2 ps at FF; LVS 773 shorts; DRC and the remaining layout checks did not report
 top_clock_trunk,tlsrx_top,clock tree,-105.9,,1.8,,,,tree stage with the own trunk on the placed top of scan_order_top and the lane views of 3b6f7b5; placement parasitics after repair; 3723 hold buffers; registers 803.8 to 836.2 ps at SS
+route_lane_read_selects,tlsrx_lane,global route repair,25.0,0,5.9,0,,,make views-lane at baa5276; read selects at their SRAM pins and clock gate copies; global-route parasitics; hold at FF
+route_lane_read_selects,tlsrx_lane,detailed route,,,,,666,,same run; five iterations on eight threads (33442 9545 7317 1393 666); 519 at the mouth of pair 1's channel
+route_lane_read_selects,tlsrx_lane,final,-53.4,-442.8,-13.3,,666,,same run; flow extraction; hold at FF
+route_lane_read_selects,tlsrx_lane,ECO final,-22.1,-43.7,5.2,,72,,make views-lane at d6a40dd (first round); 499 hold buffers; 520 cells changed; nine iterations (2074 to 72); flow extraction
+signoff_lane_read_selects,tlsrx_lane,sign-off,-22.1,,5.2,,41,,signoff run --record on that layout; SIGNOFF FAIL; 11 trace shorts; 7 LVS shorts; no DRC marker of a non-stock rule in 73 of 364 windows; clock slew 74.6 ps; port skew 54.9 ps
