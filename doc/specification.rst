@@ -242,14 +242,16 @@ expansion and GHASH in the middle, and drain and result at the east end. All
 ports are on the south edge, ingress on the west half and drain on the east
 half, following the flow along the spine.
 
-The top is a rectangle of about 3.4:1, about 1,080 x 320 um. Lanes 0 to 3
+The top is a rectangle of about 3.35:1, about 1,080 x 322 um. Lanes 0 to 3
 form the north row and lanes 4 to 7 the south row, west to east. The south
 row is mirrored about the x axis, so every lane's port edge faces the spine.
-Channels between lanes are at most 12 um. The spine, about 45 um high, runs
+Channels between lanes are at most 12 um. The spine, about 48 um high, runs
 west to east between the rows and holds the top logic and both buses. The
 plan's 36 um spine overflowed in global routing, because every horizontal
-net of the top runs in the spine (the router counts no capacity over the
-lanes), and 1,500 to 1,700 nets cross it near the completion queue.
+net of the top runs in the spine, and 1,600 to 1,650 nets cross it near the
+completion queue: the drain line bus, the queue's own nets and the lanes'
+scan links to the east edge. A 45 um spine still kept 50 overflow after 30
+rounds of global routing; a 48 um spine routes without overflow in 11.
 ``rx_*`` and ``axil_*`` pins are on the west edge and ``wr_*`` and ``cpl_*``
 on the east edge, both centred on the spine. ``clk``, ``ctrl_clk`` and
 ``rst_n`` enter on the north edge at the channel between lanes 1 and 2 and

@@ -59,3 +59,16 @@ route_lane_read_selects,tlsrx_lane,detailed route,,,,,666,,same run; five iterat
 route_lane_read_selects,tlsrx_lane,final,-53.4,-442.8,-13.3,,666,,same run; flow extraction; hold at FF
 route_lane_read_selects,tlsrx_lane,ECO final,-22.1,-43.7,5.2,,72,,make views-lane at d6a40dd (first round); 499 hold buffers; 520 cells changed; nine iterations (2074 to 72); flow extraction
 signoff_lane_read_selects,tlsrx_lane,sign-off,-22.1,,5.2,,41,,signoff run --record on that layout; SIGNOFF FAIL; 11 trace shorts; 7 LVS shorts; no DRC marker of a non-stock rule in 73 of 364 windows; clock slew 74.6 ps; port skew 54.9 ps
+probe_top_groute_base,tlsrx_top,global route,,,,464,,,probe on the tree stage database of scan_order_top; overflow at round 12 of 30 with 450 at x 790 to 950 um; stopped
+probe_top_groute_no_hold,tlsrx_top,global route,,,,919,,,probe with the 9362 hold buffers taken out; round 9 against 931; east end unchanged; stopped
+probe_top_groute_east_derated,tlsrx_top,global route,,,,22263,,,probe with M2 0.30 M4 0.25 M6 0.10 on the spine between x 795 and 945 um; round 3 against 2151; stopped
+probe_top_east_density,tlsrx_top,global route,-626.3,-19587.4,-148.7,790,,,placement to global route with the spine's east end held to 50% in global placement; tree stage slack at SS; round 7 against 807 with 381 at x 780 to 800 um; stopped
+probe_top_groute_no_lane_scan,tlsrx_top,global route,,,,2,,,probe with the lanes' scan links left unrouted; round 16; none in the east end; stopped
+probe_top_groute_no_lane_scan_no_hold,tlsrx_top,global route,,,,0,,,probe with the lanes' scan links left unrouted and the hold buffers taken out; 12 rounds in 6 min
+probe_top_groute_cugr,tlsrx_top,global route,-2018.9,-842110.9,-1025.0,71001,,,probe with global_route -use_cugr on the tree stage database of scan_order_top; stage layer adjustments; CUGR's own total wire overflow with 42571 nets over; 2 min 34 s; wirelength 2340499 um; M2 nearly unused and M4 and M6 over
+probe_top_spine_46_5,tlsrx_top,clock tree,-621.3,-19193.2,-116.4,,,,floorplan to tree stage with spine_height 46.5 (46.56 um); die 1079.568 x 320.928 um; 9216 hold buffers; floorplan check fails the spine only
+probe_top_spine_46_5,tlsrx_top,global route,,,,0,,,same run; 0 after 13 rounds in 17 min; 1894 at round 2 and 520 at round 4 against 3830 and 1560; wirelength 2084896 um
+probe_top_spine_48,tlsrx_top,clock tree,-611.0,-20827.0,-119.6,,,,floorplan to tree stage with spine_height 48 (48.03 um); die 1079.568 x 322.400 um; 9822 hold buffers; floorplan check fails the spine only
+probe_top_spine_48,tlsrx_top,global route,-782.8,-42377.7,-261.8,0,,,same run; 0 after 11 rounds in 12 min; 1599 at round 2 and 351 at round 4 against 3830 and 1560; wirelength 2085396 um; route stage saved 11_route; slack before repair
+probe_top_spine_50,tlsrx_top,clock tree,-663.0,-22106.5,-80.9,,,,floorplan to tree stage with spine_height 50 (50.02 um); die 1079.568 x 324.384 um; 9552 hold buffers; floorplan check fails the spine only
+probe_top_spine_50,tlsrx_top,global route,,,,0,,,same run; 0 after 10 rounds in 11 min; 1864 at round 2 and 245 at round 4 against 3830 and 1560; wirelength 2105353 um

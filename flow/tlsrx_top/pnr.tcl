@@ -17,13 +17,12 @@ set edge_margin_y 4.32
 set macro_halo 1.0
 
 # Spine
-# The global router counts M6 and M7 over the lanes as blocked, the free M6
-# tracks included, so every horizontal top net runs in the spine. Between
-# x = 725 and 875 um 1,500 to 1,700 nets cross each vertical cut, against
-# about 1,500 horizontal tracks in a 36 um spine after derating. With two
-# rounds of congestion repair a 36 um spine kept an overflow of 65,026, a
-# 45 um spine 2,034 and a 48 um spine 381. The floorplan check allows 45 um.
-set spine_height 44.9
+# Every horizontal top net runs in the spine, and 1,600 to 1,650 nets cross
+# each vertical cut at the completion queue: the drain line bus, the queue's
+# own nets and the lanes' scan links to the east edge. A 45 um spine kept 50
+# overflow after 30 rounds of global routing (2 h), a 46.5 um spine reached
+# none after 13 rounds, and a 48 um spine after 11 (12 minutes).
+set spine_height 48.0
 
 # Pins
 set pin_length 0.192
