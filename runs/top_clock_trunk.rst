@@ -73,5 +73,27 @@ their input pins no slew limit, so repair never saw those nets. Both top
 SDCs now set the cells' 320 ps on the whole design, and the reset
 pipeline now keeps one flop for each lane (commit 89a6002).
 
+With the new netlist and SDC
+----------------------------
+
+The same stage ran from the floorplan on the synthesized netlist of
+89a6002 (one flop a reset copy) with the SDCs of 178452e (the slew limit)
+and the lane views of 3b6f7b5, on the 45 um spine, in a folder of its own::
+
+    [INFO FLW-0215] clk before the trims: registers 633.0 to 748.8 ps, mean 703.9
+    [INFO FLW-0214] clk skew trim: 705 delay buffers, target 745.3 ps, registers now 731.7 to 831.9 ps, mean 752.4
+    [INFO FLW-0211] clk register clock arrival at the slow corner: min 811.2, mean 831.6, max 911.6 ps
+    [INFO FLW-0212] Lane clk pins at the slow corner: min 435.8, max 438.7 ps, lane flops at about 823.5 ps
+    [INFO RSZ-0032] Inserted 5359 hold buffers.
+    [INFO FLW-0101] CTS slow: setup WNS 19.3 ps, TNS 0.0 ps, hold WNS -8.2 ps, TNS -97.7 ps
+    [INFO FLW-0101] CTS fast: setup WNS 202.4 ps, TNS 0.0 ps, hold WNS -25.7 ps, TNS -1866.5 ps
+
+The slew limit buffered the lanes' reset and scan nets, and setup now
+passes at the tree stage. The registers spread over 100 ps, against 32 ps
+on the old netlist, because the leaf trim left a branch at 831.9 ps
+against its 745.3 ps target; that branch was not traced. Hold repair took
+5,359 buffers and stopped 8.2 ps short at SS and 25.7 ps at FF, which the
+repair after global route is to mend.
+
 Not run: global and detailed route of this tree, sign-off on it, and a
-tree stage with the new slew limit and the new lane views together.
+tree stage with the 48 um spine and the new lane views together.
