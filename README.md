@@ -15,14 +15,21 @@ record, in arrival order. The target is ASAP7 at 1.06 GHz.
 **The design is not signed off.** Both levels have reached GDS. The lane
 has its hand-off views (netlist, SPEF, SDC, LEF abstract with the top's
 obstructions, Liberty at SS, TT and FF, each written in a session of its
-own) and a timing ECO on the routed database (`make eco-lane`); the
-sign-off command has run on it after the ECO with every check (SIGNOFF
-FAIL: setup and hold met, routing, DRC, LVS, clock slew, port skew and pin
-slew open). The top's global route keeps 50 overflow, so its first GDS
-comes from `make route-top-congested`, which takes that route through two
-detailed-route iterations (52,043 violations left), fill and GDS without
-repair. The sign-off command has run on that layout in three parts; DRC
-and the remaining layout checks had not reported when the session ended (`runs/route_top_first_gds.rst`). Every miss is in `signoff/pending`. The picture is the routed top (`make
+own), written from its timing ECO on the routed database. Its last
+sign-off run (SIGNOFF FAIL) is on the ECO's first round: setup -22.1 ps
+at SS on three endpoints, hold met, 41 routing violations, 7 LVS shorts,
+no DRC marker of a non-stock rule, and clock slew, port skew and 37 slew
+pins open. The ECO now runs a second round for these
+(`runs/route_lane_read_selects.rst`). The top's only GDS is its congested
+first pass (`make route-top-congested`: a global route that kept 50
+overflow, two detailed-route iterations, 52,043 violations, no repair
+after global route). The sign-off command has run on it in parts; every
+check but DRC has reported, and DRC was stopped after 405 of the 692
+windows it drew (3 h 50 min on two jobs). Since that pass the top's flow
+has a new clock trunk, a slew limit on the lanes' pins, reset copies that
+synthesis keeps, and a 48 um spine, each judged at the tree stage or at
+global route but not yet taken to GDS together. Every miss is in
+`signoff/pending`. The picture is the routed top of the first pass (`make
 pictures-top-congested`, drawn by `flow/scripts/layout_picture.tcl`): the
 eight lanes in black, the spine and the channels filled with cells.
 
@@ -30,31 +37,34 @@ eight lanes in black, the spine and the channels filled with cells.
 
 Each row names its run in `runs/runs.csv`. The bench, coverage and mutant
 figures are from commit 32ad3f1 and were measured again by the lane's
-sign-off runs; the lane's layout figures come from `make eco-lane` and
-`signoff run signoff/tlsrx_lane.toml` at commit c1b2f92 (the routed lane
-before its ECO from 3b6f7b5), and the top's from `make route-top` and
+sign-off runs. The lane's layout figures come from `make views-lane` at
+commit d6a40dd (the first ECO round; the placement and route scripts of
+baa5276) and `signoff run signoff/tlsrx_lane.toml --record` on that layout
+(`signoff_lane_read_selects`). The top's come from `make route-top` and
 `make route-top-congested` with the scripts of commit d1ebb15, its
 sign-off parts and own checks at commit 6e8e6ea and later
-(`scan_order_top`, `route_top_first_gds`).
+(`scan_order_top`, `route_top_first_gds`), and, where marked, from the
+tree stage of the new flow (`top_clock_trunk`, commit 178452e) and the
+global-route probes of the spine (`route_top_east_end`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, lane sign-off run |
-| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passes; top 28/30 and 17/20, lane 28/30 and 19/20; the lane's sign-off run after the ECO passed bench, coverage and mutants again | `signoff run --only lock,design,bench,coverage,mutants`, `signoff_lane_eco` |
-| Gate-level runs | pass from every starting state | lane: 24 of 24 runs pass (synthesized and final netlists); top: 24 of 24 | `signoff_lane_eco`, `signoff_top_first` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane +10.2 ps; top -623.0 ps after its tree stage, -1,066.3 ps on the flow's extraction of the congested pass, -670.7 ps in flat timing | `signoff_lane_eco`, `scan_order_top`, `route_top_first_gds` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +4.6 ps at FF; top -153.1 ps at SS and -121.0 ps at FF after its tree stage, -642.0 ps at SS on the flow's extraction of the congested pass, -545.4 ps in flat timing at SS | `signoff_lane_eco`, `scan_order_top`, `route_top_first_gds` |
-| Routing, DRC, LVS | no overflow, no DRC, no short | lane: global route 0 overflow, 4,038 router violations after the ECO (sign-off's checker 4,004, 1,472 traced shorts), 186 DRC markers of non-stock rules, 42 LVS shorts; top: global route 50 overflow on 23 edges, 52,043 router violations after two detailed-route iterations, 773 LVS shorts, DRC not finished | `eco_lane_first`, `signoff_lane_eco`, `scan_order_top`, `route_top_first_gds` |
-| Equivalence, crossings, power grid, macros | pass | lane passes; top equivalence passes, crossings open (16 from the lanes' constant `res_verdict[2]`) | `signoff_lane_eco`, `signoff_top_first` |
-| Lane power in the workload run | estimate | 62.06 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate) | `signoff_lane_eco` |
-| Clock slew and port register skew | sign-off's limits (60 ps, 47.2 ps at the lane) | lane 389.1 ps at 49 pins (31 on the write buffer's gated tree) and 86.0 ps | `signoff_lane_eco` |
-| Excluded cells at any level | 0 | lane 0 on the layout after the ECO; top 0 on its routed layout (69,153 logic cells) | `signoff_lane_eco`, `route_top_first_gds` |
-| SLVT share, each level | at most 28% | lane 0.09% on the layout after the ECO, top 0.10% on its routed layout | `signoff_lane_eco`, `route_top_first_gds` |
-| Scan chains | at most 250 flops | lane 36 chains of at most 220, shifted on the netlist after the ECO; top 71 `clk` chains of at most 201 and one `ctrl_clk` chain of 55; all 360 chains of the routed top (77,019 flops, longest 222 with the lanes' port stages) shifted | `signoff_lane_eco`, `route_top_first_gds` |
-| Clock skew at each level | 60 ps at most | lane 147.8 ps at SS after the ECO; top 637.5 ps at SS and 553.9 ps at FF on the congested pass, its lanes' registers 150 to 203 ps ahead of the top's mean at SS | `signoff_lane_eco`, `route_top_first_gds` |
-| Static IR drop | lane 0.6%, top 1.4% | lane 0.27% (1.87 mV) at 62.06 mW in the workload run, of which the SRAMs' Liberty gives 47.85 mW; top not measured | `signoff_lane_eco` |
-| Lane cells (estimate) | about 26,000 | 51,946 logic cells on the layout after the ECO (46,486 synthesized), 7,903 flops | `signoff_lane_eco` |
-| Top cells of its own (estimate) | about 16,000 | 47,919 synthesized (44,631 without buffers) against the sign-off's bar of 48,000; 69,153 logic cells routed | `scan_order_top`, `route_top_first_gds` |
+| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; lane 99.3% lines and 98.3% branches, 29 of 30 and 19 of 20 mutants; top 28/30 and 17/20 | `signoff_lane_read_selects`, `signoff run --only lock,design,bench,coverage,mutants` |
+| Gate-level runs | pass from every starting state | lane 24 of 24 (synthesized and final netlists); top 24 of 24 | `signoff_lane_read_selects`, `signoff_top_first` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane -22.1 ps (3 endpoints); top -760.8 ps at sign-off on the congested pass; new top flow +19.3 ps at its tree stage | `signoff_lane_read_selects`, `signoff_top_first`, `top_clock_trunk_new_netlist` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +5.2 ps at FF; top -566.3 ps at SS and -476.2 ps at FF on the congested pass; new top flow -8.2 ps at SS and -25.7 ps at FF at its tree stage, before the repair after global route | `signoff_lane_read_selects`, `signoff_top_first`, `top_clock_trunk_new_netlist` |
+| Routing, DRC, LVS | no overflow, no DRC, no short | lane: 72 router violations after the ECO's first round (sign-off's checker 41, 11 traced shorts), 7 LVS shorts, no DRC marker of a non-stock rule in 73 windows; top, congested pass: 50 overflow, 52,043 router violations, 773 LVS shorts, DRC stopped unjudged; top with a 48 um spine: global route without overflow in 11 rounds | `signoff_lane_read_selects`, `route_top_first_gds`, `probe_top_spine_48` |
+| Equivalence, crossings, structure, power grid, macros | pass | lane passes; top passes on the congested pass (structure and crossings with the listed constant ports and verdict bit) | `signoff_lane_read_selects`, `signoff_top_first` |
+| Power in the workload run | estimate | lane 62.04 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate); the top's own cells 29.2 mW at TT, the lanes not modelled in its run | `signoff_lane_read_selects`, `signoff_top_first` |
+| Clock slew and port register skew | sign-off's limits (60 ps; 47.2 ps) | lane 74.6 ps at 14 pins and 54.9 ps; top congested pass 778.1 ps at 1,201 pins and 264.7 ps; new top tree 56.2 ps at TT and every register within 18 ps of its clock's mean (placement parasitics) | `signoff_lane_read_selects`, `signoff_top_first`, `top_clock_trunk` |
+| Excluded cells at any level | 0 | lane 0 on the layout of c1b2f92; top 0 on its routed layout (69,153 logic cells) | `signoff_lane_eco`, `route_top_first_gds` |
+| SLVT share, each level | at most 28% | lane 0.09% on the layout of c1b2f92, top 0.10% on its routed layout | `signoff_lane_eco`, `route_top_first_gds` |
+| Scan chains | at most 250 flops | lane 36 chains of at most 220; top 71 `clk` chains of at most 202 and one `ctrl_clk` chain of 55; all 360 chains of the routed top (77,019 flops, longest 222 with the lanes' port stages) shifted | `signoff_lane_eco`, `route_top_first_gds`, `top_clock_trunk` |
+| Clock skew at each level | 60 ps at most | lane 103.7 ps at sign-off; top 637.5 ps at SS on the congested pass (own check), every register within 18 ps of its mean on the new tree stage | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
+| Static IR drop | lane 0.6%, top 1.4% | lane 0.38% (2.63 mV) at 62.04 mW; top not yet reported | `signoff_lane_read_selects` |
+| Lane cells (estimate) | about 26,000 | 51,473 placed cells on the layout of the first ECO round (46,486 synthesized), 7,903 flops | `signoff_lane_read_selects` |
+| Top cells of its own (estimate) | about 16,000 | 48,080 synthesized at 89a6002 (44,789 without buffers) against the sign-off's bar of 48,000 without buffers; 69,153 logic cells routed on the congested pass | `synth-top` at 89a6002, `route_top_first_gds` |
 | Record hold-off, 16 KB records mixed with 256-byte records | stated, not bounded | 24,682 cycles in all, longest 11,157 | bench run `mixed_holdoff` |
 
 ## Using the repository
@@ -111,63 +121,51 @@ Closed:
 - Approved cell list and constraints by mode; both levels synthesized and
   placed with zero excluded cells; `signoff run --early` passes at both
   levels.
-- The lane to GDS and its hand-off views, and a timing ECO on the routed
-  lane (`runs/eco_lane_first.rst`). The lane's sign-off run after the ECO
-  passes setup (+10.2 ps at SS) and hold (+4.6 ps at FF) in both modes,
-  and equivalence, crossings, the power grid, macros, placement,
-  parasitics, corners, power, IR drop, the bench, coverage, mutants and
-  the gate-level runs.
-- The top is placed and its trees are built with the lanes' timing views;
-  scan data through the lanes' scan pins is proved isolated from the
-  function with scan_en low (on the lane's netlist for scan_in, on the
-  top's synthesized netlist for scan_out), which stands behind the
-  functional-mode false paths there (`runs/route_top_skew.rst`).
-- The top to GDS (first pass, `runs/route_top_first_gds.rst`), with scan
-  chains built from whole clock leaves, which took its hold buffers from
-  13,827 to 9,362 (`runs/scan_order_top.rst`). The sign-off command has
-  run on the top's layout in parts; of those that reported, gate-level
-  runs (24 of 24), equivalence, placement, the power grid, corners,
-  parasitics and the function checks pass, and LVS traces 773 shorts.
-  Macros, routing, power, IR drop, clocks, the SDC checks and DRC did not
-  report within the session (the decks' first run ran out of memory).
+- The lane with read selects at their SRAM pins and a clock gate copy for
+  each SRAM column (`runs/route_lane_read_selects.rst`): router violations
+  after five iterations 5,553 to 666, and after the ECO 4,038 to 72; clock
+  slew 389.1 to 74.6 ps. Its ECO reads the start database's own extraction
+  (a stale sign-off extraction had stopped it) and now runs two rounds.
+- The top carries the lane after its ECO: views, netlist, parasitics and
+  GDS.
+- The top's sign-off on the congested first pass: equivalence, gate-level
+  runs (24 of 24), placement, macros, the power grid, power, corners,
+  parasitics, SDC, constrained and exceptions pass; structure and
+  crossings pass with the constant outputs, unread inputs and the lanes'
+  constant verdict bit listed with their reasons from the interface.
+- Reset pipeline copies kept as one flop each, so that synthesis no longer
+  merges them; sign-off's RTL comparison passes on the new netlist (on a
+  floorplan database; the routed layout is older).
+- New top clock trunk (`runs/top_clock_trunk.rst`): registers within 18 ps
+  of their mean at every corner, lane flops at 823 ps instead of 985 ps,
+  3,723 hold buffers instead of 9,362 on the old netlist; with the new
+  netlist and the slew limit, setup +19.3 ps at the tree stage.
+- The spine's overflow at its east end (`runs/route_top_east_end.rst`):
+  the drain line bus and the lanes' scan links meet the completion queue;
+  a 48 um spine routes without overflow in 11 rounds, and the flow uses it.
 - The project's own checks for flat timing, clock skew, scan isolation and
   the lane's free M6 tracks fail on their bad cases. At both levels the
   cell report (0 excluded cells, SLVT 0.09% and 0.10%), scan shift (360
   chains through the whole top) and scan isolation pass, and the four-state
   reset check passes on the netlists; flat timing and clock skew run and
-  fail (`signoff/pending`).
+  fail (`signoff/pending`). They ran on the lane of c1b2f92, not yet on
+  the lane of this route.
 
 Open:
-- The lane's router keeps 4,038 violations after the ECO, 3,867 of them in
-  the channel of SRAM pair 1. A probe outside the flow found why: global
-  placement filled that channel with pair 0's write-data selects, the
-  ingress copy and the write buffer, and left 225 of the pair's 256 read
-  selects under the SRAMs. Moving each read select next to its SRAM pin
-  after global placement cut the router's violations after two iterations
-  from 16,491 to 8,974 (6,090 to 2,164 in the channel, `runs/lane_probes.rst`);
-  the write-data half of the cause is still open. DRC (186 markers) and LVS (42 shorts) follow
-  from these violations.
-- The lane's clock slew (389.1 ps at 49 pins, 31 of them on the write
-  buffer's gated tree and the worst on an unbuffered branch of the ingress
-  copy's tree that the router took round through the logic band), port
-  register skew (86.0 ps), 70 pins over the slew limit, and 147.8 ps of
-  register skew against the specification's 60 ps. A probe that gives
-  each SRAM column's registers a copy of their clock gate brought both
-  trees under 70 ps at global route (`runs/lane_probes.rst`); it is not in
-  the flow yet.
-- The top's global route keeps 50 overflow at x 848.7 and 894.3 um in the
-  spine's east end, so its GDS comes from the congested first pass (two
-  router iterations, 52,043 violations, no repair after global route),
-  whose timing is far off (-1,066.3 ps setup, -642.0 ps hold on the flow's
-  extraction). Hold misses at the ports and the scan input ports' setup
-  come from the 970 ps top tree under the 5% derate and from scan pins
-  spread over the whole west edge (`runs/scan_order_top.rst`).
-- Synthesis merged the top's reset pipeline copies into single registers,
-  which breaks the intended distribution along the spine and fails
-  sign-off's RTL comparison; the constant outputs and unread inputs of the
-  top are not yet listed with their reasons, nor the lanes' constant
-  verdict bit as a crossing.
-- The top carries the lane as routed before the ECO, whose views and GDS it
-  reads.
+- The lane's setup (-22.1 ps at SS on three endpoints after the ECO's
+  first round), its 41 routing violations and 7 LVS shorts at the mouth of
+  pair 1's channel, clock slew (74.6 ps at 14 pins), port register skew
+  (54.9 ps) and 37 pins over the slew limit. The ECO's second round is in
+  the flow and has not been signed off.
+- The top has no GDS from its current flow. The next pass takes the new
+  netlist, clock trunk, slew limit and 48 um spine together through
+  detailed route; the figures above for the new flow come from the tree
+  stage (45 um spine, older lane views) and from global-route probes.
+- The first full pass is complete but for the top's DRC: on the congested
+  pass it was stopped after 405 of its 692 windows, unjudged, because at
+  two jobs it needed about seven hours; the top's IR drop and routing check
+  had not reported when the session ended.
+- The top's clock skew, slack, electrical, LVS and routing misses on the
+  congested pass (`signoff/pending`), which the new flow is to replace.
 - The per-lane B-response counting of the completion queue is checked by the
   testbench only, not by the Murphi models.
