@@ -58,10 +58,10 @@ global-route probes of the spine (`route_top_east_end`).
 | Equivalence, crossings, structure, power grid, macros | pass | lane passes; top passes on the congested pass (structure and crossings with the listed constant ports and verdict bit) | `signoff_lane_read_selects`, `signoff_top_first` |
 | Power in the workload run | estimate | lane 62.04 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate); the top's own cells 29.2 mW at TT, the lanes not modelled in its run | `signoff_lane_read_selects`, `signoff_top_first` |
 | Clock slew and port register skew | sign-off's limits (60 ps; 47.2 ps) | lane 74.6 ps at 14 pins and 54.9 ps; top congested pass 778.1 ps at 1,201 pins and 264.7 ps; new top tree 56.2 ps at TT and every register within 18 ps of its clock's mean (placement parasitics) | `signoff_lane_read_selects`, `signoff_top_first`, `top_clock_trunk` |
-| Excluded cells at any level | 0 | lane 0 on the layout of c1b2f92; top 0 on its routed layout (69,153 logic cells) | `signoff_lane_eco`, `route_top_first_gds` |
-| SLVT share, each level | at most 28% | lane 0.09% on the layout of c1b2f92, top 0.10% on its routed layout | `signoff_lane_eco`, `route_top_first_gds` |
-| Scan chains | at most 250 flops | lane 36 chains of at most 220; top 71 `clk` chains of at most 202 and one `ctrl_clk` chain of 55; all 360 chains of the routed top (77,019 flops, longest 222 with the lanes' port stages) shifted | `signoff_lane_eco`, `route_top_first_gds`, `top_clock_trunk` |
-| Clock skew at each level | 60 ps at most | lane 103.7 ps at sign-off; top 637.5 ps at SS on the congested pass (own check), every register within 18 ps of its mean on the new tree stage | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
+| Excluded cells at any level | 0 | lane 0 on the layout of the first ECO round (51,473 logic cells); top 0 on its routed layout (69,153 logic cells) | `signoff_lane_read_selects`, `route_top_first_gds` |
+| SLVT share, each level | at most 28% | lane 0.03% on the layout of the first ECO round, top 0.10% on its routed layout | `signoff_lane_read_selects`, `route_top_first_gds` |
+| Scan chains | at most 250 flops | lane 36 chains of at most 220; top 71 `clk` chains of at most 202 and one `ctrl_clk` chain of 55; all 360 chains of the routed top (77,019 flops, longest 222 with the lanes' port stages) shifted | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
+| Clock skew at each level | 60 ps at most | lane 103.7 ps at SS and 77.1 ps at FF (own check); top 637.5 ps at SS on the congested pass (own check), every register within 18 ps of its mean on the new tree stage | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
 | Static IR drop | lane 0.6%, top 1.4% | lane 0.38% (2.63 mV) at 62.04 mW; top not yet reported | `signoff_lane_read_selects` |
 | Lane cells (estimate) | about 26,000 | 51,473 placed cells on the layout of the first ECO round (46,486 synthesized), 7,903 flops | `signoff_lane_read_selects` |
 | Top cells of its own (estimate) | about 16,000 | 48,080 synthesized at 89a6002 (44,789 without buffers) against the sign-off's bar of 48,000 without buffers; 69,153 logic cells routed on the congested pass | `synth-top` at 89a6002, `route_top_first_gds` |
@@ -145,11 +145,11 @@ Closed:
   a 48 um spine routes without overflow in 11 rounds, and the flow uses it.
 - The project's own checks for flat timing, clock skew, scan isolation and
   the lane's free M6 tracks fail on their bad cases. At both levels the
-  cell report (0 excluded cells, SLVT 0.09% and 0.10%), scan shift (360
+  cell report (0 excluded cells, SLVT 0.03% and 0.10%), scan shift (360
   chains through the whole top) and scan isolation pass, and the four-state
   reset check passes on the netlists; flat timing and clock skew run and
-  fail (`signoff/pending`). They ran on the lane of c1b2f92, not yet on
-  the lane of this route.
+  fail (`signoff/pending`). On the lane they ran on the first ECO round's
+  layout.
 
 Open:
 - The lane's setup (-22.1 ps at SS on three endpoints after the ECO's
