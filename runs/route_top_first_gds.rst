@@ -174,3 +174,36 @@ DRC deck over its windows at the end::
 
 The shorts follow from the router's violations. DRC has no result for the
 top.
+
+The remaining checks
+--------------------
+
+The next runs on the same layout named the lane views it was built on (a
+copy of the lane's views of 3b6f7b5, ``-D lane_views=...``), since the
+lane had been routed again meanwhile. With the constant outputs, unread
+inputs and the verdict bit listed from the interface, ``structure`` and
+``crossings`` pass::
+
+    note: constant outputs that are listed: 32
+    note: unread inputs that are listed: 37
+    note: listed with a reason, and not verified: static/gen_lane[*].u_lane.res_verdict[2]
+
+``macros``, ``power`` (the top's own cells 29.2 mW at TT in the workload
+run, 16.3 internal, 12.8 switching and 0.1 leakage; the lanes' power is
+not in their timing views), ``sdc``, ``constrained`` and ``exceptions``
+pass. ``clocks`` and ``routing`` are open::
+
+    fail port_skew/func/SS/clk: 0.26474 ns (at most 0.047165), u_completion_queue/cpl_data[16]$_SDFFE_PN0P_/CLK at 1.341, mean 1.076; 2075 of 2474 port registers over
+    fail slew/func/TT: 778.08 ps (at most 60), gen_column[2].u_drain/line_data_out[350]$_DFF_P_/CLK; 1201 of 13795 pins over
+    shorts 6833 shorts: net39897 to net39939 on M2 at 6.255 162.855 um, ...
+    opens 0 of 75695 signal nets open
+
+Sign-off's checker counts 47,269 routing violations. ``goals`` cannot be
+judged in a run that leaves out the bench, whose throughput it bounds, and
+IR drop and ``levels`` first failed because the lane's own sign-off run
+was under way and its report was not yet written.
+
+The decks' third run drew 692 windows and ran 405 of them in 3 h 50 min
+on two jobs; it was stopped then, because the rest would have taken about
+three hours more, so DRC has no result for the top. The memory it needs is
+in splitting the GDS; the windows themselves took about 0.4 GB each.
