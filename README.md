@@ -50,7 +50,7 @@ global-route probes of the spine (`route_top_east_end`).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, lane sign-off run |
-| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; lane 99.3% lines and 98.3% branches, 29 of 30 and 19 of 20 mutants; top 99.7% lines and 98.9% branches, 29 of 30 and 19 of 20 mutants with the reset pipeline of 89a6002 | `signoff_lane_read_selects`, `signoff run --only lock,design,bench,coverage,mutants` on the top at 9427c7d |
+| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; lane 99.3% lines and 98.3% branches, 29 of 30 and 19 of 20 mutants; top 99.7% lines and 98.9% branches, 29 of 30 and 19 of 20 mutants with the reset pipeline of 89a6002 | `signoff_lane_read_selects`, `signoff run --only lock,design,bench,coverage,mutants` on the top at e10eab1 |
 | Gate-level runs | pass from every starting state | lane 24 of 24 (synthesized and final netlists); top 24 of 24 | `signoff_lane_read_selects`, `signoff_top_first` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane -22.1 ps (3 endpoints); top -760.8 ps at sign-off on the congested pass; new top flow +19.3 ps at its tree stage | `signoff_lane_read_selects`, `signoff_top_first`, `top_clock_trunk_new_netlist` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +5.2 ps at FF; top -566.3 ps at SS and -476.2 ps at FF on the congested pass; new top flow -8.2 ps at SS and -25.7 ps at FF at its tree stage, before the repair after global route | `signoff_lane_read_selects`, `signoff_top_first`, `top_clock_trunk_new_netlist` |
