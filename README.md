@@ -62,7 +62,7 @@ global-route probes of the spine (`route_top_east_end`).
 | SLVT share, each level | at most 28% | lane 0.03% on the layout of the first ECO round, top 0.10% on its routed layout | `signoff_lane_read_selects`, `route_top_first_gds` |
 | Scan chains | at most 250 flops | lane 36 chains of at most 220; top 71 `clk` chains of at most 202 and one `ctrl_clk` chain of 55; all 360 chains of the routed top (77,019 flops, longest 222 with the lanes' port stages) shifted | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
 | Clock skew at each level | 60 ps at most | lane 103.7 ps at SS and 77.1 ps at FF (own check); top 637.5 ps at SS on the congested pass (own check), every register within 18 ps of its mean on the new tree stage | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
-| Static IR drop | lane 0.6%, top 1.4% | lane 0.38% (2.63 mV) at 62.04 mW; top not yet reported | `signoff_lane_read_selects` |
+| Static IR drop | lane 0.6%, top 1.4% | lane 0.38% (2.63 mV) at 62.04 mW; top, congested pass: VSS 21.35% (149 mV) at a scan input stage at the west edge, VDD within its limit | `signoff_lane_read_selects`, `signoff_top_first` |
 | Lane cells (estimate) | about 26,000 | 51,473 placed cells on the layout of the first ECO round (46,486 synthesized), 7,903 flops | `signoff_lane_read_selects` |
 | Top cells of its own (estimate) | about 16,000 | 48,080 synthesized at 89a6002 (44,789 without buffers) against the sign-off's bar of 48,000 without buffers; 69,153 logic cells routed on the congested pass | `synth-top` at 89a6002, `route_top_first_gds` |
 | Record hold-off, 16 KB records mixed with 256-byte records | stated, not bounded | 24,682 cycles in all, longest 11,157 | bench run `mixed_holdoff` |
@@ -163,8 +163,9 @@ Open:
   stage (45 um spine, older lane views) and from global-route probes.
 - The first full pass is complete but for the top's DRC: on the congested
   pass it was stopped after 405 of its 692 windows, unjudged, because at
-  two jobs it needed about seven hours; the top's IR drop and routing check
-  had not reported when the session ended.
+  two jobs it needed about seven hours.
+- The top's VSS drop of 21.35% at the west edge on the congested pass,
+  against 1.4%, not yet traced.
 - The top's clock skew, slack, electrical, LVS and routing misses on the
   congested pass (`signoff/pending`), which the new flow is to replace.
 - The per-lane B-response counting of the completion queue is checked by the
