@@ -207,3 +207,14 @@ The decks' third run drew 692 windows and ran 405 of them in 3 h 50 min
 on two jobs; it was stopped then, because the rest would have taken about
 three hours more, so DRC has no result for the top. The memory it needs is
 in splitting the GDS; the windows themselves took about 0.4 GB each.
+
+A run of ``ir`` and ``levels`` alone, once the lane's report existed,
+reported both::
+
+    fail drop/VSS: 21.354 % (at most 1.4), 149 mV at scan_in_stage[105]$_DFF_P_ (6.588, 138.24)
+    fail tlsrx_lane: no run of its own has judged this GDS
+
+VDD's drop is within its limit, and the VSS drop peaks at the west edge,
+among the scan input stages, 26 um from the nearest VSS bump column; the
+cause was not traced. The lane in this layout is the routed lane of
+3b6f7b5, which the lane's later runs have replaced.

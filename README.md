@@ -24,8 +24,9 @@ pins open. The ECO now runs a second round for these
 first pass (`make route-top-congested`: a global route that kept 50
 overflow, two detailed-route iterations, 52,043 violations, no repair
 after global route). The sign-off command has run on it in parts; every
-check but DRC has reported, and DRC was stopped after 405 of the 692
-windows it drew (3 h 50 min on two jobs). Since that pass the top's flow
+check has reported but DRC, which was stopped after 405 of the 692
+windows it drew (3 h 50 min on two jobs), and goals, which needs the
+bench in the same run. Since that pass the top's flow
 has a new clock trunk, a slew limit on the lanes' pins, reset copies that
 synthesis keeps, and a 48 um spine, each judged at the tree stage or at
 global route but not yet taken to GDS together. Every miss is in
