@@ -79,3 +79,22 @@ left is on the staging block's ingress row registers, and the slew pins
 are now data pins of the record table. The routing, LVS and setup misses
 left are what the ECO's second round is for: the first round's reroute
 lost 32 ps against its estimate, and its router had not converged.
+
+Second round
+------------
+
+The second round (``mk/route.mk`` at c4dc178) ran once as a preview in a
+folder of its own, from the first round's final database and extraction::
+
+    [INFO FLW-0101] ECO start slow: setup WNS -22.1 ps, TNS -43.7 ps, hold WNS 15.7 ps, TNS 0.0 ps
+    [INFO RSZ-0034] Found 4 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 4 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 76 hold buffers.
+    [INFO FLW-0161] 77 cells new, resized or moved, 154 nets rerouted.
+
+Its router went 341, 192, 185, 71 and 71 in five iterations and had not
+finished when the session ended, so this round has no extraction and no
+sign-off yet, and the flow's own run of both rounds (``make views-lane``)
+was stopped in its first round. Whether the slew repair alone mended the
+setup path was not checked.

@@ -74,3 +74,4 @@ probe_top_spine_50,tlsrx_top,clock tree,-663.0,-22106.5,-80.9,,,,floorplan to tr
 probe_top_spine_50,tlsrx_top,global route,,,,0,,,same run; 0 after 10 rounds in 11 min; 1864 at round 2 and 245 at round 4 against 3830 and 1560; wirelength 2105353 um
 top_clock_trunk_new_netlist,tlsrx_top,clock tree,19.3,0,-8.2,,,,floorplan to tree stage at 178452e with the netlist of 89a6002 and the lane views of 3b6f7b5 on the 45 um spine; 5359 hold buffers; hold -25.7 ps at FF; registers 811.2 to 911.6 ps at SS
 signoff_top_function,tlsrx_top,sign-off function,,,,,,,signoff run --only lock,design,bench,coverage,mutants at e10eab1 with the reset pipeline of 89a6002; 16 of 16 bench items; lines 99.7%; branches 98.9%; mutants 29 of 30 and 19 of 20
+eco_lane_second_round_preview,tlsrx_lane,ECO detailed route,,,,,71,,second round of c4dc178 from the first round's final database in a folder of its own; 76 hold buffers; 77 cells changed; five iterations (341 192 185 71 71); stopped unfinished

@@ -157,7 +157,10 @@ Open:
   first round), its 41 routing violations and 7 LVS shorts at the mouth of
   pair 1's channel, clock slew (74.6 ps at 14 pins), port register skew
   (54.9 ps) and 37 pins over the slew limit. The ECO's second round is in
-  the flow and has not been signed off.
+  the flow; its one preview run buffered four nets for slew, then found no
+  setup miss on its estimate, and its router was at 71 violations after
+  five iterations when the session ended, so it has no extraction or
+  sign-off yet.
 - The top has no GDS from its current flow. The next pass takes the new
   netlist, clock trunk, slew limit and 48 um spine together through
   detailed route; the figures above for the new flow come from the tree
