@@ -8,7 +8,7 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo \
-  -halo_width_y $macro_halo
+  -halo_width_y $macro_halo_y
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -37,7 +37,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # V6 cut pitch keeps the cuts 46 nm apart, where pdngen's default of 34 nm
 # breaks the kit's V6 spacing rule.
 define_pdn_grid -macro -cells $lane_master -name lane -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+  -halo [list $macro_halo $macro_halo_y $macro_halo $macro_halo_y] -grid_over_boundary
 add_pdn_stripe -grid lane -layer M7 -width $m7_strap_width -spacing $m7_strap_width \
   -pitch $m7_strap_pitch -offset 2.0
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078

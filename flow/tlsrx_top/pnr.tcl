@@ -15,6 +15,12 @@ set lane_channel 10.8
 set edge_margin_x 5.184
 set edge_margin_y 4.32
 set macro_halo 1.0
+# The spine's first and last rows keep the rows of a 1 um halo, but the
+# grid takes a 0.9 um halo above and below the lanes. pdngen keeps its M5
+# straps one spacing (0.072 um) off a halo, so with 1 um they stopped short
+# of the VSS rail at the spine's edge rows, which only the channels then
+# joined, 260 um apart: sign-off read a 21% VSS drop along that rail.
+set macro_halo_y 0.9
 
 # Spine
 # Every horizontal top net runs in the spine, and 1,600 to 1,650 nets cross

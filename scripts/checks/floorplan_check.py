@@ -18,6 +18,7 @@ SRAM_CHANNEL = (10.0, 12.0)
 LANE_CHANNEL_MAX = 12.0
 SPINE_HEIGHT = (30.0, 48.5)
 CHAIN_MAX = 250
+RAIL_GAP_MAX = 20.0
 FREE_TRACK_PERIOD = 3
 M6_PITCH = 0.064
 M6_OFFSET = 0.016
@@ -121,6 +122,54 @@ def check_keepouts(check, block, halo):
     check.expect(not crowding, f"no cell within the {halo} um keep-out of a macro ({len(crowding)} found)")
 
 
+def check_rails(check, block):
+    """Every row's supply rails reach the grid above at least every RAIL_GAP_MAX um.
+
+    A rail joins the straps only where a via from M2 up stands on it. pdngen
+    keeps straps a spacing away from a macro's halo, so the first row beside
+    a halo can keep a rail that only the channels join, hundreds of um away.
+    """
+    dbu = block.getDbUnitsPerMicron()
+    vias = {}
+    rails = {}
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getBlockVia() or box.getTechVia()
+                    if via.getBottomLayer().getName() == "M2":
+                        y = (box.yMin() + box.yMax()) // 2
+                        vias.setdefault((net.getName(), y), []).append((box.xMin() + box.xMax()) // 2)
+                elif box.getTechLayer().getName() == "M1":
+                    rails.setdefault((box.yMin() + box.yMax()) // 2, set()).add(net.getName())
+    for positions in vias.values():
+        positions.sort()
+    worst = (0, None)
+    bad = 0
+    rows = 0
+    for row in block.getRows():
+        box = row.getBBox()
+        rows += 1
+        for y in (box.yMin(), box.yMax()):
+            nets = rails.get(y, set())
+            if not nets:
+                bad += 1
+                worst = max(worst, (box.dx(), f"no rail at y = {y / dbu:.3f} um"))
+                continue
+            for name in nets:
+                points = [box.xMin()] + [x for x in vias.get((name, y), []) if box.xMin() <= x <= box.xMax()] + [box.xMax()]
+                gap = max(b - a for a, b in zip(points, points[1:]))
+                if gap > RAIL_GAP_MAX * dbu:
+                    bad += 1
+                    worst = max(worst, (gap, f"{name} at y = {y / dbu:.3f} um, x {box.xMin() / dbu:.1f} to {box.xMax() / dbu:.1f} um"))
+    check.expect(rows > 0, f"rows found ({rows})")
+    if worst[1]:
+        print(f"     worst: {worst[0] / dbu:.1f} um without a via, {worst[1]}")
+    check.expect(bad == 0, f"every row's rails joined to the straps at least every {RAIL_GAP_MAX} um ({bad} rails not)")
+
+
 def check_scan(check, block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("DFF", "SDF"))]
     if not flops:
@@ -131,7 +180,7 @@ def check_scan(check, block):
     port_stage = re.compile(r"^scan_(in|out)_stage\\?\[")
     plain = [inst.getName() for inst in flops
              if not inst.getMaster().getName().startswith("SDF") and not port_stage.match(inst.getName())]
-    if len(plain) == len(flops):
+    if len(plain) == len([inst for inst in flops if not port_stage.match(inst.getName())]):
         print(f"note scan not inserted yet ({len(flops)} flops)")
         return
     check.expect(not plain, f"every flop is a scan flop ({len(plain)} of {len(flops)} are not)")
@@ -255,6 +304,7 @@ def check_lane(check, block, settings):
     check.expect(supply_pins == {"M6"}, f"supply pins on M6 ({sorted(supply_pins)})")
 
     check_supplies(check, block)
+    check_rails(check, block)
     check_routing(check, block, "tlsrx_lane", settings)
     check_scan(check, block)
 
@@ -324,6 +374,7 @@ def check_top(check, block, settings):
 
     check_lane_tracks(check, block, list(lanes.values()))
     check_supplies(check, block)
+    check_rails(check, block)
     check_routing(check, block, "tlsrx_top", settings)
     check_scan(check, block)
 
