@@ -29,7 +29,12 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_wi
   -pitch $m9_strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stack from the M5 straps to the M8 mesh takes the V6 cut pitch that
+# the lane drops use, and at most seven rows, so that its M6 and M7 pads
+# stay under M6's 640 nm limit on vertical width. With pdngen's defaults
+# (24 rows at 66 nm, pads 1.6 um tall) the congested first pass drew
+# 157,653 V6.S.1-2-3 and 2,485 M6.W.2 markers at sign-off.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Lane drops
