@@ -20,6 +20,32 @@ $(eval $(call pnr_stage,tlsrx_top,final,final,13_fill,$(TOP_ROUTE_INPUTS) $(wild
 
 route-top: build/tlsrx_top/pnr/final.odb
 
+# ECO
+# A timing ECO on the routed top, as on the lane (flow/scripts/eco.tcl):
+# repair on the routed database's own extraction with every unchanged cell
+# locked, the changed nets rerouted, fill, and a final database, netlist,
+# extraction and GDS in a folder of its own. Sign-off reads it with
+# -D layout=eco.
+TOP_ECO = build/tlsrx_top/eco
+TOP_ECO_ENV = $(PNR_ENV_tlsrx_top) PNR_DIR=$(TOP_ECO)
+
+.PHONY: eco-top
+
+$(TOP_ECO)/eco.key: build/tlsrx_top/pnr/final.key pnr-keys
+	$(call pnr_key,build/tlsrx_top/pnr/final.key $(PNR_INPUTS_tlsrx_top) flow/scripts/eco.tcl mk/top_route.mk $(TOP_ROUTE_INPUTS) $(wildcard $(LANE_GDS)))
+
+$(TOP_ECO)/final.odb: $(TOP_ECO)/eco.key | build/tlsrx_top/pnr/final.odb
+	@mkdir -p $(TOP_ECO)/logs
+	@rm -f $@
+	@echo "tlsrx_top: eco"
+	@$(TOP_ECO_ENV) $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
+	  > $(TOP_ECO)/logs/eco.log 2>&1 || { tail -20 $(TOP_ECO)/logs/eco.log; exit 1; }
+	@echo "tlsrx_top: eco final"
+	@$(TOP_ECO_ENV) FINAL_SOURCE=eco $(OPENROAD) -threads 4 -no_init -exit flow/scripts/final.tcl \
+	  > $(TOP_ECO)/logs/final.log 2>&1 || { tail -20 $(TOP_ECO)/logs/final.log; exit 1; }
+
+eco-top: $(TOP_ECO)/final.odb
+
 # Pictures
 # Lanes and cells without wires, for the README: the top after its clock
 # tree, and the routed top once it exists.

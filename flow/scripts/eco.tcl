@@ -1,4 +1,4 @@
-# Timing ECO on the routed lane
+# Timing ECO on a routed level (the lane, or the top)
 
 source flow/scripts/route_settings.tcl
 set start build/$level/pnr/final.odb

@@ -69,9 +69,14 @@ proc clock_buffer {name x y input output} {
 # each pair gets a buffer of its own on the half's net. The registers'
 # delay goes ahead of a second buffer at each half's middle, which drives
 # the quarters, so that the lanes and the registers share the path down to
-# the halves and no delay cell drives a long run. The root's runs to the
-# halves get a repeater at their middle: driving both 270 um runs alone, a
-# buffer gave 320 ps of slew at their ends.
+# the halves and no delay cell drives a long run.
+# Every run along the spine gets a repeater at least every trunk_spacing
+# um. The spine's layers are full, so global routing took the trunk's
+# 135 um runs from layer to layer at almost every gcell, M2 included: on
+# its parasitics one run took 137 ps where placement had estimated 31, and
+# registers ended 607 to 974 ps and lane pins 392 to 540 ps against 760 to
+# 796 and 437 at the tree stage. Short runs keep such detours small.
+set trunk_spacing 45.0
 set port_net [[$block findBTerm clk] getNet]
 set sinks {}
 foreach iterm [$port_net getITerms] {
@@ -87,25 +92,41 @@ proc part_middle {index count} {
   expr {$core_low + round((2 * $index + 1) * $core_width / (2.0 * $count))}
 }
 
+# Repeaters from one trunk buffer towards the next, evenly spaced and none
+# further apart than trunk_spacing; returns the net that the next buffer
+# takes as its input.
+proc trunk_run {input from to name} {
+  global dbu trunk_y trunk_spacing
+  set steps [expr {max(1, int(ceil(abs($to - $from) / ($trunk_spacing * $dbu))))}]
+  set net $input
+  for {set step 1} {$step < $steps} {incr step} {
+    set output [clock_net ${name}_${step}_net]
+    clock_buffer ${name}_$step [expr {$from + ($to - $from) * $step / $steps}] $trunk_y $net $output
+    set net $output
+  }
+  return $net
+}
+
 set root_net [clock_net clock_root_net]
 clock_buffer clock_root [part_middle 0 1] $trunk_y $port_net $root_net
 set tap_nets {}
 foreach half {0 1} {
-  set repeater_net [clock_net clock_half_${half}_repeater_net]
-  clock_buffer clock_half_${half}_repeater [expr {([part_middle 0 1] + [part_middle $half 2]) / 2}] \
-    $trunk_y $root_net $repeater_net
+  set run_net [trunk_run $root_net [part_middle 0 1] [part_middle $half 2] clock_half_${half}_repeater]
   set half_net [clock_net clock_half_${half}_net]
-  clock_buffer clock_half_$half [part_middle $half 2] $trunk_y $repeater_net $half_net
+  clock_buffer clock_half_$half [part_middle $half 2] $trunk_y $run_net $half_net
   set register_net [clock_net clock_half_${half}_registers_net]
   clock_buffer clock_half_${half}_registers [part_middle $half 2] $trunk_y $half_net $register_net
   foreach quarter [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    set run_net [trunk_run $half_net [part_middle $half 2] [part_middle $quarter 4] lane_clock_${quarter}_repeater]
     set lane_net [clock_net lane_clock_${quarter}_net]
-    clock_buffer lane_clock_$quarter [part_middle $quarter 4] $trunk_y $half_net $lane_net
+    clock_buffer lane_clock_$quarter [part_middle $quarter 4] $trunk_y $run_net $lane_net
+    set run_net [trunk_run $register_net [part_middle $half 2] [part_middle $quarter 4] clock_quarter_${quarter}_repeater]
     set quarter_net [clock_net clock_quarter_${quarter}_net]
-    clock_buffer clock_quarter_$quarter [part_middle $quarter 4] $trunk_y $register_net $quarter_net
+    clock_buffer clock_quarter_$quarter [part_middle $quarter 4] $trunk_y $run_net $quarter_net
     foreach eighth [list [expr {2 * $quarter}] [expr {2 * $quarter + 1}]] {
+      set run_net [trunk_run $quarter_net [part_middle $quarter 4] [part_middle $eighth 8] clock_tap_${eighth}_repeater]
       set tap_net [clock_net clock_tap_${eighth}_net]
-      clock_buffer clock_tap_$eighth [part_middle $eighth 8] $trunk_y $quarter_net $tap_net
+      clock_buffer clock_tap_$eighth [part_middle $eighth 8] $trunk_y $run_net $tap_net
       lappend tap_nets $tap_net
     }
   }
@@ -152,7 +173,7 @@ foreach iterm [$control_net getITerms] {
   }
 }
 set control_tail [repeater_run $control_net [part_middle 0 1] [expr {$x / [llength $control_sinks]}] \
-  control_clock_repeater [expr {$core_width / 8.0 / $dbu}]]
+  control_clock_repeater $trunk_spacing]
 foreach iterm $control_sinks {
   $iterm disconnect
   $iterm connect $control_tail
@@ -474,7 +495,12 @@ foreach half {0 1} pins $half_pins {
       [location_of clock_half_$half] \
       clock_half_${half}_delay $lane_target [list pin_arrivals $pins]
   } else {
-    set lane_loads [list [get_pins lane_clock_[expr {2 * $half}]/A] [get_pins lane_clock_[expr {2 * $half + 1}]/A]]
+    set lane_loads {}
+    foreach iterm [[$block findNet clock_half_${half}_net] getITerms] {
+      if {[$iterm isInputSignal] && [string match lane_clock_* [[$iterm getInst] getName]]} {
+        lappend lane_loads [get_pins "[[$iterm getInst] getName]/A"]
+      }
+    }
     delay_tree [$block findNet clock_half_${half}_net] $lane_loads [location_of clock_half_$half] \
       lane_clock_${half}_delay [mean [pin_arrivals $pins]] [list lane_flop_arrivals $half]
   }

@@ -31,6 +31,28 @@ proc overflow_left {file} {
 estimate_parasitics -global_routing
 report_corner_slack "Global route, before repair"
 
+# Clock arrivals on global-route parasitics, against the tree stage's
+# figures on placement parasitics (FLW-0211 and FLW-0212 there)
+proc report_clock_arrivals {stage} {
+  global block
+  foreach clock {clk ctrl_clk} {
+    set arrivals [register_arrivals $clock]
+    utl::info FLW 234 [format "%s: %s register clock arrival at the slow corner: min %.1f, mean %.1f, max %.1f ps" \
+      $stage $clock [lindex $arrivals 0] [mean $arrivals] [lindex $arrivals end]]
+  }
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend arrivals [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  utl::info FLW 235 [format "%s: lane clk pins at the slow corner: min %.1f, max %.1f ps" \
+    $stage [lindex $arrivals 0] [lindex $arrivals end]]
+}
+set block [ord::get_db_block]
+report_clock_arrivals "Global route"
+
 # Electrical repair
 repair_design -verbose
 global_route -start_incremental

@@ -1,0 +1,65 @@
+Top second pass: grid, trunk and DRC
+====================================
+
+This record covers the top's DRC on the congested first pass, the two
+faults in the top's power grid that sign-off showed there, and the clock
+trunk's delay on global-route parasitics, with the fixes each led to.
+
+DRC on the congested first pass
+-------------------------------
+
+``signoff run signoff/tlsrx_top.toml --only drc -D layout=congested
+-D lane_views=build/tlsrx_lane/views_first -j 8`` (its own ``--out``)
+drew the same 692 of the die's 3,456 windows as before and ran all of
+them in 5,371 s, the windows themselves from 08:12 to 09:41 after about
+20 minutes of splitting::
+
+    OPEN  drc          3 of 23 items passed, 5371 s
+            fail rule/M4.AUX.3: 3498 of 'M4 may not bend' ...
+            fail rule/V6.S.1-2-3: 157653 of 'Min. spacing between V6 : 45nm' at (19.68, 146.92) ...
+            fail rule/M6.W.2: 2485 of 'Max. vertical width of M6 : 640nm' at (11.00, 147.11) ...
+            note: the deck ran on 692 of the die's 3456 windows; --seed draws others
+            note: 704363 markers lie in 19 rules that stock blocks break too, and are not judged
+
+170,476 markers fall in 20 rules. Two of them come from the power grid,
+not from routing:
+
+- V6.S.1-2-3 (157,653) and M6.W.2 (2,485): the spine's M5 straps join
+  the M8 mesh through a stacked via, and pdngen's default array for it
+  put 24 x 2 V6 cuts 66 nm apart (34 nm of spacing against 45) under M6
+  pads 120 x 1,550 nm (limit 640 nm of vertical width). Read from the
+  database: ``via6_7_120_1600_24_2_66_66``, 1,749 per supply.
+- The rest (M4.AUX.3 3,498, M4.S.1 2,470, M4.S.2 2,230, M5.S.2 514,
+  V4.S.1-2-3 502, M6.AUX.3 436 and 12 smaller rules) lie where the router
+  stopped with 52,043 violations on that pass.
+
+Fix (3a665d2): ``add_pdn_connect -grid core -layers {M5 M8} -cut_pitch
+0.078 -max_rows 7``. The new floorplan's stack is
+``via6_7_120_1600_7_1_78_78``: 7 x 1 cuts at 78 nm, M6 pads 54 x 500 nm.
+Whether the deck agrees is for the next layout's DRC.
+
+The VSS drop at the west edge
+-----------------------------
+
+Sign-off's IR check on the congested pass read 21.35% (149 mV) on VSS
+at ``scan_in_stage[105]`` (6.6, 138.2 um). Its voltage file
+(``ir/VSS.voltage.csv``) holds 5,463 points over 5 mV, and every one of
+them but 18 lies on one rail, y = 138.24 um, along the whole die. That
+rail is the bottom rail of the spine's first row, 1.06 um above the
+south lanes. The M5 straps of the spine begin at y = 138.757 um on VSS
+and 138.256 um on VDD: pdngen keeps a strap one M5 spacing (0.072 um)
+off the lanes' 1 um halo (top at 138.184 um), so no strap crossed the
+VSS rail at 138.24, and only the 12 vias in the channels and edge
+margins, about 260 um apart, joined it to the grid. The last row below
+the north lanes had the same fault on its top rail (y = 184.14 um).
+
+Fix (0a8f38c): the grid takes a 0.9 um halo above and below the lanes
+(``macro_halo_y``), which cuts the same rows (3,149) and lets the straps
+reach both rails. The floorplan check (``make floorplan-top``) now fails
+a row's rail with more than 20 um between vias up from M2; on the old
+floorplan database it failed::
+
+    worst: 263.5 um without a via, VSS at y = 184.140 um, x 5.2 to 1074.4 um
+    FAIL every row's rails joined to the straps at least every 20.0 um (2 rails not)
+
+and on the new one it passes, as it does on the lane.
