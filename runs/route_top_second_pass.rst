@@ -63,3 +63,57 @@ floorplan database it failed::
     FAIL every row's rails joined to the straps at least every 20.0 um (2 rails not)
 
 and on the new one it passes, as it does on the lane.
+
+The clock trunk on global-route parasitics
+------------------------------------------
+
+The first run of the current flow (``make route-top`` from synthesis,
+with the 48 um spine and the 0.9 um halo) built its tree as planned::
+
+    [INFO FLW-0211] clk register clock arrival at the slow corner: min 759.8, mean 777.8, max 796.2 ps
+    [INFO FLW-0212] Lane clk pins at the slow corner: min 437.1, max 439.3 ps, lane flops at about 775.3 ps
+    [INFO FLW-0101] CTS slow: setup WNS 16.3 ps, TNS 0.0 ps, hold WNS 11.4 ps, TNS 0.0 ps
+
+Global route had no overflow, but before repair it read setup -199.9 ps
+and hold -139.1 ps at SS, and hold repair stalled at -126.5 ps on
+``gen_column[2].u_drain/line_data_out[511]`` (the lane's drain output
+into the third drain column) after 2,100 iterations and 3,867 buffers,
+so the run was stopped. Read on that database's global-route parasitics
+(a probe script, not in the flow), the tree had come apart:
+
+==================================  ===========  ============
+figure (SS)                          tree stage   global route
+==================================  ===========  ============
+lane clk pins                        436 - 438    392 - 540
+completion queue registers (mean)    776.3        923.1
+write manager registers (max)        793.7        952.1
+wire delay on clock_half_1_net       31.1         137.3
+wire delay on clock_half_1_registers 31.2         101.2
+==================================  ===========  ============
+
+The guides of ``clock_half_1_net`` show why: in the full spine the router
+took the 135 um run from layer to layer at almost every gcell, M2 and M3
+included, and 12 um north and back, so the wire's resistance and length
+were several times the placement estimate (M5 at 19 ohm/um, straight).
+The trunk's buffers sit on the spine's middle line, where every layer is
+nearly full.
+
+Fix (f5a9b39): every run along the spine gets a repeater at least every
+45 um (``trunk_spacing``), the ctrl_clk run too, so that a detour costs
+little on each short run. The tree stage then read::
+
+    [INFO FLW-0211] clk register clock arrival at the slow corner: min 833.6, mean 852.1, max 869.8 ps
+    [INFO FLW-0212] Lane clk pins at the slow corner: min 512.3, max 516.0 ps, lane flops at about 851.0 ps
+    [INFO FLW-0101] CTS slow: setup WNS 12.3 ps, TNS 0.0 ps, hold WNS 11.3 ps, TNS 0.0 ps
+
+and global route (no overflow, 803 s)::
+
+    [INFO FLW-0230] congestion.rpt: overflow 0 on 0 edges
+    [INFO FLW-0101] Global route, before repair slow: setup WNS -115.1 ps, TNS -4593.9 ps, hold WNS -45.0 ps, TNS -2239.9 ps
+    [INFO FLW-0101] Global route, before repair fast: setup WNS 185.8 ps, TNS 0.0 ps, hold WNS -59.9 ps, TNS -9201.3 ps
+
+with lane pins at 499 to 529 ps. The registers under the east taps still
+come out late: the completion queue's at 804 to 952 ps (mean 924.7), the
+write manager's up to 951 ps, against 830 to 870 ps elsewhere. Below the
+taps the tree builder's own nets run through the completion queue, the
+most crowded stretch of the spine (``route_top_east_end``).

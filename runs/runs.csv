@@ -75,3 +75,9 @@ probe_top_spine_50,tlsrx_top,global route,,,,0,,,same run; 0 after 10 rounds in 
 top_clock_trunk_new_netlist,tlsrx_top,clock tree,19.3,0,-8.2,,,,floorplan to tree stage at 178452e with the netlist of 89a6002 and the lane views of 3b6f7b5 on the 45 um spine; 5359 hold buffers; hold -25.7 ps at FF; registers 811.2 to 911.6 ps at SS
 signoff_top_function,tlsrx_top,sign-off function,,,,,,,signoff run --only lock,design,bench,coverage,mutants at e10eab1 with the reset pipeline of 89a6002; 16 of 16 bench items; lines 99.7%; branches 98.9%; mutants 29 of 30 and 19 of 20
 eco_lane_second_round_preview,tlsrx_lane,ECO detailed route,,,,,71,,second round of c4dc178 from the first round's final database in a folder of its own; 76 hold buffers; 77 cells changed; five iterations (341 192 185 71 71); stopped unfinished
+signoff_top_drc_congested,tlsrx_top,sign-off DRC,,,,,170476,,signoff run --only drc -j 8 on make route-top-congested with the lane views it was built on; 692 of 3456 windows in 5371 s; 20 rules; 157653 V6.S.1-2-3 and 2485 M6.W.2 at the grid's M5-to-M8 stacks; 704363 stock-rule markers not judged
+route_top_trunk_135,tlsrx_top,clock tree,16.3,0,11.4,,,,make route-top at 0a8f38c (48 um spine; 0.9 um grid halo); registers 759.8 to 796.2 ps; lane flops at 775.3 ps; 3457 hold buffers; hold +5.4 ps at FF
+route_top_trunk_135,tlsrx_top,global route,-199.9,-3007.9,-139.1,0,,,same run; no overflow in 1024 s; slack before repair; on route parasitics lane pins 392 to 540 ps and registers 607 to 974 ps; hold repair stalled at -126.5 ps after 2100 iterations and was stopped
+route_top_trunk_45,tlsrx_top,clock tree,12.3,0,11.3,,,,make route-top with the scripts of f5a9b39 (repeaters every 45 um; grid stack of 3a665d2); registers 833.6 to 869.8 ps; lane flops at 851.0 ps; hold +4.3 ps at FF
+route_top_trunk_45,tlsrx_top,global route,-115.1,-4593.9,-45.0,0,,,same run; no overflow in 803 s; slack before repair; lane pins 499.1 to 529.5 ps; registers 830.8 to 953.9 ps (mean 892.4)
+route_top_trunk_45,tlsrx_top,global route repair,10.7,0,4.3,0,,286301,same run; 60 slew buffers; 1966 hold buffers; hold -37.3 ps at FF (TNS -1274.1) left on lane drain outputs into the third drain column (RSZ-0064); 640 s

@@ -43,6 +43,49 @@ repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -repair_tns 100 -verbose
 
+# Hold endpoints that repair left
+# repair_timing -hold can leave a few endpoints unmended (RSZ-0064); at the
+# top it left lane outputs into the third drain column at -37.5 ps with
+# 310 ps of setup slack. Each such endpoint gets one buffer ahead of its
+# pin a round, while its setup slack exceeds the setup margin by the
+# buffer's worth, for at most four rounds.
+set hold_eco_buffer BUFx2_ASAP7_75t_L
+set hold_eco_setup_need [expr {$setup_margin + 40.0}]
+set hold_eco_count 0
+for {set round 1} {$round <= 4} {incr round} {
+  set mended 0
+  set left 0
+  # Endpoint names first: a later query updates timing, which frees the
+  # paths (a crash in getProperty otherwise).
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 2000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $ends {
+    set pin [get_pins $name]
+    incr left
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup < $hold_eco_setup_need} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} {
+      continue
+    }
+    lassign [$db_pin getAvgXY] - x y
+    set dbu [$block getDbUnitsPerMicron]
+    incr hold_eco_count
+    incr mended
+    insert_buffer -buffer_cell $hold_eco_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_eco_$hold_eco_count -net_name hold_eco_net_$hold_eco_count
+  }
+  utl::info FLW 163 "Hold leftovers, round $round: $left endpoints under 0 ps, $mended given a buffer."
+  if {$mended == 0} {
+    break
+  }
+}
+
 # Legalize new and resized cells only
 # Every other cell is locked around detailed placement, so that nothing
 # else moves, and set back afterwards.
