@@ -29,7 +29,7 @@ LANE_ECO_ENV = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(LANE_ECO)
 $(LANE_ECO)/eco.key: build/tlsrx_lane/pnr/final.key pnr-keys
 	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/eco.tcl mk/route.mk $(ROUTE_INPUTS))
 
-lane_eco_round = $(LANE_ECO_ENV) $(1) $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
+lane_eco_round = $(LANE_ECO_ENV) $(1) ECO_LOG=$(LANE_ECO)/logs/eco$(2).log $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
 	  > $(LANE_ECO)/logs/eco$(2).log 2>&1 || { tail -20 $(LANE_ECO)/logs/eco$(2).log; exit 1; }
 lane_eco_final = $(LANE_ECO_ENV) FINAL_SOURCE=eco $(OPENROAD) -threads 4 -no_init -exit flow/scripts/final.tcl \
 	  > $(LANE_ECO)/logs/final$(1).log 2>&1 || { tail -20 $(LANE_ECO)/logs/final$(1).log; exit 1; }

@@ -38,7 +38,7 @@ $(TOP_ECO)/final.odb: $(TOP_ECO)/eco.key | build/tlsrx_top/pnr/final.odb
 	@mkdir -p $(TOP_ECO)/logs
 	@rm -f $@
 	@echo "tlsrx_top: eco"
-	@$(TOP_ECO_ENV) $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
+	@$(TOP_ECO_ENV) ECO_LOG=$(TOP_ECO)/logs/eco.log $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
 	  > $(TOP_ECO)/logs/eco.log 2>&1 || { tail -20 $(TOP_ECO)/logs/eco.log; exit 1; }
 	@echo "tlsrx_top: eco final"
 	@$(TOP_ECO_ENV) FINAL_SOURCE=eco $(OPENROAD) -threads 4 -no_init -exit flow/scripts/final.tcl \

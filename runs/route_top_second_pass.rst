@@ -81,15 +81,15 @@ into the third drain column) after 2,100 iterations and 3,867 buffers,
 so the run was stopped. Read on that database's global-route parasitics
 (a probe script, not in the flow), the tree had come apart:
 
-==================================  ===========  ============
-figure (SS)                          tree stage   global route
-==================================  ===========  ============
-lane clk pins                        436 - 438    392 - 540
-completion queue registers (mean)    776.3        923.1
-write manager registers (max)        793.7        952.1
-wire delay on clock_half_1_net       31.1         137.3
-wire delay on clock_half_1_registers 31.2         101.2
-==================================  ===========  ============
+==========================================  ============  =============
+figure (SS)                                 tree stage    global route
+==========================================  ============  =============
+lane clk pins                               436 - 438     392 - 540
+completion queue registers (mean)           776.3         923.1
+write manager registers (max)               793.7         952.1
+wire delay on clock_half_1_net              31.1          137.3
+wire delay on clock_half_1_registers_net    31.2          101.2
+==========================================  ============  =============
 
 The guides of ``clock_half_1_net`` show why: in the full spine the router
 took the 135 um run from layer to layer at almost every gcell, M2 and M3
@@ -117,3 +117,71 @@ come out late: the completion queue's at 804 to 952 ps (mean 924.7), the
 write manager's up to 951 ps, against 830 to 870 ps elsewhere. Below the
 taps the tree builder's own nets run through the completion queue, the
 most crowded stretch of the spine (``route_top_east_end``).
+
+Detailed route and GDS
+----------------------
+
+The run went on through ``make route-top`` (scripts of f5a9b39). The
+repair after global route (640 s) left::
+
+    [INFO FLW-0101] Global route slow: setup WNS 10.7 ps, TNS 0.0 ps, hold WNS 4.3 ps, TNS 0.0 ps
+    [INFO FLW-0101] Global route fast: setup WNS 187.2 ps, TNS 0.0 ps, hold WNS -37.3 ps, TNS -1274.1 ps
+
+with 60 slew buffers and 1,966 hold buffers; hold repair left lane drain
+outputs into the third drain column (RSZ-0064). Detailed routing ran its
+five iterations on eight threads in 1 h 44 min (peak 9.0 GB)::
+
+    iteration   0       1       2       3      4
+    violations  66,144  23,183  18,144  6,285  3,772
+
+against 116,852 and 52,043 after the congested pass's two iterations.
+The router's report (``route_drc.rpt``) sorts them so:
+
+=========================================================  =====
+kind                                                       count
+=========================================================  =====
+M6 spacing, a top wire over a lane against a lane's strip  2,078
+M4, M2, M3 end-of-line keep-out in the spine                 500
+M2 shorts in the spine                                       171
+M6 shorts with VSS over a lane's edge                        152
+others (cut spacing, M3 and M4 shorts, M1 spacing ...)       871
+=========================================================  =====
+
+The first kind comes from the lane's strips: each stands for two of the
+lane's minimum-width wires over two tracks, but as one 96 nm shape it
+takes the kit's wide-metal spacing (SPACINGTABLE: 72 nm from width 0.033
+up), which a 32 nm wire on the free track between two strips, 32 nm from
+each, cannot keep. Fix (b458ccd): the top's M6 obstructions carry an
+effective width of 32 nm; the router's response is not yet run. Of the 1,852 violations in the
+spine, 1,614 lie east of x = 800 um, where the completion queue and the
+write manager stand, the densest stretch of the spine.
+
+Fill and the final stage (839 s) wrote the GDS with the lanes merged.
+On the flow's own extraction::
+
+    [INFO FLW-0101] Final slow: setup WNS -105.5 ps, TNS -1389.3 ps, hold WNS -4.5 ps, TNS -20.9 ps
+    [INFO FLW-0101] Final fast: setup WNS 152.4 ps, TNS 0.0 ps, hold WNS -44.6 ps, TNS -1763.1 ps
+
+and the flow's drop analysis read 0.80% on VDD and 1.31% on VSS (its own
+source model, not the bump array that sign-off uses). The project's cell
+report passes on it: 66,124 logic cells, 0 excluded, SLVT 0.16%.
+
+A note on a lost stage: ``make pictures-top`` after b458ccd rebuilt the
+top's stages from the grid up to the tree, since the picture depends on
+the final database, and was stopped in global route; the final database
+and its GDS, extraction and netlist were left as they were. The picture
+in the README was drawn from that final database by the picture script
+directly.
+
+ECO on the second GDS
+---------------------
+
+The first ``make eco-top`` repaired on the final extraction (66 slew
+buffers, 124 cells resized, 1,149 hold buffers; on its estimate setup
++10.0 ps and hold +8.0 ps) and then stopped in detailed routing::
+
+    [ERROR DRT-1231] Pin u_completion_queue/gen_entry\[14\].u_result.u_register.q\[29\]$_DFF_P_/SE does not have access point
+
+a pin of a net that the ECO did not touch, next to a new buffer. eco.tcl
+now frees the net of each such pin named in its log (ECO_LOG) and runs
+the router again, up to four times.

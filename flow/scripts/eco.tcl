@@ -140,8 +140,41 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # in the SRAM channels (8,921 violations after the first iteration, 4,038
 # after the ninth and 3,814 after the tenth, about 12 minutes each on eight
 # threads), so the stage stops after nine.
+# A pin that an ECO cell leaves without an access point stops the router
+# (DRT-1231), on a net that the ECO did not touch: the top's first ECO
+# stopped so on a scan flop's SE pin next to a hold buffer. The pin's net
+# then loses its wires too, keeping its guides, and the router runs again,
+# up to four times. The pin's name is read from the stage's log (ECO_LOG).
 set_thread_count 8
-detailed_route -output_drc $report_dir/route_drc_eco.rpt -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $report_dir/route_drc_eco.rpt -droute_end_iter 8 \
+      -drc_report_iter_step 1 -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt > 4 || ![info exists ::env(ECO_LOG)]} {
+    error $message
+  }
+  after 2000
+  set log [open $::env(ECO_LOG)]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set freed 0
+  foreach {- pin} $pins {
+    set term [get_pins -quiet $pin]
+    if {$term eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $term] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  utl::info FLW 164 "Router stopped on a pin without access (attempt $attempt): [expr {[llength $pins] / 2}] pins in the log, $freed nets freed."
+  if {$freed == 0} {
+    error $message
+  }
+}
 if {![design_is_routed -verbose]} {
   utl::error FLW 162 "Nets are left unrouted after the ECO."
 }

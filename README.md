@@ -19,20 +19,18 @@ own), written from its timing ECO on the routed database. Its last
 sign-off run (SIGNOFF FAIL) is on the ECO's first round: setup -22.1 ps
 at SS on three endpoints, hold met, 41 routing violations, 7 LVS shorts,
 no DRC marker of a non-stock rule, and clock slew, port skew and 37 slew
-pins open. The ECO now runs a second round for these
-(`runs/route_lane_read_selects.rst`). The top's only GDS is its congested
-first pass (`make route-top-congested`: a global route that kept 50
-overflow, two detailed-route iterations, 52,043 violations, no repair
-after global route). The sign-off command has run on it in parts; every
-check has reported but DRC, which was stopped after 405 of the 692
-windows it drew (3 h 50 min on two jobs), and goals, which needs the
-bench in the same run. Since that pass the top's flow
-has a new clock trunk, a slew limit on the lanes' pins, reset copies that
-synthesis keeps, and a 48 um spine, each judged at the tree stage or at
-global route but not yet taken to GDS together. Every miss is in
-`signoff/pending`. The picture is the routed top of the first pass (`make
-pictures-top-congested`, drawn by `flow/scripts/layout_picture.tcl`): the
-eight lanes in black, the spine and the channels filled with cells.
+pins open (`runs/route_lane_read_selects.rst`). The top has a second GDS
+from its current flow (`make route-top` with the scripts of f5a9b39: new
+netlist, a clock trunk with a repeater every 45 um, a 48 um spine and a
+grid whose straps reach the spine's edge rails): global route without
+overflow, detailed route 66,144 to 3,772 violations in five iterations,
+and on the flow's extraction setup -105.5 ps at SS and hold -44.6 ps at
+FF. Sign-off has judged it in parts; its DRC has not run on it. On the
+congested first pass the DRC has now reported, and it showed a fault in
+the top's grid, fixed since. Every miss is in `signoff/pending`. The
+picture is the routed top of the second GDS (`flow/scripts/layout_picture.tcl`
+on `build/tlsrx_top/pnr/final.odb`): the eight lanes in black, the spine
+and the channels filled with cells (`runs/route_top_second_pass.rst`).
 
 ## Targets and results
 
@@ -41,26 +39,26 @@ figures were measured again by the lane's sign-off run and by the top's
 function checks on the current RTL. The lane's layout figures come from `make views-lane` at
 commit d6a40dd (the first ECO round; the placement and route scripts of
 baa5276) and `signoff run signoff/tlsrx_lane.toml --record` on that layout
-(`signoff_lane_read_selects`). The top's come from `make route-top` and
-`make route-top-congested` with the scripts of commit d1ebb15, its
-sign-off parts and own checks at commit 6e8e6ea and later
-(`scan_order_top`, `route_top_first_gds`), and, where marked, from the
-tree stage of the new flow (`top_clock_trunk`, commit 178452e) and the
-global-route probes of the spine (`route_top_east_end`).
+(`signoff_lane_read_selects`). The top's come from `make route-top` with
+the scripts of f5a9b39 (`route_top_trunk_45`) and sign-off's checks run
+in parts on that layout (`signoff_top_second`); figures marked "congested
+pass" come from the first GDS (`make route-top-congested` with the scripts
+of d1ebb15; `route_top_first_gds`, `signoff_top_first`,
+`signoff_top_drc_congested`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, lane sign-off run |
 | Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; lane 99.3% lines and 98.3% branches, 29 of 30 and 19 of 20 mutants; top 99.7% lines and 98.9% branches, 29 of 30 and 19 of 20 mutants with the reset pipeline of 89a6002 | `signoff_lane_read_selects`, `signoff run --only lock,design,bench,coverage,mutants` on the top at e10eab1 |
 | Gate-level runs | pass from every starting state | lane 24 of 24 (synthesized and final netlists); top 24 of 24 | `signoff_lane_read_selects`, `signoff_top_first` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane -22.1 ps (3 endpoints); top -760.8 ps at sign-off on the congested pass; new top flow +19.3 ps at its tree stage | `signoff_lane_read_selects`, `signoff_top_first`, `top_clock_trunk_new_netlist` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +5.2 ps at FF; top -566.3 ps at SS and -476.2 ps at FF on the congested pass; new top flow -8.2 ps at SS and -25.7 ps at FF at its tree stage, before the repair after global route | `signoff_lane_read_selects`, `signoff_top_first`, `top_clock_trunk_new_netlist` |
-| Routing, DRC, LVS | no overflow, no DRC, no short | lane: 72 router violations after the ECO's first round (sign-off's checker 41, 11 traced shorts), 7 LVS shorts, no DRC marker of a non-stock rule in 73 windows; top, congested pass: 50 overflow, 52,043 router violations, 773 LVS shorts, DRC stopped unjudged; top with a 48 um spine: global route without overflow in 11 rounds | `signoff_lane_read_selects`, `route_top_first_gds`, `probe_top_spine_48` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane -22.1 ps (3 endpoints); top second GDS -105.5 ps on the flow's extraction (+10.7 ps at global route); congested pass -760.8 ps at sign-off | `signoff_lane_read_selects`, `route_top_trunk_45`, `signoff_top_first` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +5.2 ps at FF; top second GDS -4.5 ps at SS and -44.6 ps at FF on the flow's extraction; congested pass -566.3 ps at SS and -476.2 ps at FF | `signoff_lane_read_selects`, `route_top_trunk_45`, `signoff_top_first` |
+| Routing, DRC, LVS | no overflow, no DRC, no short | lane: 72 router violations after the ECO's first round (sign-off's checker 41, 11 traced shorts), 7 LVS shorts, no DRC marker of a non-stock rule in 73 windows; top second GDS: no overflow, 3,772 router violations (2,078 of them M6 spacing to the lanes' strips), 158 LVS shorts, DRC not run; congested pass: 52,043 router violations, 773 LVS shorts, 170,476 DRC markers in 20 rules in 692 windows | `signoff_lane_read_selects`, `route_top_trunk_45`, `signoff_top_second`, `signoff_top_drc_congested` |
 | Equivalence, crossings, structure, power grid, macros | pass | lane passes; top passes on the congested pass (structure and crossings with the listed constant ports and verdict bit) | `signoff_lane_read_selects`, `signoff_top_first` |
 | Power in the workload run | estimate | lane 62.04 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate); the top's own cells 29.2 mW at TT, the lanes not modelled in its run | `signoff_lane_read_selects`, `signoff_top_first` |
 | Clock slew and port register skew | sign-off's limits (60 ps; 47.2 ps) | lane 74.6 ps at 14 pins and 54.9 ps; top congested pass 778.1 ps at 1,201 pins and 264.7 ps; new top tree 56.2 ps at TT and every register within 18 ps of its clock's mean (placement parasitics) | `signoff_lane_read_selects`, `signoff_top_first`, `top_clock_trunk` |
-| Excluded cells at any level | 0 | lane 0 on the layout of the first ECO round (51,473 logic cells); top 0 on its routed layout (69,153 logic cells) | `signoff_lane_read_selects`, `route_top_first_gds` |
-| SLVT share, each level | at most 28% | lane 0.03% on the layout of the first ECO round, top 0.10% on its routed layout | `signoff_lane_read_selects`, `route_top_first_gds` |
+| Excluded cells at any level | 0 | lane 0 on the layout of the first ECO round (51,473 logic cells); top 0 on its second GDS (66,124 logic cells) | `signoff_lane_read_selects`, `route_top_trunk_45` |
+| SLVT share, each level | at most 28% | lane 0.03% on the layout of the first ECO round, top 0.16% on its second GDS | `signoff_lane_read_selects`, `route_top_trunk_45` |
 | Scan chains | at most 250 flops | lane 36 chains of at most 220; top 71 `clk` chains of at most 202 and one `ctrl_clk` chain of 55; all 360 chains of the routed top (77,019 flops, longest 222 with the lanes' port stages) shifted | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
 | Clock skew at each level | 60 ps at most | lane 103.7 ps at SS and 77.1 ps at FF (own check); top 637.5 ps at SS on the congested pass (own check), every register within 18 ps of its mean on the new tree stage | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
 | Static IR drop | lane 0.6%, top 1.4% | lane 0.38% (2.63 mV) at 62.04 mW; top, congested pass: VSS 21.35% (149 mV) at a scan input stage at the west edge, VDD within its limit | `signoff_lane_read_selects`, `signoff_top_first` |
@@ -87,6 +85,7 @@ Debian packages that the checks use.
 | `make route-lane`, `make views-lane` | Clock tree, routing, GDS and the lane's views for the top |
 | `make eco-lane` | Timing ECO on the routed lane, with its own detailed route, GDS and netlist; the lane's sign-off reads it |
 | `make route-top` | The top's clock trees, scan chains and routing |
+| `make eco-top` | Timing ECO on the routed top, in a folder of its own (`build/tlsrx_top/eco`); sign-off reads it with `-D layout=eco` |
 | `make route-top-congested` | Takes a top global route that kept overflow on through detailed route and GDS, in a folder of its own |
 | `make checks` | The project's own checks on final layouts: cells by Vt, reset, scan shift, scan isolation, IR split, clock slew, flat timing, clock skew |
 | `make pictures`, `make pictures-lane-routed` | Layout pictures for this file |
