@@ -185,3 +185,48 @@ buffers, 124 cells resized, 1,149 hold buffers; on its estimate setup
 a pin of a net that the ECO did not touch, next to a new buffer. eco.tcl
 now frees the net of each such pin named in its log (ECO_LOG) and runs
 the router again, up to four times.
+
+Sign-off on the second GDS, in parts
+------------------------------------
+
+``signoff run signoff/tlsrx_top.toml`` ran in two parts with ``--only``,
+each with its own ``--out``, on ``build/tlsrx_top/pnr`` and the lane views
+it was built on: the logic, layout and timing checks on six jobs, and
+routing and LVS on three. DRC was left out: its windows take about an
+hour and a half on eight jobs, and the router's violations are known.
+Reported (the rest of the first part had not reported at the landing)::
+
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  rtl          6 of 7 items passed    (only the stale pending row: the check passes)
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    OPEN  electrical   7 of 13 items passed   (240 slew pins at SS, worst 0.518 ns)
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    OPEN  slack        22 of 30 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  constrained  19 of 19 items passed
+    OPEN  clocks       11 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    OPEN  lvs          6 of 7 items passed    (158 shorts)
+    OPEN  routing      4 of 32 items passed   (4,284 violations, 402 shorts)
+
+- ``slack``: setup -105.5 ps at SS (``u_completion_queue/cpl_data[48]``
+  into ``event_verdict[0]``, 34 endpoints), output setup -47.5 ps
+  (``cpl_data[8]``), hold -4.5 ps at SS, -29.6 ps at TT and -44.6 ps at
+  FF (the lanes' drain outputs into the third drain column), shift-mode
+  hold -59.8 ps at SS (a lane's ``scan_out`` into its stage flop). The
+  flow's extraction gave the same -105.5 ps.
+- ``clocks``: port register skew 75.5 ps at SS (264.7 on the congested
+  pass), clock slew 82.3 ps at 49 pins (778.1 at 1,201), both at the
+  completion queue's ``cpl_data`` registers, under the east taps.
+- ``routing``: M6 spacing 2,673, most of them the free tracks against the
+  lanes' strips; the rest at the spine's east end.
+
+Flat timing (``make check-flat-timing`` with this layout's sign-off
+extraction, both netlists and each lane's SPEF by path) read setup
+-116.4 ps and hold -25.4 ps at SS in functional mode, and shift-mode hold
+-19.0 ps at SS.

@@ -54,9 +54,9 @@ of d1ebb15; `route_top_first_gds`, `signoff_top_first`,
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack at sign-off | lane -22.1 ps (3 endpoints); top second GDS -105.5 ps on the flow's extraction (+10.7 ps at global route); congested pass -760.8 ps at sign-off | `signoff_lane_read_selects`, `route_top_trunk_45`, `signoff_top_first` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +5.2 ps at FF; top second GDS -4.5 ps at SS and -44.6 ps at FF on the flow's extraction; congested pass -566.3 ps at SS and -476.2 ps at FF | `signoff_lane_read_selects`, `route_top_trunk_45`, `signoff_top_first` |
 | Routing, DRC, LVS | no overflow, no DRC, no short | lane: 72 router violations after the ECO's first round (sign-off's checker 41, 11 traced shorts), 7 LVS shorts, no DRC marker of a non-stock rule in 73 windows; top second GDS: no overflow, 3,772 router violations (2,078 of them M6 spacing to the lanes' strips), 158 LVS shorts, DRC not run; congested pass: 52,043 router violations, 773 LVS shorts, 170,476 DRC markers in 20 rules in 692 windows | `signoff_lane_read_selects`, `route_top_trunk_45`, `signoff_top_second`, `signoff_top_drc_congested` |
-| Equivalence, crossings, structure, power grid, macros | pass | lane passes; top passes on the congested pass (structure and crossings with the listed constant ports and verdict bit) | `signoff_lane_read_selects`, `signoff_top_first` |
+| Equivalence, crossings, structure, power grid, macros | pass | lane passes; top second GDS: structure, equivalence, RTL comparison, crossings, placement, grid, macros, power, corners and parasitics pass (structure and crossings with the listed constant ports and verdict bit) | `signoff_lane_read_selects`, `signoff_top_second` |
 | Power in the workload run | estimate | lane 62.04 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate); the top's own cells 29.2 mW at TT, the lanes not modelled in its run | `signoff_lane_read_selects`, `signoff_top_first` |
-| Clock slew and port register skew | sign-off's limits (60 ps; 47.2 ps) | lane 74.6 ps at 14 pins and 54.9 ps; top congested pass 778.1 ps at 1,201 pins and 264.7 ps; new top tree 56.2 ps at TT and every register within 18 ps of its clock's mean (placement parasitics) | `signoff_lane_read_selects`, `signoff_top_first`, `top_clock_trunk` |
+| Clock slew and port register skew | sign-off's limits (60 ps; 47.2 ps) | lane 74.6 ps at 14 pins and 54.9 ps; top second GDS 82.3 ps at 49 pins and 75.5 ps at SS (the completion queue's cpl_data registers latest); congested pass 778.1 ps at 1,201 pins and 264.7 ps | `signoff_lane_read_selects`, `signoff_top_second`, `signoff_top_first` |
 | Excluded cells at any level | 0 | lane 0 on the layout of the first ECO round (51,473 logic cells); top 0 on its second GDS (66,124 logic cells) | `signoff_lane_read_selects`, `route_top_trunk_45` |
 | SLVT share, each level | at most 28% | lane 0.03% on the layout of the first ECO round, top 0.16% on its second GDS | `signoff_lane_read_selects`, `route_top_trunk_45` |
 | Scan chains | at most 250 flops | lane 36 chains of at most 220; top 71 `clk` chains of at most 202 and one `ctrl_clk` chain of 55; all 360 chains of the routed top (77,019 flops, longest 222 with the lanes' port stages) shifted | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
@@ -134,8 +134,7 @@ Closed:
   crossings pass with the constant outputs, unread inputs and the lanes'
   constant verdict bit listed with their reasons from the interface.
 - Reset pipeline copies kept as one flop each, so that synthesis no longer
-  merges them; sign-off's RTL comparison passes on the new netlist (on a
-  floorplan database; the routed layout is older).
+  merges them; sign-off's RTL comparison passes on the top's second GDS.
 - New top clock trunk (`runs/top_clock_trunk.rst`): registers within 18 ps
   of their mean at every corner, lane flops at 823 ps instead of 985 ps,
   3,723 hold buffers instead of 9,362 on the old netlist; with the new
@@ -145,11 +144,29 @@ Closed:
   a 48 um spine routes without overflow in 11 rounds, and the flow uses it.
 - The project's own checks for flat timing, clock skew, scan isolation and
   the lane's free M6 tracks fail on their bad cases. At both levels the
-  cell report (0 excluded cells, SLVT 0.03% and 0.10%), scan shift (360
-  chains through the whole top) and scan isolation pass, and the four-state
+  cell report (0 excluded cells, SLVT 0.03% and 0.16% on the top's second
+  GDS), scan shift (360 chains through the congested pass's top) and scan isolation pass, and the four-state
   reset check passes on the netlists; flat timing and clock skew run and
   fail (`signoff/pending`). On the lane they ran on the first ECO round's
   layout.
+- The top's DRC on the congested first pass (692 windows on eight jobs,
+  5,371 s): 170,476 markers in 20 rules, of which 157,653 V6.S.1-2-3 and
+  2,485 M6.W.2 came from the grid's stacked vias between M5 and M8; the
+  stack now takes a 78 nm V6 pitch and at most seven rows
+  (`runs/route_top_second_pass.rst`).
+- The top's VSS drop of 21.35% on the congested pass, traced to one rail:
+  the spine's first row, which the M5 straps missed beside the lanes'
+  halo. The grid now takes a 0.9 um halo above and below the lanes, and
+  the floorplan check fails a rail with more than 20 um between vias (it
+  failed on the old floorplan, 263.5 um).
+- The top's clock trunk on global-route parasitics: repeaters every 45 um
+  at most brought the lane pins from 392-540 ps to 499-529 ps after
+  global route, and hold before repair from -139.1 to -45.0 ps.
+- The top's second GDS from its current flow (`make route-top`, scripts of
+  f5a9b39): no overflow, 3,772 router violations (52,043 on the congested
+  pass), LVS shorts 158 (773), and sign-off's structure, equivalence, RTL
+  comparison, crossings, placement, grid, macros, power, corners and
+  parasitics pass on it.
 
 Open:
 - The lane's setup (-22.1 ps at SS on three endpoints after the ECO's
@@ -158,18 +175,20 @@ Open:
   (54.9 ps) and 37 pins over the slew limit. The ECO's second round is in
   the flow; its one preview run buffered four nets for slew, then found no
   setup miss on its estimate, and its router was at 71 violations after
-  five iterations when the session ended, so it has no extraction or
-  sign-off yet.
-- The top has no GDS from its current flow. The next pass takes the new
-  netlist, clock trunk, slew limit and 48 um spine together through
-  detailed route; the figures above for the new flow come from the tree
-  stage (45 um spine, older lane views) and from global-route probes.
-- The first full pass is complete but for the top's DRC: on the congested
-  pass it was stopped after 405 of its 692 windows, unjudged, because at
-  two jobs it needed about seven hours.
-- The top's VSS drop of 21.35% at the west edge on the congested pass,
-  against 1.4%, not yet traced.
-- The top's clock skew, slack, electrical, LVS and routing misses on the
-  congested pass (`signoff/pending`), which the new flow is to replace.
+  five iterations, so it has no extraction or sign-off yet.
+- The top's second GDS: setup -105.5 ps at SS (34 endpoints in the
+  completion queue), hold -44.6 ps at FF (the lanes' drain outputs into
+  the third drain column) and -59.8 ps in shift mode, 240 slew pins, 158
+  LVS shorts and 3,772 router violations, 2,078 of them M6 spacing between
+  top wires on the free tracks and the lanes' strips, which now carry a
+  32 nm design-rule width (b458ccd, not yet run). Its DRC has not run.
+  Its ECO repaired setup and hold on its estimate but stopped on a pin
+  left without access (DRT-1231); the ECO now frees such a net and routes
+  again.
+- The registers under the east taps (completion queue, write manager)
+  come out up to 80 ps after the rest on global-route parasitics: the tree
+  builder's own nets run through the most crowded stretch of the spine.
+- No whole sign-off run of the top: it has been judged in parts with
+  `--only`, each part with its own folder.
 - The per-lane B-response counting of the completion queue is checked by the
   testbench only, not by the Murphi models.
