@@ -194,7 +194,7 @@ each with its own ``--out``, on ``build/tlsrx_top/pnr`` and the lane views
 it was built on: the logic, layout and timing checks on six jobs, and
 routing and LVS on three. DRC was left out: its windows take about an
 hour and a half on eight jobs, and the router's violations are known.
-Reported (the rest of the first part had not reported at the landing)::
+Reported::
 
     PASS  structure    7 of 7 items passed
     PASS  equiv        6 of 6 items passed
@@ -211,6 +211,9 @@ Reported (the rest of the first part had not reported at the landing)::
     PASS  constrained  19 of 19 items passed
     OPEN  clocks       11 of 16 items passed
     PASS  sdc          21 of 21 items passed
+    PASS  exceptions   3 of 3 items passed
+    OPEN  ir           0 of 2 items passed    (VDD 16.12%, VSS 16.68%)
+    OPEN  levels       0 of 1 items passed    (the lane's run fails)
     OPEN  lvs          6 of 7 items passed    (158 shorts)
     OPEN  routing      4 of 32 items passed   (4,284 violations, 402 shorts)
 
@@ -228,5 +231,11 @@ Reported (the rest of the first part had not reported at the landing)::
 
 Flat timing (``make check-flat-timing`` with this layout's sign-off
 extraction, both netlists and each lane's SPEF by path) read setup
--116.4 ps and hold -25.4 ps at SS in functional mode, and shift-mode hold
--19.0 ps at SS.
+-116.4 ps and hold -25.4 ps at SS in functional mode, hold -47.9 ps at FF
+(374 endpoints), and shift-mode hold -19.0 ps at SS and -42.7 ps at FF.
+
+- ``ir``: with each lane's own run counted in (521.89 mW in all), VDD
+  drops 16.12% (113 mV) at ``gen_lane[4].u_lane`` and VSS 16.68% at
+  ``gen_lane[2].u_lane``; the congested pass's run had no lane power. The
+  path from the top's M7 drops into the lanes' M6 pins is the first
+  suspect; it is not yet traced.

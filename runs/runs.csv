@@ -83,8 +83,8 @@ route_top_trunk_45,tlsrx_top,global route,-115.1,-4593.9,-45.0,0,,,same run; no 
 route_top_trunk_45,tlsrx_top,global route repair,10.7,0,4.3,0,,286301,same run; 60 slew buffers; 1966 hold buffers; hold -37.3 ps at FF (TNS -1274.1) left on lane drain outputs into the third drain column (RSZ-0064); 640 s
 route_top_trunk_45,tlsrx_top,detailed route,,,,,3772,,same run; five iterations on eight threads in 1 h 44 min (66144 23183 18144 6285 3772); 2078 of them M6 spacing to the lanes' strips over the lanes
 route_top_trunk_45,tlsrx_top,final,-105.5,-1389.3,-4.5,,3772,,same run; flow extraction; hold -44.6 ps at FF; flow drop analysis VDD 0.80% VSS 1.31%; cell report 66124 logic cells 0 excluded SLVT 0.16%
-signoff_top_second,tlsrx_top,sign-off parts,-105.5,,-4.5,,4284,,signoff run --only on make route-top with the scripts of f5a9b39; structure equiv rtl placement grid corners parasitics crossings macros power pass; slack electrical routing lvs open; checker 4284 violations and 402 shorts; hold -44.6 ps at FF; shift hold -59.8 ps at SS; LVS 158 shorts; 240 slew pins at SS
+signoff_top_second,tlsrx_top,sign-off parts,-105.5,,-4.5,,4284,,signoff run --only on make route-top with the scripts of f5a9b39; structure equiv rtl placement grid corners parasitics crossings macros power sdc constrained exceptions pass; IR VDD 16.12% VSS 16.68% at 521.89 mW; slack electrical routing lvs open; checker 4284 violations and 402 shorts; hold -44.6 ps at FF; shift hold -59.8 ps at SS; LVS 158 shorts; 240 slew pins at SS
 eco_top_first,tlsrx_top,ECO,10.0,,8.0,,,,make eco-top on the second GDS; 66 slew buffers; 124 cells resized; 1149 hold buffers; figures on its estimate; stopped in detailed route on DRT-1231 (a scan flop's SE pin next to a new buffer)
 probe_top_adjust_48,tlsrx_top,global route,-191.2,-8269.9,-146.8,0,,,tree stage of route_top_trunk_45 routed with adjustments M2 0.40 M3 0.30 M4 0.25 in a worktree; no overflow in 21 min; wirelength 2122323 um against 2036694
 probe_top_spine_56,tlsrx_top,global route,-118.1,-4648.1,-33.1,0,,,floorplan to global route with spine_height 56 and adjustments M2 0.40 M3 0.30 M4 0.25 in a worktree; die 1079.568 x 330.400 um; no overflow in 1136 s; wirelength 2107594 um; hold -42.6 ps at FF
-flat_timing_top_second,tlsrx_top,flat timing,-116.4,-3041.7,-25.4,,,,make check-flat-timing on the second GDS with its sign-off extraction and the lane of d6a40dd; shift hold -19.0 ps at SS
+flat_timing_top_second,tlsrx_top,flat timing,-116.4,-3041.7,-25.4,,,,make check-flat-timing on the second GDS with its sign-off extraction and the lane of d6a40dd; hold -47.9 ps at FF (374 endpoints); shift hold -19.0 ps at SS and -42.7 ps at FF

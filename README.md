@@ -55,13 +55,13 @@ of d1ebb15; `route_top_first_gds`, `signoff_top_first`,
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +5.2 ps at FF; top second GDS -4.5 ps at SS and -44.6 ps at FF on the flow's extraction; congested pass -566.3 ps at SS and -476.2 ps at FF | `signoff_lane_read_selects`, `route_top_trunk_45`, `signoff_top_first` |
 | Routing, DRC, LVS | no overflow, no DRC, no short | lane: 72 router violations after the ECO's first round (sign-off's checker 41, 11 traced shorts), 7 LVS shorts, no DRC marker of a non-stock rule in 73 windows; top second GDS: no overflow, 3,772 router violations (2,078 of them M6 spacing to the lanes' strips), 158 LVS shorts, DRC not run; congested pass: 52,043 router violations, 773 LVS shorts, 170,476 DRC markers in 20 rules in 692 windows | `signoff_lane_read_selects`, `route_top_trunk_45`, `signoff_top_second`, `signoff_top_drc_congested` |
 | Equivalence, crossings, structure, power grid, macros | pass | lane passes; top second GDS: structure, equivalence, RTL comparison, crossings, placement, grid, macros, power, corners and parasitics pass (structure and crossings with the listed constant ports and verdict bit) | `signoff_lane_read_selects`, `signoff_top_second` |
-| Power in the workload run | estimate | lane 62.04 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate); the top's own cells 29.2 mW at TT, the lanes not modelled in its run | `signoff_lane_read_selects`, `signoff_top_first` |
+| Power in the workload run | estimate | lane 62.04 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate); the whole top 521.89 mW at TT with each lane's own run counted in (second GDS); the top's own cells 29.2 mW on the congested pass | `signoff_lane_read_selects`, `signoff_top_second`, `signoff_top_first` |
 | Clock slew and port register skew | sign-off's limits (60 ps; 47.2 ps) | lane 74.6 ps at 14 pins and 54.9 ps; top second GDS 82.3 ps at 49 pins and 75.5 ps at SS (the completion queue's cpl_data registers latest); congested pass 778.1 ps at 1,201 pins and 264.7 ps | `signoff_lane_read_selects`, `signoff_top_second`, `signoff_top_first` |
 | Excluded cells at any level | 0 | lane 0 on the layout of the first ECO round (51,473 logic cells); top 0 on its second GDS (66,124 logic cells) | `signoff_lane_read_selects`, `route_top_trunk_45` |
 | SLVT share, each level | at most 28% | lane 0.03% on the layout of the first ECO round, top 0.16% on its second GDS | `signoff_lane_read_selects`, `route_top_trunk_45` |
 | Scan chains | at most 250 flops | lane 36 chains of at most 220; top 71 `clk` chains of at most 202 and one `ctrl_clk` chain of 55; all 360 chains of the routed top (77,019 flops, longest 222 with the lanes' port stages) shifted | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
 | Clock skew at each level | 60 ps at most | lane 103.7 ps at SS and 77.1 ps at FF (own check); top 637.5 ps at SS on the congested pass (own check), every register within 18 ps of its mean on the new tree stage | `signoff_lane_read_selects`, `route_top_first_gds`, `top_clock_trunk` |
-| Static IR drop | lane 0.6%, top 1.4% | lane 0.38% (2.63 mV) at 62.04 mW; top, congested pass: VSS 21.35% (149 mV) at a scan input stage at the west edge, VDD within its limit | `signoff_lane_read_selects`, `signoff_top_first` |
+| Static IR drop | lane 0.6%, top 1.4% | lane 0.38% (2.63 mV) at 62.04 mW; top second GDS VDD 16.12% and VSS 16.68% at 521.89 mW with the lanes' power, worst inside two lanes (not yet traced); congested pass VSS 21.35% along one rail, traced and fixed | `signoff_lane_read_selects`, `signoff_top_second`, `signoff_top_first` |
 | Lane cells (estimate) | about 26,000 | 51,473 placed cells on the layout of the first ECO round (46,486 synthesized), 7,903 flops | `signoff_lane_read_selects` |
 | Top cells of its own (estimate) | about 16,000 | 48,080 synthesized at 89a6002 (44,789 without buffers) against the sign-off's bar of 48,000 without buffers; 69,153 logic cells routed on the congested pass | `synth-top` at 89a6002, `route_top_first_gds` |
 | Record hold-off, 16 KB records mixed with 256-byte records | stated, not bounded | 24,682 cycles in all, longest 11,157 | bench run `mixed_holdoff` |
@@ -185,6 +185,9 @@ Open:
   Its ECO repaired setup and hold on its estimate but stopped on a pin
   left without access (DRT-1231); the ECO now frees such a net and routes
   again.
+- The top's static drop on its second GDS: 16.12% on VDD and 16.68% on
+  VSS, worst inside two lanes, now that the lanes' power counts; the path
+  from the M7 drops into the lanes' M6 pins is not yet traced.
 - The registers under the east taps (completion queue, write manager)
   come out up to 80 ps after the rest on global-route parasitics: the tree
   builder's own nets run through the most crowded stretch of the spine.
