@@ -239,3 +239,30 @@ extraction, both netlists and each lane's SPEF by path) read setup
   ``gen_lane[2].u_lane``; the congested pass's run had no lane power. The
   path from the top's M7 drops into the lanes' M6 pins is the first
   suspect; it is not yet traced.
+
+The ECO with the retry, run directly
+------------------------------------
+
+Since ``make eco-top`` would first have rebuilt the top from the grid
+(b458ccd changed an input of its chain), eco.tcl was run directly on the
+second GDS with ``PNR_DIR=build/tlsrx_top/eco`` and ``ECO_LOG``. The
+retry worked as written, but each round found another pin in the
+completion queue left without access by the ECO's hold buffers::
+
+    [ERROR DRT-1231] Pin u_completion_queue/gen_entry\[14\].u_result.u_register.q\[29\]$_DFF_P_/SE does not have access point
+    [INFO FLW-0164] Router stopped on a pin without access (attempt 1): 1 pins in the log, 1 nets freed.
+    [ERROR DRT-1231] Pin u_completion_queue/gen_entry\[27\].u_result.u_register.q\[29\]$_DFF_P_/SE does not have access point
+    [INFO FLW-0164] Router stopped on a pin without access (attempt 2): 2 pins in the log, 1 nets freed.
+    [INFO DRT-0199]   Number of violations = 24500.
+    [INFO DRT-0199]   Number of violations = 15239.
+    [INFO DRT-0199]   Number of violations = 14812.
+    [INFO DRT-0199]   Number of violations = 12694.
+    [ERROR DRT-1231] Pin u_completion_queue/gen_entry\[21\].u_record.u_register.q\[10\]$_DFF_P_/SI does not have access point
+
+The third attempt routed four iterations (24,500 to 12,694 violations,
+against 3,772 before the ECO) and stopped again at the start of the
+fifth. The run was stopped by hand after its fourth start, as it was not
+converging: 1,149 hold buffers and 2,643 rerouted nets in the completion
+queue, the densest stretch, on a layout that still held 3,772 violations,
+left the router worse off than it began. The ECO is for a routed top that
+is nearly clean; this one is not yet.

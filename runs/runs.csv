@@ -88,3 +88,4 @@ eco_top_first,tlsrx_top,ECO,10.0,,8.0,,,,make eco-top on the second GDS; 66 slew
 probe_top_adjust_48,tlsrx_top,global route,-191.2,-8269.9,-146.8,0,,,tree stage of route_top_trunk_45 routed with adjustments M2 0.40 M3 0.30 M4 0.25 in a worktree; no overflow in 21 min; wirelength 2122323 um against 2036694
 probe_top_spine_56,tlsrx_top,global route,-118.1,-4648.1,-33.1,0,,,floorplan to global route with spine_height 56 and adjustments M2 0.40 M3 0.30 M4 0.25 in a worktree; die 1079.568 x 330.400 um; no overflow in 1136 s; wirelength 2107594 um; hold -42.6 ps at FF
 flat_timing_top_second,tlsrx_top,flat timing,-116.4,-3041.7,-25.4,,,,make check-flat-timing on the second GDS with its sign-off extraction and the lane of d6a40dd; hold -47.9 ps at FF (374 endpoints); shift hold -19.0 ps at SS and -42.7 ps at FF
+eco_top_retry,tlsrx_top,ECO detailed route,,,,,12694,,eco.tcl run directly on the second GDS with ECO_LOG; DRT-1231 retry freed one net each time (three times); third attempt 24500 15239 14812 12694 then DRT-1231 again; stopped by hand as not converging

@@ -182,9 +182,10 @@ Open:
   LVS shorts and 3,772 router violations, 2,078 of them M6 spacing between
   top wires on the free tracks and the lanes' strips, which now carry a
   32 nm design-rule width (b458ccd, not yet run). Its DRC has not run.
-  Its ECO repaired setup and hold on its estimate but stopped on a pin
-  left without access (DRT-1231); the ECO now frees such a net and routes
-  again.
+  Its ECO repaired setup and hold on its estimate, but its router stopped
+  on pins left without access (DRT-1231); with the retry now in eco.tcl it
+  went from 3,772 to 12,694 violations in the completion queue and was
+  stopped, so the ECO waits for a nearly clean routed top.
 - The top's static drop on its second GDS: 16.12% on VDD and 16.68% on
   VSS, worst inside two lanes, now that the lanes' power counts; the path
   from the M7 drops into the lanes' M6 pins is not yet traced.
