@@ -29,13 +29,23 @@ Levels, clocks and modes
    * - Lane partition
      - ``tlsrx_lane``
      - 8, placed
-     - 26,000
+     - 26,000 (first estimate), 46,482 synthesized, at most 93,000
      - 8 x ``fakeram_256x128``
    * - Top
      - ``tlsrx_top``
      - 1
-     - 16,000 of its own
+     - 16,000 of its own (first estimate), 48,080 synthesized, at most 96,000
      - the 8 lanes
+
+The first estimates counted cells of the full library and fewer registers.
+The reduced cell list and the registers of the plan (scan stage flops,
+channel and column registers) make both levels about three times larger,
+so the specification's cell limits are twice the synthesized size of each
+level. The outlines are fixed at RTL freeze: a lane at most 34,700 um2 (the
+frozen netlist at the starting utilization of 53%), the top at most
+350,000 um2 (eight lane outlines, channels of at most 12 um and the spine
+that the top's buses need). The layout takes 259.2 x 132.864 um a lane
+(34,438 um2) and 1,079.568 x 322.4 um at the top (348,053 um2).
 
 .. list-table::
    :header-rows: 1
