@@ -3,7 +3,7 @@
 source flow/scripts/route_settings.tcl
 load_corners 8_dplace
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -13,6 +13,18 @@ set lane_views build/tlsrx_lane/views
 set lane_clock_insertion 350.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
+# Clock routing
+# Below the taps the tree builder's nets cross the completion queue and the
+# write manager, the spine's most crowded stretch, where global routing on
+# M4 to M7 took them from layer to layer: their registers came out 35 ps
+# late on average and up to 61 ps after the mean (global route of the tree
+# stage, registers 830.8 to 953.9 ps). On M6 and M7, which the spine's
+# signals hardly use (M7 0.4% full), the same database routed without
+# overflow with registers at 771.4 to 866.7 ps and hold at -11.6 ps where it
+# was -45.0 ps. The tree is estimated with M6's resistance accordingly.
+set clock_layers M6-$max_routing_layer
+set clock_wire_layer M6
+
 # Scan chains
 # Bits from top_chain_first up are the top's own chains. The limit keeps
 # the specification's 10% under the sign-off's 250.
@@ -42,9 +54,13 @@ foreach {corner view} {slow slow fast fast typical typical} {
 }
 
 # Lane clock insertion
-# The slow view gives it as the largest rising max_clock_tree_path of the
-# clk pin (its flops take the rising edge),
-# the setting otherwise.
+# The lane's port budgets count from its registers' mean clock arrival, so
+# the top's registers are balanced to that mean. The slow view gives the
+# earliest and latest rising clock tree paths of the clk pin (its flops take
+# the rising edge), and their midpoint stands for the mean. The latest path
+# alone, used before, put the top's registers about 70 ps after the lanes'
+# mean, which the drain columns' hold paths from the lanes then had to
+# make up with buffers in the spine.
 proc lane_insertion_delay {} {
   global lane_views lane_clock_insertion
   set lib $lane_views/tlsrx_lane_slow.lib
@@ -59,25 +75,28 @@ proc lane_insertion_delay {} {
   if {[regexp {time_unit\s*:\s*"?1ns"?} $text]} {
     set scale 1000.0
   }
-  set largest {}
-  set start 0
-  while {[set at [string first max_clock_tree_path $text $start]] >= 0} {
-    set start [expr {$at + 1}]
-    if {[regexp -start $at {cell_rise[^\{]*\{\s*values\s*\(([^;]*)\)\s*;} $text - numbers]} {
-      foreach value [regexp -all -inline {[-0-9.eE+]+} $numbers] {
-        set value [expr {$value * $scale}]
-        if {$largest eq {} || $value > $largest} {
-          set largest $value
+  set paths {min {} max {}}
+  foreach side {min max} {
+    set start 0
+    while {[set at [string first ${side}_clock_tree_path $text $start]] >= 0} {
+      set start [expr {$at + 1}]
+      if {[regexp -start $at {cell_rise[^\{]*\{\s*values\s*\(([^;]*)\)\s*;} $text - numbers]} {
+        foreach value [regexp -all -inline {[-0-9.eE+]+} $numbers] {
+          dict lappend paths $side [expr {$value * $scale}]
         }
       }
     }
   }
-  if {$largest eq {}} {
-    utl::warn FLW 201 "$lib has no clock tree path: lane clock insertion taken as $lane_clock_insertion ps."
+  if {[dict get $paths min] eq {} || [dict get $paths max] eq {}} {
+    utl::warn FLW 201 "$lib lacks a min or max clock tree path: lane clock insertion taken as $lane_clock_insertion ps."
     return $lane_clock_insertion
   }
-  utl::info FLW 202 [format "Lane clock insertion %.1f ps, from %s." $largest $lib]
-  return $largest
+  set earliest [tcl::mathfunc::min {*}[dict get $paths min]]
+  set latest [tcl::mathfunc::max {*}[dict get $paths max]]
+  set insertion [expr {($earliest + $latest) / 2}]
+  utl::info FLW 202 [format "Lane clock insertion %.1f ps, midway between %.1f and %.1f ps, from %s." \
+    $insertion $earliest $latest $lib]
+  return $insertion
 }
 
 # Spine rows
