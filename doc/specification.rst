@@ -289,7 +289,7 @@ The lane's ``clk`` tree is built inside the lane, and its insertion delay
 goes into the lane's timing views. The SRAM clock pins are driven from their
 own branch, built early on purpose, because ``fakeram_256x128`` needs 50 ps of
 hold on every input. The top's tree reaches the eight lane clock pins along
-the spine and balances its own flops to the lanes' insertion delay. The
+the spine and balances its own flops to the lanes' mean register arrival. The
 ``ctrl_clk`` tree is balanced to the ``clk`` tree at the registers that
 exchange data, at every corner.
 
@@ -327,6 +327,20 @@ interface must arrive within 30 ps of their mean (the sign-off's port skew
 rule for ASAP7). The ``wr_*`` and ``cpl_*`` output registers are therefore a
 plain register stage at the east end of the spine, fed by one branch of the
 tree, with the balanced logic a register stage behind them.
+
+Between the levels both sides count from the lane's mean register arrival.
+The lane's SDC gives every port a minimum delay of 0 from that mean, so the
+lane holds its outputs until its mean arrival plus the hold uncertainty,
+and the top balances its own registers to the same mean. The lane's slow
+view gives only its earliest and latest clock tree paths (190.1 and
+337.5 ps for the lane of the first ECO round), so the top takes their
+midpoint for the mean. Balancing to the latest path instead put the top's
+registers about 70 ps after the mean, and the drain columns' hold paths
+from the lanes then missed by up to 44.6 ps at FF after repair, with every
+hold buffer in the spine. What the on-chip variation leaves on the two
+trees' separate branches is repaired at the top, next to its capturing
+registers. The lanes' scan outputs into the top's stage flops follow the
+same rule in shift mode.
 
 Cell list
 ---------

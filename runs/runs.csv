@@ -89,3 +89,6 @@ probe_top_adjust_48,tlsrx_top,global route,-191.2,-8269.9,-146.8,0,,,tree stage 
 probe_top_spine_56,tlsrx_top,global route,-118.1,-4648.1,-33.1,0,,,floorplan to global route with spine_height 56 and adjustments M2 0.40 M3 0.30 M4 0.25 in a worktree; die 1079.568 x 330.400 um; no overflow in 1136 s; wirelength 2107594 um; hold -42.6 ps at FF
 flat_timing_top_second,tlsrx_top,flat timing,-116.4,-3041.7,-25.4,,,,make check-flat-timing on the second GDS with its sign-off extraction and the lane of d6a40dd; hold -47.9 ps at FF (374 endpoints); shift hold -19.0 ps at SS and -42.7 ps at FF
 eco_top_retry,tlsrx_top,ECO detailed route,,,,,12694,,eco.tcl run directly on the second GDS with ECO_LOG; DRT-1231 retry freed one net each time (three times); third attempt 24500 15239 14812 12694 then DRT-1231 again; stopped by hand as not converging
+route_top_strips,tlsrx_top,detailed route,,,,0,,,make route-top with the strips' design-rule width (b458ccd) from the global route on; global route and repair as route_top_trunk_45; stopped by hand in detailed route after 3 min for route_top_m6 which carries that change too
+probe_top_clock_m6,tlsrx_top,global route,-104.9,-6149.2,-11.6,0,,,tree stage of b458ccd routed globally with clock nets on M6-M7 in a worktree; no overflow; registers 771.4 to 866.7 ps (mean 820.5); lane pins 449.4 to 474.3 ps; hold -34.0 ps at FF; the same database on M4-M7 read registers 830.8 to 953.9 ps and hold -45.0 ps (SS) and -59.9 ps (FF)
+probe_top_ir_lane_shapes,tlsrx_top,IR,,,,,,,sign-off's drop analysis run again on a database rebuilt from the second GDS's DEF; with the lane abstract as built 16.12% VDD (as sign-off); with each lane supply strap cut into one shape per M5 crossing 0.77% VDD and 1.29% VSS
