@@ -61,8 +61,41 @@ check-scan-isolation:
 	  $(PYTHON) $(CHECKS)/scan_isolation.py tlsrx_top $(TOP_SYNTH_NETLIST) --lane-outputs tlsrx_lane)
 
 # IR drop shared between the levels
+# The lane's drop comes from its sign-off report. The top's comes from
+# ir_top.tcl on the top's final layout, one rail a session, with each lane's
+# current spread along its M6 straps, the instance power of sign-off's power
+# check on the same layout and the bumps of the sign-off configuration. The
+# lane abstract is the one the top was built with (pnr.mk). The split reads
+# both rails' logs and results, so a rail that fails or times out fails the
+# split. A session at full size holds about 7 GB and takes five minutes on
+# one thread, so the rails run one at a time unless IR_TOP_JOBS allows more.
+# IR_TOP_CURRENTS=1 also writes each rail's branch currents (115 MB).
+TOP_FINAL_DEF ?= build/tlsrx_top/pnr/final.def
+LANE_FINAL_DEF ?= build/tlsrx_lane/eco/final.def
+LANE_LIB_typical ?= build/tlsrx_lane/views/tlsrx_lane_typical.lib
+LANE_REPORT ?= build/signoff/tlsrx_lane/report.json
+TOP_INSTANCE_POWER ?= build/signoff/tlsrx_top/power/instances.tsv
+TOP_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(sort $(wildcard build/cells/lef/*.lef))
+KIT_RC_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+KIT_RC_SCRIPT = $(FLOW_HOME)/platforms/asap7/setRC.tcl
+IR_TOP_JOBS ?= 1
+IR_TOP_TIMEOUT ?= 3600
+IR_TOP_CURRENTS ?= 0
+
 check-ir:
-	$(PYTHON) $(CHECKS)/ir_split.py
+	@mkdir -p $(CHECKS_OUT)/ir_top
+	-@printf '%s\n' VDD VSS | xargs -P $(IR_TOP_JOBS) -I{} $(MAKE) --no-print-directory ir-top-{}
+	$(PYTHON) $(CHECKS)/ir_split.py --lane $(LANE_REPORT) --top-ir $(CHECKS_OUT)/ir_top
+
+ir-top-%:
+	@IR_TOP_NET=$* IR_TOP_DEF=$(TOP_FINAL_DEF) IR_TOP_LEFS='$(TOP_LEFS)' IR_TOP_LANE=tlsrx_lane \
+	  IR_TOP_LANE_LEF=$(LANE_ABSTRACT) IR_TOP_LANE_DEF=$(LANE_FINAL_DEF) IR_TOP_LANE_REPORT=$(LANE_REPORT) \
+	  IR_TOP_POWER=$(TOP_INSTANCE_POWER) IR_TOP_CONFIG=signoff/tlsrx_top.toml IR_TOP_SUPPLY_LIB=$(LANE_LIB_typical) \
+	  IR_TOP_RULES=$(KIT_RC_RULES) IR_TOP_VIA_RC=$(KIT_RC_SCRIPT) IR_TOP_OUT=$(CHECKS_OUT)/ir_top IR_TOP_CURRENTS=$(IR_TOP_CURRENTS) \
+	  timeout $(IR_TOP_TIMEOUT) $(OPENROAD) -no_init -threads 1 -exit $(CHECKS)/ir_top.tcl > $(CHECKS_OUT)/ir_top/$*.log 2>&1; \
+	status=$$?; grep '^IR_TOP' $(CHECKS_OUT)/ir_top/$*.log; \
+	[ $$status -eq 0 ] || { echo "IR_TOP FAIL $*: exit status $$status (124 is the time-out), log $(CHECKS_OUT)/ir_top/$*.log" \
+	  | tee -a $(CHECKS_OUT)/ir_top/$*.log; exit 1; }
 
 # Clock-tree slew, each level, mode and corner
 CELL_LIBS_slow = $(sort $(wildcard build/cells/lib/*_SS_*.lib*)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
@@ -177,6 +210,18 @@ clock_tree_case = CLOCK_TREE_ESTIMATE= CLOCK_TREE_OUT=$(CASES_OUT)/clock_tree/$(
   CLOCK_TREE_LIBS='$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib' \
   $(3) $(OPENROAD) -no_init -exit $(CHECKS)/clock_tree.tcl
 
+# The top-level IR cases: a 20 um lane with two straps a rail under the
+# top's grid, placed by place_tiny_top.tcl. The expect log of each rail
+# lands in its own results folder, where the split reads it.
+ir_top_case = IR_TOP_NET=$(1) IR_TOP_CONFIG=$(CASES)/ir_top/$(2) IR_TOP_OUT=$(CASES_OUT)/ir_top/$(3) \
+  IR_TOP_DEF=$(CASES_OUT)/ir_top/tiny_top.def \
+  IR_TOP_LEFS='$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef' \
+  IR_TOP_LANE=tiny_lane IR_TOP_LANE_LEF=$(CASES)/ir_top/tiny_lane.lef IR_TOP_LANE_DEF=$(CASES)/ir_top/tiny_lane.def \
+  IR_TOP_LANE_REPORT=$(CASES)/ir_top/tiny_lane_report.json IR_TOP_POWER=$(CASES)/ir_top/instances.tsv \
+  IR_TOP_SUPPLY_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+  IR_TOP_RULES=$(KIT_RC_RULES) IR_TOP_VIA_RC=$(KIT_RC_SCRIPT) \
+  $(OPENROAD) -no_init -threads 1 -exit $(CHECKS)/ir_top.tcl
+
 check-cases:
 	$(call expect,cell_report_excluded,$(PYTHON) $(CHECKS)/cell_report.py excluded_case $(CASES)/cell_report/excluded_cell.v \
 	  --out $(CASES_OUT)/cell_report,fail,CELL_REPORT FAIL excluded_case.*2 excluded instances)
@@ -204,10 +249,28 @@ check-cases:
 	  --lane-outputs tiny_lane --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(CASES_OUT)/scan_isolation/lane_out_leak,fail,SCAN_ISOLATION FAIL lane_out_case: .*u_lane/scan_out reaches data_gate/B)
 	$(call expect,scan_isolation_lane_out_clean,$(PYTHON) $(CHECKS)/scan_isolation.py lane_out_case $(CASES)/scan_isolation/lane_out_clean.v \
 	  --lane-outputs tiny_lane --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(CASES_OUT)/scan_isolation/lane_out_clean,pass,SCAN_ISOLATION PASS lane_out_case: 1 lane scan outputs)
+	@mkdir -p $(CASES_OUT)/ir_top/no_sources $(CASES_OUT)/ir_top/off_rail $(CASES_OUT)/ir_top/good
+	$(OPENROAD) -no_init -exit $(CASES)/ir_top/place_tiny_top.tcl > $(CASES_OUT)/ir_top/place.log 2>&1 \
+	  || { tail -20 $(CASES_OUT)/ir_top/place.log; exit 1; }
+	$(call expect,ir_top/no_sources/VSS,$(call ir_top_case,VSS,no_vss_sources.toml,no_sources),fail,IR_TOP FAIL VSS: .*has no sources.VSS)
+	$(call expect,ir_top/off_rail/VDD,$(call ir_top_case,VDD,source_off_rail.toml,off_rail),\
+	  fail,IR_TOP FAIL VDD: source at \(16.960, 15.000\) on M9 touches no VDD shape)
+	$(call expect,ir_top/good/VDD,$(call ir_top_case,VDD,tiny_top.toml,good),pass,IR_TOP DONE VDD)
+	$(call expect,ir_top/good/VSS,$(call ir_top_case,VSS,tiny_top.toml,good),pass,IR_TOP DONE VSS)
+	$(call expect,ir_split_good,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_within.json \
+	  --top-ir $(CASES_OUT)/ir_top/good,pass,IR_SPLIT PASS: lane 0.410% \(sign-off\), top [0-9.]+% \(own check\))
 	$(call expect,ir_split_lane_over,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_over.json \
-	  --top $(CASES)/ir_split/top_within.json,fail,IR_SPLIT FAIL: tlsrx_lane 0.720% over 0.6%)
+	  --top-ir $(CASES_OUT)/ir_top/good,fail,IR_SPLIT FAIL: tlsrx_lane 0.720% over 0.6%)
+	$(call expect,ir_split_missing_report,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/absent.json \
+	  --top-ir $(CASES_OUT)/ir_top/good,fail,IR_SPLIT FAIL: .*absent.json not found)
+	$(call expect,ir_split_missing_rail,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_within.json \
+	  --top-ir $(CASES_OUT)/ir_top/no_sources,fail,IR_SPLIT FAIL: .*no_sources/VDD.log not found)
+	$(call expect,ir_split_solver_error,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_within.json \
+	  --top-ir $(CASES)/ir_split/solver_error,fail,IR_SPLIT FAIL: solver or model error .*PSM-0079)
+	$(call expect,ir_split_unparsed,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_within.json \
+	  --top-ir $(CASES)/ir_split/unparsed,fail,IR_SPLIT FAIL: cannot read line 3 of .*VDD.voltage.csv)
 	$(call expect,ir_split_no_figure,$(PYTHON) $(CHECKS)/ir_split.py --lane $(CASES)/ir_split/lane_within.json \
-	  --top $(CASES)/ir_split/top_no_figure.json,fail,IR_SPLIT FAIL: .*has no ir_drop_pct figure)
+	  --top-ir $(CASES)/ir_split/no_figure,fail,IR_SPLIT FAIL: .*holds no voltage, so VDD has no figure)
 	@mkdir -p $(CASES_OUT)/clock_slew
 	$(OPENROAD) -no_init -exit $(CASES)/clock_slew/place_tiny_clock.tcl > $(CASES_OUT)/clock_slew/place.log 2>&1 \
 	  || { tail -20 $(CASES_OUT)/clock_slew/place.log; exit 1; }
