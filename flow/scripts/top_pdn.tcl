@@ -44,7 +44,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -cells $lane_master -name lane -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo_y $macro_halo $macro_halo_y] -grid_over_boundary
 add_pdn_stripe -grid lane -layer M7 -width $m7_strap_width -spacing $m7_strap_width \
-  -pitch $m7_strap_pitch -offset 2.0
+  -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}
 

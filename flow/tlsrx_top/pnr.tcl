@@ -35,7 +35,12 @@ set pin_length 0.192
 
 # Power grid
 set m7_strap_width 0.544
-set m7_strap_pitch 10.24
+# The lane drops take 26 VSS and VDD straps a lane, all inside the lane's
+# M6 pins (257.04 um). At a 10.24 um pitch the last VDD drop fell 0.7 um
+# past the pins' east end, so the last 9.3 um of every VDD strap hung off
+# the drop before it through 32 nm of M6.
+set m7_strap_pitch 10.176
+set m7_strap_offset 1.852
 set m8_strap_width 1.6
 set m8_strap_pitch 12.8
 set m9_strap_width 1.6

@@ -19,6 +19,8 @@ LANE_CHANNEL_MAX = 12.0
 SPINE_HEIGHT = (30.0, 48.5)
 CHAIN_MAX = 250
 RAIL_GAP_MAX = 20.0
+LANE_PIN_END_MAX = 2.0
+LANE_DROP_GAP_MAX = 12.0
 FREE_TRACK_PERIOD = 3
 M6_PITCH = 0.064
 M6_OFFSET = 0.016
@@ -373,6 +375,7 @@ def check_top(check, block, settings):
     check.expect(not wrong, f"pin sides ({len(wrong)} misplaced)")
 
     check_lane_tracks(check, block, list(lanes.values()))
+    check_lane_drops(check, block, list(lanes.values()))
     check_supplies(check, block)
     check_rails(check, block)
     check_routing(check, block, "tlsrx_top", settings)
@@ -399,6 +402,61 @@ def check_lane_tracks(check, block, lanes):
             if (y - offset) % pitch:
                 off_grid += 1
     check.expect(not off_grid, f"every lane's free tracks on the top's M6 tracks ({off_grid} off)")
+
+
+def check_lane_drops(check, block, lanes):
+    """Every lane supply pin reaches a top M7 drop near each end and at least every LANE_DROP_GAP_MAX um.
+
+    The lane's current enters its one-track M6 straps all along them, so an
+    end that no drop covers hangs off the last drop through micrometres of
+    32 nm M6.
+    """
+    dbu = block.getDbUnitsPerMicron()
+    drops = {}
+    for name in ("VDD", "VSS"):
+        for swire in block.findNet(name).getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getBlockVia() or box.getTechVia()
+                    if via.getBottomLayer().getName() == "M6":
+                        drops.setdefault(name, []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    bad = 0
+    pins = 0
+    worst = (0, None)
+    for inst in lanes:
+        frame = inst.getBBox()
+        height = inst.getMaster().getHeight()
+        for mterm in inst.getMaster().getMTerms():
+            name = mterm.getName()
+            if mterm.getSigType() not in ("POWER", "GROUND") or name not in ("VDD", "VSS"):
+                continue
+            for mpin in mterm.getMPins():
+                for box in mpin.getGeometry():
+                    if box.getTechLayer() is None or box.getTechLayer().getName() != "M6":
+                        continue
+                    left, right = frame.xMin() + box.xMin(), frame.xMin() + box.xMax()
+                    if inst.getOrient() == "MX":
+                        low, high = frame.yMin() + height - box.yMax(), frame.yMin() + height - box.yMin()
+                    else:
+                        low, high = frame.yMin() + box.yMin(), frame.yMin() + box.yMax()
+                    pins += 1
+                    centres = sorted((x1 + x2) // 2 for x1, y1, x2, y2 in drops.get(name, [])
+                                     if y1 < high and y2 > low and left <= (x1 + x2) // 2 <= right)
+                    if not centres:
+                        bad += 1
+                        worst = max(worst, (right - left, f"{inst.getName()} {name} pin at y = {low / dbu:.3f} um has no drop"))
+                        continue
+                    ends = max(centres[0] - left, right - centres[-1])
+                    gap = max([b - a for a, b in zip(centres, centres[1:])] or [0])
+                    if ends > LANE_PIN_END_MAX * dbu or gap > LANE_DROP_GAP_MAX * dbu:
+                        bad += 1
+                        worst = max(worst, (max(ends, gap), f"{inst.getName()} {name} pin at y = {low / dbu:.3f} um, "
+                                            f"{ends / dbu:.3f} um from an end, {gap / dbu:.3f} um between drops"))
+    check.expect(pins > 0, f"lane supply pins found ({pins})")
+    if worst[1]:
+        print(f"     worst: {worst[1]}")
+    check.expect(bad == 0, f"every lane supply pin has a drop within {LANE_PIN_END_MAX} um of each end and "
+                           f"every {LANE_DROP_GAP_MAX} um ({bad} pins not)")
 
 
 def main():
