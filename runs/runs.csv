@@ -92,3 +92,4 @@ eco_top_retry,tlsrx_top,ECO detailed route,,,,,12694,,eco.tcl run directly on th
 route_top_strips,tlsrx_top,detailed route,,,,0,,,make route-top with the strips' design-rule width (b458ccd) from the global route on; global route and repair as route_top_trunk_45; stopped by hand in detailed route after 3 min for route_top_m6 which carries that change too
 probe_top_clock_m6,tlsrx_top,global route,-104.9,-6149.2,-11.6,0,,,tree stage of b458ccd routed globally with clock nets on M6-M7 in a worktree; no overflow; registers 771.4 to 866.7 ps (mean 820.5); lane pins 449.4 to 474.3 ps; hold -34.0 ps at FF; the same database on M4-M7 read registers 830.8 to 953.9 ps and hold -45.0 ps (SS) and -59.9 ps (FF)
 probe_top_ir_lane_shapes,tlsrx_top,IR,,,,,,,sign-off's drop analysis run again on a database rebuilt from the second GDS's DEF; with the lane abstract as built 16.12% VDD (as sign-off); with each lane supply strap cut into one shape per M5 crossing 0.77% VDD and 1.29% VSS
+route_top_m6,tlsrx_top,global route,-83.1,-6119.5,2.9,0,,,make route-top with the scripts of 5c35305 from the tree on; tree stage setup +10.1 hold +12.2 (SS) +3.7 (FF); registers 775.0 to 816.5 ps and lane flops about 814 ps at the tree stage; after global route registers 727.4 to 801.8 ps and lane pins 499.0 to 532.0 ps; hold -8.1 ps at FF before repair; stopped by hand 6 min into detailed route for route_top_grid which carries the lane drop fix

@@ -31,14 +31,23 @@ for name in straps:
             straps[name].append(((box.xMin() + box.xMax()) / 2 / dbu, box.yMin() / dbu, box.yMax() / dbu))
 
 
+# The two rails' bumps together stand on a lattice of half the pitch, centred
+# on the die, so that each edge has a bump of one rail or the other at most
+# about 22 um in. From an edge at 10 um the VSS column nearest the east edge
+# stood 44.6 um in, and the top's own cells there dropped 1.57% on VSS.
+def first(length):
+    step = PITCH / 2
+    return (length - step * int((length - 2 * EDGE) / step)) / 2
+
+
 # Bumps of one rail on a square grid, the other rail's grid moved by half a
 # pitch both ways, so each rail's bumps stand PITCH apart. A bump feeds the
 # grid at three points along each strap of its rail under its pad.
 def sources(name, shift):
     points = []
-    y = EDGE + shift
+    y = first(height) + shift
     while y <= height - EDGE:
-        x = EDGE + shift
+        x = first(width) + shift
         while x <= width - EDGE:
             for centre, low, high in straps[name]:
                 if abs(centre - x) <= PAD / 2:
