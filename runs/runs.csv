@@ -91,5 +91,7 @@ flat_timing_top_second,tlsrx_top,flat timing,-116.4,-3041.7,-25.4,,,,make check-
 eco_top_retry,tlsrx_top,ECO detailed route,,,,,12694,,eco.tcl run directly on the second GDS with ECO_LOG; DRT-1231 retry freed one net each time (three times); third attempt 24500 15239 14812 12694 then DRT-1231 again; stopped by hand as not converging
 route_top_strips,tlsrx_top,detailed route,,,,0,,,make route-top with the strips' design-rule width (b458ccd) from the global route on; global route and repair as route_top_trunk_45; stopped by hand in detailed route after 3 min for route_top_m6 which carries that change too
 probe_top_clock_m6,tlsrx_top,global route,-104.9,-6149.2,-11.6,0,,,tree stage of b458ccd routed globally with clock nets on M6-M7 in a worktree; no overflow; registers 771.4 to 866.7 ps (mean 820.5); lane pins 449.4 to 474.3 ps; hold -34.0 ps at FF; the same database on M4-M7 read registers 830.8 to 953.9 ps and hold -45.0 ps (SS) and -59.9 ps (FF)
-probe_top_ir_lane_shapes,tlsrx_top,IR,,,,,,,sign-off's drop analysis run again on a database rebuilt from the second GDS's DEF; with the lane abstract as built 16.12% VDD (as sign-off); with each lane supply strap cut into one shape per M5 crossing 0.77% VDD and 1.29% VSS
+probe_top_ir_lane_shapes,tlsrx_top,IR,,,,,,,sign-off's drop analysis run again on a database rebuilt from the second GDS's DEF; with the lane abstract as built 16.12% VDD (as sign-off); with each lane supply strap cut into one shape per M5 crossing 0.77% VDD and 1.29% VSS; the shapes stay one pin, which the solver ties to one node, so this understates the drop (see check_ir_top_second)
 route_top_m6,tlsrx_top,global route,-83.1,-6119.5,2.9,0,,,make route-top with the scripts of 5c35305 from the tree on; tree stage setup +10.1 hold +12.2 (SS) +3.7 (FF); registers 775.0 to 816.5 ps and lane flops about 814 ps at the tree stage; after global route registers 727.4 to 801.8 ps and lane pins 499.0 to 532.0 ps; hold -8.1 ps at FF before repair; stopped by hand 6 min into detailed route for route_top_grid which carries the lane drop fix
+check_ir_top_second,tlsrx_top,own IR check,,,,,,,make check-ir on the second GDS's DEF with sign-off's instance power of signoff_top_second; VDD 2.049% at gen_lane[1] east end; VSS 1.904% at gen_lane[3]; 1.572% VSS at the top's cells at the spine's east end
+probe_top_ir_bumps_centred,tlsrx_top,own IR check,,,,,,,ir_top.tcl on the second GDS's DEF with the bump array centred on the die; VDD 2.17% (lane drop fault still in that layout); VSS 1.376% at gen_lane[3] and 1.247% at the top's own cells
