@@ -95,3 +95,4 @@ probe_top_ir_lane_shapes,tlsrx_top,IR,,,,,,,sign-off's drop analysis run again o
 route_top_m6,tlsrx_top,global route,-83.1,-6119.5,2.9,0,,,make route-top with the scripts of 5c35305 from the tree on; tree stage setup +10.1 hold +12.2 (SS) +3.7 (FF); registers 775.0 to 816.5 ps and lane flops about 814 ps at the tree stage; after global route registers 727.4 to 801.8 ps and lane pins 499.0 to 532.0 ps; hold -8.1 ps at FF before repair; stopped by hand 6 min into detailed route for route_top_grid which carries the lane drop fix
 check_ir_top_second,tlsrx_top,own IR check,,,,,,,make check-ir on the second GDS's DEF with sign-off's instance power of signoff_top_second; VDD 2.049% at gen_lane[1] east end; VSS 1.904% at gen_lane[3]; 1.572% VSS at the top's cells at the spine's east end
 probe_top_ir_bumps_centred,tlsrx_top,own IR check,,,,,,,ir_top.tcl on the second GDS's DEF with the bump array centred on the die; VDD 2.17% (lane drop fault still in that layout); VSS 1.376% at gen_lane[3] and 1.247% at the top's own cells
+mutants_aad_fill,both,mutants,,,,,,,signoff run --only lock,design,bench,coverage,mutants at both levels before and after the AAD filler; lane 29 to 30 of 30, top 29 of 30; control 19 of 20 at both

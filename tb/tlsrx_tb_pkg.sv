@@ -438,6 +438,13 @@ package tlsrx_tb_pkg;
       for (int i = 0; i < 13 && i < aad_length; i++) begin
         aad[8 * i +: 8] = 8'(random32());
       end
+
+      // The engine must ignore AAD bytes past the length, and we fill them with nonzero bytes to
+      // check it. They come from the key and not from the generator, to avoid moving the random
+      // sequence of every run.
+      for (int i = aad_length; i < 13; i++) begin
+        aad[8 * i +: 8] = key[8 * i +: 8] | 8'h01;
+      end
       this.length = length;
       flow = random32();
       steer = 8'(random32());

@@ -1339,6 +1339,12 @@ module tlsrx_top_tb;
       send_staged(random_record(16, 300));
     end
     wait_idle();
+
+    // Every AAD length, with nonzero bytes past it
+    for (int aad_length = 0; aad_length <= 13; aad_length++) begin
+      send_staged(make_record(16 + random_range(1, 100), chance(50), aad_length));
+    end
+    wait_idle();
     check_counters();
   endtask
 
