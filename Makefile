@@ -17,7 +17,7 @@ help:
 	@echo "make test       checks run by CI (README, section Testing)"
 	@echo "make model      ordering protocol models (Murphi)"
 	@echo "make signoff    every level to GDS, then the sign-off command and the project's own checks"
-	@echo "make views      hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make views      hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC, cell report"
 
 -include mk/*.mk
 
@@ -36,9 +36,6 @@ bench-lock:
 	done
 
 test: ci
-
-# Hand-off views of the levels that reach them (the top stops at placement for now)
-views: views-lane
 
 # Every level from a clean checkout, then the sign-off command and the own checks.
 # Each step runs even when an earlier one failed, and the target fails at the end.

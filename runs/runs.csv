@@ -96,3 +96,5 @@ route_top_m6,tlsrx_top,global route,-83.1,-6119.5,2.9,0,,,make route-top with th
 check_ir_top_second,tlsrx_top,own IR check,,,,,,,make check-ir on the second GDS's DEF with sign-off's instance power of signoff_top_second; VDD 2.049% at gen_lane[1] east end; VSS 1.904% at gen_lane[3]; 1.572% VSS at the top's cells at the spine's east end
 probe_top_ir_bumps_centred,tlsrx_top,own IR check,,,,,,,ir_top.tcl on the second GDS's DEF with the bump array centred on the die; VDD 2.17% (lane drop fault still in that layout); VSS 1.376% at gen_lane[3] and 1.247% at the top's own cells
 mutants_aad_fill,both,mutants,,,,,,,signoff run --only lock,design,bench,coverage,mutants at both levels before and after the AAD filler; lane 29 to 30 of 30, top 29 of 30; control 19 of 20 at both
+handoff_views,tlsrx_lane,hand-off,-22.1,-43.7,5.2,,,,make views on the lane of route_lane_read_selects (ECO first round); flow extraction at SS TT FF (one rule set); hold at FF; clk registers 250.8 to 354.4 ps at SS (mean 306.0); cell report 51473 logic cells 0 excluded SLVT 0.03%
+handoff_views,tlsrx_top,hand-off,-105.5,-1389.3,-4.5,,,,make views on the top of route_top_trunk_45 (second GDS); hold -44.6 ps at FF and -59.8 ps in shift mode at SS; clk registers 753.7 to 907.7 ps at SS (mean 831.8); lane clock pins 440.8 to 485.5 ps; cell report 66124 logic cells 0 excluded SLVT 0.16%; scan shift 360 chains 77035 flops longest 222

@@ -87,6 +87,7 @@ Debian packages that the checks use.
 | `make route-top` | The top's clock trees, scan chains and routing |
 | `make eco-top` | Timing ECO on the routed top, in a folder of its own (`build/tlsrx_top/eco`); sign-off reads it with `-D layout=eco` |
 | `make route-top-congested` | Takes a top global route that kept overflow on through detailed route and GDS, in a folder of its own |
+| `make views` | Hand-off of both levels for chip integration under `build/<level>/handoff`: GDS, LEF, Liberty (lane), netlist, SPEF and SDC, with pin, clock and cell reports |
 | `make checks` | The project's own checks on final layouts: cells by Vt, reset, scan shift, scan isolation, IR split, clock slew, flat timing, clock skew |
 | `make pictures`, `make pictures-lane-routed` | Layout pictures for this file |
 | `make signoff` | Every level to GDS, then the sign-off command and the own checks |
@@ -107,6 +108,7 @@ levels.
 - `doc/interface.rst`: ports, registers, formats and reset behaviour
 - `doc/ordering.rst`: the record ordering rules and their Murphi models
 - `doc/design_review.rst`: faults found in the plan, their fixes and the runs that cover them
+- `doc/integration.rst`: what a chip needs to place, clock, power and test the block, and its open items
 - `runs/`: the table of runs and a record of each run that decided something
 
 ## Closed and open
