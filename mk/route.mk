@@ -41,7 +41,7 @@ $(LANE_ECO)/eco.odb: $(LANE_ECO)/eco.key | build/tlsrx_lane/pnr/final.odb
 	@$(call lane_eco_round,,_1)
 	@$(call lane_eco_final,_1)
 	@echo "tlsrx_lane: eco, second round"
-	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb,)
+	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt,)
 
 $(LANE_ECO)/final.odb: $(LANE_ECO)/eco.odb
 	@rm -f $@

@@ -14,6 +14,11 @@ set_dont_use $dont_use_cells
 # a folder of sign-off's own extraction of that same layout (SS.spef and
 # FF.spef). Sign-off's folder is not read by default, because it may hold
 # the extraction of an older layout.
+# The placement estimate goes in first, so that repair times the nets it
+# changes on that estimate and not on wire-load models (EST-0027): the
+# lane's first round had put no buffer on a 305 ps slew net that its
+# estimate missed. The extraction then replaces it for every other net.
+estimate_parasitics -placement
 foreach {corner signoff_corner} {slow SS fast FF} {
   set spef [file rootname $start].spef
   if {[info exists ::env(ECO_PARASITICS)]} {
@@ -23,6 +28,24 @@ foreach {corner signoff_corner} {slow SS fast FF} {
   read_spef -corner $corner $spef
 }
 report_corner_slack "ECO start"
+
+# Router violations at the start
+# The ECO is taken only when its route ends with fewer violations than the
+# routed database it starts from, whose router report ECO_START_DRC names.
+proc violations_in {report} {
+  if {![file exists $report]} {
+    utl::error FLW 165 "No router report $report."
+  }
+  set input [open $report]
+  set count [regexp -all {violation type:} [read $input]]
+  close $input
+  return $count
+}
+set start_report build/$level/pnr/reports/route_drc.rpt
+if {[info exists ::env(ECO_START_DRC)]} {
+  set start_report $::env(ECO_START_DRC)
+}
+set start_violations [violations_in $start_report]
 
 set block [ord::get_db_block]
 remove_fillers
@@ -98,7 +121,24 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New and resized cells keep one site clear on each side, so that a cell
+# pressed against an unchanged neighbour leaves every pin of both with an
+# access point. Without it the top's first ECO stopped in detailed route on
+# a scan flop's SE pin beside a new hold buffer (DRT-1231).
+set moved {}
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    lappend moved $cell
+  }
+}
+if {[llength $moved] > 0} {
+  set_placement_padding -instances $moved -left 1 -right 1
+}
 detailed_placement
+if {[llength $moved] > 0} {
+  set_placement_padding -instances $moved -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -177,6 +217,12 @@ for {set attempt 1} {1} {incr attempt} {
 }
 if {![design_is_routed -verbose]} {
   utl::error FLW 162 "Nets are left unrouted after the ECO."
+}
+
+set eco_violations [violations_in $report_dir/route_drc_eco.rpt]
+utl::info FLW 166 "Router violations: $start_violations at the start ($start_report), $eco_violations after the ECO."
+if {$eco_violations >= $start_violations && $eco_violations > 0} {
+  utl::error FLW 167 "The ECO's route has $eco_violations violations, not fewer than the $start_violations it started from."
 }
 
 filler_placement $fill_cells
