@@ -98,3 +98,7 @@ probe_top_ir_bumps_centred,tlsrx_top,own IR check,,,,,,,ir_top.tcl on the second
 mutants_aad_fill,both,mutants,,,,,,,signoff run --only lock,design,bench,coverage,mutants at both levels before and after the AAD filler; lane 29 to 30 of 30, top 29 of 30; control 19 of 20 at both
 handoff_views,tlsrx_lane,hand-off,-22.1,-43.7,5.2,,,,make views on the lane of route_lane_read_selects (ECO first round); flow extraction at SS TT FF (one rule set); hold at FF; clk registers 250.8 to 354.4 ps at SS (mean 306.0); cell report 51473 logic cells 0 excluded SLVT 0.03%
 handoff_views,tlsrx_top,hand-off,-105.5,-1389.3,-4.5,,,,make views on the top of route_top_trunk_45 (second GDS); hold -44.6 ps at FF and -59.8 ps in shift mode at SS; clk registers 753.7 to 907.7 ps at SS (mean 831.8); lane clock pins 440.8 to 485.5 ps; cell report 66124 logic cells 0 excluded SLVT 0.16%; scan shift 360 chains 77035 flops longest 222
+probe_lane_tree_leaves,tlsrx_lane,global route,-126.6,-1879.9,-75.3,0,,,main run's detailed placement with leaves of 20 registers and leaf buffers for registers on branch nets; tree stage skew 55.4 ps at SS and 37.3 ps at FF on placement parasitics; at global route 90.9 ps at SS and worst port register +44.9 ps; wirelength 707639 um; figures before repair
+probe_lane_tree_balance,tlsrx_lane,global route,-98.8,-2678.0,-66.2,0,,,as probe_lane_tree_leaves with subtrees balanced by delay stages at the tree stage; tree stage skew 47.6 ps at SS; at global route 105.3 ps at SS and 9 port registers over; not taken
+probe_lane_corner_cut,tlsrx_lane,global route,-184.0,-569.5,-88.1,0,,,main run's placement with rows and supply stacks cut from 4 x 6 um under each SRAM pin edge and the tree of probe_lane_tree_balance; pair 1's mouth 106 cells against 190 and 30 full M6 gcells against 61; wirelength 683144 um; -184.0 ps on one unbuffered net before repair
+probe_lane_macros_cut,tlsrx_lane,global route,-79.9,-4617.8,-108.7,0,,,flow from the macro stage with the corner cut and the tree of probe_lane_tree_balance; global placement 9% longer (HPWL 488835 um); 21 extra rounds; wirelength 744912 um

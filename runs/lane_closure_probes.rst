@@ -1,0 +1,282 @@
+Lane: the mouth of pair 1, the clock tree and the slot_pass setup path
+======================================================================
+
+The lane's sign-off run on the first ECO round (``signoff_lane_read_selects``)
+left routing, LVS, clock slew, port register skew, the clock skew of the
+project's own check and one setup path open. We traced each on the layouts
+of ``make views-lane`` at d6a40dd (``build/tlsrx_lane/eco/final.odb``, its
+global route ``11_groute.odb`` and sign-off's extraction) and judged the
+fixes at the tree stage and at global route, in a worktree with copies of
+those databases. No detailed route, ECO or sign-off ran on the fixes.
+
+Mouth of pair 1
+---------------
+
+The router's 72 violations are 31 M6 spacing markers between clock wires
+and the free-track obstructions, which sign-off's checker does not count,
+and the 41 that it does. 37 of the 41 lie in x 97.7 to 99.75 um, y 43.4 to
+45.1 um, just under the lower end of bank 5's pin edge (x 100.296 um,
+lowest read data pin ``rd_out[0]`` at y 47.81 um). The other four lie at
+x 95.6 to 97.0 um, y 61.1 to 63.0 um, two of them against a VDD stack::
+
+    Short/M3: VSS and u_staging/g_channel[1].u_read.d[76] at 99.737 43.740 um
+    Short/M3: VSS and u_staging/g_channel[1].u_read.d[88] at 99.737 44.820 um
+
+Every net between a channel and the logic band passes below the SRAMs'
+lower edge, since the SRAMs block M1 to M4 and their M4 pins are reached
+only from the side (``macroValidPlanarAp 1602``, ``macroValidViaAp 0`` in
+the pin access report). Pair 1's mouth carries far more of them than the
+others, and global route fills it on every layer without reporting an
+overflow. Figures for the 12 x 6 um box under each channel, on the main
+run's ``11_groute.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Nets through the mouth
+     - Cells, area share
+     - Signal pins
+     - Global route use M2 / M3 / M4 / M5 / M6
+   * - 0
+     - 224
+     - 231, 38%
+     - 775
+     - 69 / 63 / 44 / 51 / 62%
+   * - 1
+     - 557
+     - 190, 42%
+     - 657
+     - 89 / 91 / 83 / 85 / 90%
+   * - 2
+     - 373
+     - 251, 46%
+     - 932
+     - 89 / 78 / 75 / 69 / 85%
+   * - 3
+     - 196
+     - 44, 11%
+     - 143
+     - 57 / 59 / 50 / 42 / 64%
+
+Most of pair 1's nets are the 128 read data leaving the channel and about
+340 coming in from the band, 194 of them from placement buffers, 42 the
+decrypt block's cipher data and 40 from the ingress copy. Global route had 48 of the mouth's 180 M3
+gcells and 64 of its M6 gcells full. In the 4 x 6 um corner under bank 5's
+pin edge the placer had put 64 cells (41% of the area, 222 signal pins):
+bank 5's data registers and write-data selects, nine repair buffers and
+the scan-enable buffer ``load_slew8022`` (BUFx16f). The core grid adds to it. A VDD and a VSS M5 strap fall in
+bank 5's halo, 0.3 to 0.6 um from the pin edge, and pdngen stops them at
+the halo's lower edge (y 46.7 um) but still stacks them down to every M2
+rail below, so their M3 and M4 pads stand every 0.27 um where the bank's
+read data comes down. The two VSS shorts above are on those pads.
+
+``lane_macros.tcl`` now cuts the rows out of a corner of 4 x 6 um under
+each SRAM pin edge (``mouth_width``, ``mouth_depth``). No later step can
+place a cell there, and pdngen draws no rail and so no stack. A hard
+placement blockage was tried first and failed the placement check, since
+the taps are placed inside it. We judged the cut in two ways, both with the tree stage that balanced
+subtrees (below). On the main run's placement, the corners were cut, their
+cells legalized out and their supply stacks removed (``corner``); the same
+tree stage without the cut is the reference (``tree only``). The flow was
+also run from the macro stage to global route, which places anew.
+
+.. list-table:: Global route, pair 1's mouth and bank 5's corner
+   :header-rows: 1
+
+   * - Figure
+     - Main run
+     - ``tree only``
+     - ``corner``
+     - Flow from the macro stage
+   * - Cells in pair 1's mouth, area share
+     - 190, 42%
+     - 192, 43%
+     - 106, 25%
+     - 68, 15%
+   * - Signal pins in pair 1's mouth
+     - 657
+     - 664
+     - 378
+     - 232
+   * - Full gcells in the mouth, M2 / M3 / M4 / M5 / M6 (of 180)
+     - 54 / 48 / 38 / 7 / 64
+     - 58 / 31 / 40 / 19 / 61
+     - 41 / 25 / 28 / 19 / 30
+     - 24 / 22 / 31 / 7 / 119
+   * - Use in bank 5's corner, all layers (M3)
+     - 89% (91%)
+     - 89% (89%)
+     - 86% (86%)
+     - 85% (79%)
+   * - Overflow, extra rounds
+     - 0, 14
+     - 0, 19
+     - 0, 12
+     - 0, 21
+   * - Wirelength
+     - 684,716 um
+     - 700,917 um
+     - 683,144 um
+     - 744,912 um
+
+On the same placement and tree the cut relieves the mouth (half as many
+full M6 gcells, a quarter fewer on M2, M3 and M4) and shortens the global
+route. Through the flow, global placement came out 9% longer (detailed
+placement HPWL 488,835 um against 447,983 um), that run's global route
+needed 21 rounds and M6 filled in the mouth, so a second placement should
+be compared before the change is taken as free. The ``corner`` run's global
+route also read -184.0 ps of setup before repair, on one unbuffered net of
+the write buffer (``u_buffer.u_register.q[98]``, 80.2 fF) that the repair
+stage buffers; the repair stage was not run on it. Neither the detailed
+router nor sign-off has seen the cut.
+
+Clock tree
+----------
+
+Our probe of the sign-off extraction reads the same figures as sign-off::
+
+    clock slew worst 74.6 ps at u_staging/ingress_row[4]$_DFFE_PP_/CLK, 14 pins over 60   (TT)
+    port registers 1188, worst -54.9 ps at u_staging/g_bank[7].u_data.u_register.q[29]$_DFF_P_/CLK, 2 over 47.2   (SS)
+
+The slew pins have two causes. ``ingress_row[4]`` and
+``g_channel[3].return_high`` were each alone in a cluster, so the builder
+hung them straight on branch nets of the register tree
+(``clknet_3_6_0_clk_regs``, ``clknet_3_7_0_clk_regs``), one stage ahead of
+their neighbours (38 and 29 ps early at the tree stage) and on the
+branch's slew. The other twelve are on leaves of 30 registers, seven
+``cipher_text`` registers of ``clkbuf_leaf_75_clk_regs`` at 61.1 to 69.5 ps
+and five of a ``u_drain/u_line`` leaf: left to choose, the builder took 30
+as its cluster size (CTS-0204).
+
+The skew comes from whole subtrees. The builder balances each gated tree
+and the plain register tree on its own, and the clock gates hang on a tree
+of their own. At SS on sign-off's extraction bank 7's and bank 3's data
+registers arrive 53.2 and 50.5 ps before the registers' mean, and the
+ingress copy 29.4 ps and two plain leaves 40 to 45 ps after it, which gives
+the 103.7 ps of the own check. Bank 7's data registers are port registers,
+hence the port skew.
+
+``cts.tcl`` now holds leaves to 20 registers and gives every register
+left on a branch net a leaf buffer of its own. We also tried balancing the
+subtrees, with a delay stage ahead of each early subtree's gate (or ahead
+of the plain tree's highest buffer that feeds no gate) a round, until
+every subtree came within 10 ps of the latest one. At the tree stage that
+passed easily, but on global-route parasitics the record table's gated
+trees came out 55 to 58 ps after the mean. Run instead in the SRAM taps
+stage on global-route parasitics, before the feeds are tapped again, it
+took 51 stages, the flops' mean moved 45 ps later, the SRAMs then led by
+only 58 to 82 ps against 100, and the skew read 139.6 ps. Neither form is
+in the flow.
+
+.. list-table:: Clock figures on the main run's placement (SS unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Main run
+     - Leaves of 20, leaf buffers (the change)
+     - With the balance at the tree stage
+   * - Own check at the tree stage, SS / FF
+     - 77.7 / 52.3 ps
+     - 55.4 / 37.3 ps
+     - 47.6 / 37.0 ps
+   * - Worst port register at the tree stage
+     - +38.6 ps
+     - +31.5 ps
+     - +30.0 ps
+   * - Clock slew at the tree stage, TT / SS (pins over 60)
+     - 78.8 (1) / 88.3 ps (127)
+     - 39.8 (0) / 51.6 ps (0)
+     - 39.8 (0) / 51.6 ps (0)
+   * - Registers on branch nets
+     - 2
+     - 0
+     - 0
+   * - Hold buffers, setup after the tree stage's repair
+     - 1,888, +55.5 ps
+     - 1,692, +50.2 ps
+     - 1,252, +55.4 ps
+   * - Skew at global route, SS / TT
+     - 84.2 / 70.1 ps
+     - 90.9 / 80.1 ps
+     - 105.3 / 96.9 ps
+   * - Worst port register at global route
+     - -49.0 ps (2 over)
+     - +44.9 ps (0 over)
+     - +66.9 ps (9 over)
+   * - Clock slew at global route, TT (pins over 60)
+     - 83.3 ps (26)
+     - 139.9 ps (1)
+     - 53.4 ps (0)
+   * - Global route wirelength, extra rounds
+     - 684,716 um, 14
+     - 707,639 um, 25
+     - 700,917 um, 19
+
+The change takes the slew off the branch nets and the 30-register leaves
+and brings the port registers within 47.2 ps at global route, but it does
+not close the skew: at global route bank 7's and bank 3's data registers
+still arrive 34 ps before the mean and the record table's IV registers 37
+ps after it. One register of the write buffer
+(``u_buffer.u_register.q[127]``) now sits far from the rest of its leaf
+and reads 139.9 ps of slew there, which we did not trace.
+
+The flow run from the macro stage (new placement, tree stage with the
+balance) read 81.5 ps at SS at the tree stage: its plain tree's leaves at
+the top of channels 0 and 1 came out 56 to 58 ps after the mean. Its tree
+stage was not run without the changes, so that run does not separate the
+placement from the tree.
+
+Setup of slot_pass
+------------------
+
+The path on sign-off's extraction at SS, from ``report_checks``::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+         4    8.8   94.0  113.0  468.1 v u_ctrl/ghash_blk_slot$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+        28   49.4   68.1   44.6  513.0 v place7770/Y (BUFx6f_ASAP7_75t_L)
+                   305.3  100.0  613.0 v u_ctrl/place7769/A (BUFx5_ASAP7_75t_SL)
+        24   21.6   59.9   82.2  695.1 v u_ctrl/place7769/Y (BUFx5_ASAP7_75t_SL)
+        61   51.3   88.6   47.5  753.9 v u_ctrl/place7768/Y (BUFx6f_ASAP7_75t_L)
+                   196.3   62.4  816.3 v u_ctrl/_6827_/A (AND2x2_ASAP7_75t_L)
+                                1267.6   data arrival time
+                                 -22.1   slack (VIOLATED)
+
+``ghash_blk_slot`` sits at (159.0, 21.6) um and drives about 110 loads
+through a chain of placement buffers that reaches the control logic at x 93
+um, with 162 ps of wire in two stages and nine gates after it. At global
+route the same path met by +27.2 ps, routing took it to -53.4 ps, and the
+ECO's first round to +10.3 ps on its estimate and -22.1 ps routed.
+
+The ECO's second round would not reach it. Its repair reads the routed
+extraction, but no parasitics estimate is set up, so every net that repair
+changes is timed with wire-load models::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+We ran that round's repair on the first round's result without its route.
+Electrical repair put a BUFx16f (``wire11358``) on the 305 ps net, after
+which slot_pass[0] read +44.5 ps and setup repair found nothing
+(``RSZ-0098 No setup violations found``, WNS +13.8 ps). In the first round
+every buffering move on ``ghash_blk_slot``'s net failed
+(``RSZ-0075 makeBufferedNet failed``, 13 times), so only sizing and a
+clone were left. The path needs a change at placement: a buffer tree for
+that select with its control loads near the register, or the register
+placed by the control logic with the GHASH loads behind a buffer, checked
+at global route with more than the 10 ps of setup margin, since routing
+took 80 ps from this path at the first route and 32 ps in the ECO. We did
+not try either.
+
+Not checked
+-----------
+
+No detailed route, fill, ECO, extraction or sign-off ran on any change, so
+the router violations, LVS shorts and the sign-off clock figures after the
+changes are not known. The corner cut was not tried at other sizes, and
+the flow run from the macro stage is a single placement. The project's own
+floorplan check passed on the power grid with the cut rows (every rail
+joined to the straps within 20 um), but sign-off's grid, IR and placement
+checks have not seen them. The ECO's use of wire-load models is fixed
+since (4b9f95d: the placement estimate goes in ahead of the extraction).
+The row cut and the tree changes are not yet in the flow; they go into the
+lane's next run from its macro stage.
