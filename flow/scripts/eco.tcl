@@ -9,6 +9,10 @@ load_corners $start
 read_routed_timing
 set_dont_use $dont_use_cells
 
+# Fillers go before the parasitics are set up: removed after the estimate,
+# they left repair with an inconsistent parasitics state (EST-0104).
+remove_fillers
+
 # Parasitics
 # The flow's extraction of the start database, unless ECO_PARASITICS names
 # a folder of sign-off's own extraction of that same layout (SS.spef and
@@ -48,7 +52,6 @@ if {[info exists ::env(ECO_START_DRC)]} {
 set start_violations [violations_in $start_report]
 
 set block [ord::get_db_block]
-remove_fillers
 
 # Cells as they stand
 set before [dict create]
