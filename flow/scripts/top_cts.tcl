@@ -6,6 +6,7 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
+allow_scan_flop_sizing
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db [ord::get_db]
@@ -28,7 +29,7 @@ insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_buffer
   -net_name scan_en_buffered -location [list [expr {double([$core xMin]) / $dbu + 1.0}] \
   [expr {double($spine_low) / $dbu}]]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 unset_dont_touch [get_nets {clk ctrl_clk}]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -262,7 +263,7 @@ foreach net [$block getNets] {
     lappend clock_nets $net
   }
 }
-repair_design
+repair_design -max_wire_length $max_wire_length
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }

@@ -8,6 +8,7 @@ source flow/scripts/route_settings.tcl
 load_corners 11_route
 read_routed_timing
 set_dont_use $dont_use_cells
+allow_scan_flop_sizing
 foreach {layer adjustment} $top_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -54,7 +55,7 @@ set block [ord::get_db_block]
 report_clock_arrivals "Global route"
 
 # Electrical repair
-repair_design -verbose
+repair_design -max_wire_length $max_wire_length -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt

@@ -39,7 +39,7 @@ set east_span [centred [nested [bus_ports wr_*] [bus_ports cpl_*]] east]
 set half_gap [expr {round(1.0 * $dbu)}]
 spread {ctrl_clk clk rst_n} north M5 [expr {$channel_middle - $half_gap}] [expr {$channel_middle + $half_gap}]
 
-# Scan inputs west and outputs east, above and below the buses
+# Scan inputs west, above and below the buses
 proc around {names edge span} {
   global die dbu
   set half [expr {([llength $names] + 1) / 2}]
@@ -48,7 +48,31 @@ proc around {names edge span} {
   spread [lrange $names $half end] $edge M4 [expr {[lindex $span 1] + $gap}] [expr {[$die yMax] - $gap}]
 }
 around [concat [bus_ports scan_en] [bus_ports scan_in*]] west $west_span
-around [bus_ports scan_out*] east $east_span
+
+# Scan outputs east, packed right above and below the buses
+# Their port buffers stand in the spine, and pins spread along the whole
+# edge left a BUFx2 driving up to 173 um of routed wire. Here they take M4
+# and M6 in turn at one M6 pitch a pin, so that pins of one layer stand two
+# M6 tracks apart, and start 2 um past the outermost bus pin.
+set scan_outputs [bus_ports scan_out*]
+set half [expr {([llength $scan_outputs] + 1) / 2}]
+set pitch [expr {round($m6_pitch * $dbu)}]
+set gap [expr {round(2.0 * $dbu)}]
+set bus_low {}
+set bus_high {}
+foreach name [concat [bus_ports wr_*] [bus_ports cpl_*]] {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  if {$bus_low eq {} || [$box yMin] < $bus_low} {
+    set bus_low [$box yMin]
+  }
+  if {$bus_high eq {} || [$box yMax] > $bus_high} {
+    set bus_high [$box yMax]
+  }
+}
+spread [lrange $scan_outputs 0 [expr {$half - 1}]] east {M4 M6} \
+  [expr {$bus_low - $gap - $half * $pitch}] [expr {$bus_low - $gap}]
+spread [lrange $scan_outputs $half end] east {M4 M6} \
+  [expr {$bus_high + $gap}] [expr {$bus_high + $gap + ([llength $scan_outputs] - $half) * $pitch}]
 
 utl::info FLW 23 "[check_all_placed] pins placed."
 

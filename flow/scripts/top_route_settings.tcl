@@ -4,6 +4,15 @@
 # Detailed routing starts from the global route stage, which repairs too.
 set droute_source 11_groute
 
+# Electrical repair
+# The placement wrapper of repair_design comes off here. The tree stage and
+# the global route stage give the top's limits themselves, and the ECO
+# repairs on the extraction with its own settings.
+if {[info commands tlsrx_builtin_repair_design] ne ""} {
+  rename repair_design {}
+  rename tlsrx_builtin_repair_design repair_design
+}
+
 # Clock trees
 # A lane's own tree adds about 350 ps at the slow corner from its clk pin
 # to its flops. The top's flops are balanced to that figure until the lane's

@@ -81,8 +81,10 @@ foreach port $ports {
 }
 
 # Port buffers
-# Each goes at the spine's end on its pin's side, in the row of the chain's
-# first or last flop, kept inside the spine.
+# Each goes at the spine's end on its pin's side, inside the spine. A
+# scan_in buffer takes the row of the chain's first flop, and a scan_out
+# buffer the spine row nearest its pin. In the last flop's row a BUFx2
+# drove up to 173 um of routed wire to its pin.
 set buffer_master [$db findMaster $port_buffer]
 proc spine_row {y} {
   global spine_low spine_high dbu
@@ -243,7 +245,7 @@ dict for {clock flops} $members {
       lappend names [string map {\\ {}} [$flop getName]]
     }
 
-    set buffer [port_buffer scan_out_buffer_$index $output [lindex $band end 2]]
+    set buffer [port_buffer scan_out_buffer_$index $output [lindex [pin_center $output] 1]]
     set previous [repeat $previous [lindex $band end 1] [lindex [$buffer getLocation] 0] \
       [lindex $band end 2] scan_repeater_$index]
     [$buffer findITerm A] connect $previous

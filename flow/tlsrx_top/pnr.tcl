@@ -61,13 +61,17 @@ set max_routing_layer M7
 # Electrical repair buffers a long net at even spacing, so a net that
 # crosses a lane can get a buffer over it, out of the legaliser's reach
 # (DPL-0036 on one buffer 14 um inside a lane). Before each legalisation at
-# the top, such cells move just past the lane's nearest edge inside the core.
+# the top, such cells move straight to the lane's edge on the spine's side.
+# The nearest edge could be a channel's, and since every horizontal net
+# runs in the spine, a cell in a channel takes its nets down the channel
+# and back.
 proc move_cells_off_lanes {} {
   global lane_master macro_halo
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr {round($macro_halo * $dbu)}]
   set core [$block getCoreArea]
+  set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
   set lanes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $lane_master} {
@@ -89,26 +93,19 @@ proc move_cells_off_lanes {} {
       if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
         continue
       }
-      set best {}
-      foreach {x y} [list [expr {$x0 - $width}] [$box yMin] $x1 [$box yMin] \
-                          [$box xMin] [expr {$y0 - $height}] [$box xMin] $y1] {
-        if {$x < [$core xMin] || $x + $width > [$core xMax] || $y < [$core yMin] || $y + $height > [$core yMax]} {
-          continue
-        }
-        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-        if {$best eq {} || $distance < [lindex $best 0]} {
-          set best [list $distance $x $y]
-        }
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
+      if {$y1 < $core_middle} {
+        set y $y1
+      } else {
+        set y [expr {$y0 - $height}]
       }
-      if {$best ne {}} {
-        $inst setLocation [lindex $best 1] [lindex $best 2]
-        incr moved
-      }
+      $inst setLocation $x $y
+      incr moved
       break
     }
   }
   if {$moved > 0} {
-    utl::info FLW 240 "$moved cells moved off the lanes ahead of legalisation."
+    utl::info FLW 240 "$moved cells moved off the lanes to the spine ahead of legalisation."
   }
 }
 
@@ -117,5 +114,96 @@ if {[info commands tlsrx_builtin_detailed_placement] eq ""} {
   proc detailed_placement {args} {
     move_cells_off_lanes
     tlsrx_builtin_detailed_placement {*}$args
+  }
+}
+
+# Electrical repair
+# Every repair of the top works to a wire length limit and may size the
+# scan flops. On the pins that sign-off found over the slew limit, its slew
+# read a median 1.41 times the global-route estimate, so nets that every
+# repair had passed missed on long hops and behind SDFHx1 outputs. The
+# limit is under the 151 um below which repair warns of added wire delay
+# (RSZ-0065), because the routed wire runs longer than the estimate.
+# There is no fanout limit. With set_max_fanout 32, repair split the
+# receive buffer's read pointer, which selects its read data, into chains
+# of eight BUFx2, and setup at the tree stage before its repair fell from
+# -115.0 to -218.5 ps.
+set max_wire_length 120
+set sizable_scan_flops {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+
+proc allow_scan_flop_sizing {} {
+  global sizable_scan_flops
+  unset_dont_use $sizable_scan_flops
+}
+
+# Placement stages shared with the lane
+# global_place.tcl and resize.tcl are the lane's scripts too, and the lane's
+# stage keys hash them, so the top's own steps in those stages are added
+# here. The route stages take the plain repair_design back (see the top's
+# route settings) and give their limits themselves.
+if {[info commands tlsrx_builtin_repair_design] eq ""} {
+  rename repair_design tlsrx_builtin_repair_design
+  proc repair_design {args} {
+    global max_wire_length
+    allow_scan_flop_sizing
+    tlsrx_builtin_repair_design -max_wire_length $max_wire_length {*}$args
+  }
+}
+
+# Lane scan links to the east end
+# Global placement's script moves each scan_out stage register to the
+# spine's east end after the placer has buffered its link from the lane's
+# scan_out pin for where the register stood, often over a lane or down a
+# channel. Those buffers are removed, so that the resize stage buffers the
+# link along the spine.
+proc lane_scan_link_buffers {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^scan_out_stage} [$inst getName]]} {
+      continue
+    }
+    set link {}
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+        break
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        set link {}
+        break
+      }
+      lappend link [$driver getName]
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne "NULL" && [[$driver getMaster] isBlock]} {
+      lappend names {*}$link
+    }
+  }
+  return $names
+}
+
+# remove_buffers takes every buffer of the design when its list is empty or
+# matches nothing, so the names are checked before the call. Its own count
+# (RSZ-0026) also takes in the placer's removals, so FLW-0242 gives the
+# number removed here.
+if {[info commands tlsrx_builtin_global_placement] eq ""} {
+  rename global_placement tlsrx_builtin_global_placement
+  proc global_placement {args} {
+    tlsrx_builtin_global_placement {*}$args
+    set names [lane_scan_link_buffers]
+    set buffers [get_cells -quiet $names]
+    if {[llength $names] == 0 || [llength $buffers] != [llength $names]} {
+      utl::warn FLW 241 "[llength $buffers] of [llength $names] lane scan link buffers found, none removed."
+      return
+    }
+    remove_buffers {*}$names
+    utl::info FLW 242 "[llength $names] placer buffers removed from the lanes' scan_out links."
   }
 }
