@@ -278,5 +278,5 @@ floorplan check passed on the power grid with the cut rows (every rail
 joined to the straps within 20 um), but sign-off's grid, IR and placement
 checks have not seen them. The ECO's use of wire-load models is fixed
 since (4b9f95d: the placement estimate goes in ahead of the extraction).
-The row cut and the tree changes are not yet in the flow; they go into the
-lane's next run from its macro stage.
+The row cut and the tree changes are in the flow since f11b745 and take
+effect at the lane's next run from its macro stage, which has not run.
