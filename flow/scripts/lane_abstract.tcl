@@ -12,8 +12,13 @@ set bloated $pnr_dir/tlsrx_lane_bloated.lef
 write_abstract_lef -bloat_occupied_layers $bloated
 
 # M6 strips
-# One strip over the two lane tracks between each pair of free tracks, so
-# the top sees the free tracks as open. Strips give way to the supply pins,
+# One strip on each of the two lane tracks between each pair of free
+# tracks, so the top sees the free tracks as open. Each strip is a
+# minimum-width wire, as the lane's own wires there are: drawn as one 96 nm
+# shape over both tracks, it took the kit's wide-metal spacing of 72 nm,
+# which a top wire on the free track, 32 nm away, cannot keep, and the
+# router left 2,156 such M6 spacing violations over the lanes even with a
+# 32 nm design-rule width on the shape. Strips give way to the supply pins,
 # which hold both tracks of their pair across the core.
 set supply_boxes {}
 foreach term [$block getBTerms] {
@@ -44,7 +49,9 @@ for {set free [expr {round($m6_offset * $dbu)}]} {$free + $period <= [$die yMax]
   foreach piece $pieces {
     lassign $piece left right
     if {$right > $left} {
-      lappend strips [list $left $bottom $right $top]
+      foreach track [list [expr {$free + $pitch}] [expr {$free + 2 * $pitch}]] {
+        lappend strips [list $left [expr {$track - $half_width}] $right [expr {$track + $half_width}]]
+      }
     }
   }
 }

@@ -58,12 +58,6 @@ pdngen
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-# An M6 strip stands for two of the lane's minimum-width wires, one track
-# apart, so the router takes its spacing as a minimum-width wire's (32 nm).
-# As a 96 nm shape it took the kit's wide-metal spacing of 72 nm, which a
-# wire on the free track between two strips cannot keep: the first pass of
-# the current flow left 2,078 such M6 spacing violations over the lanes.
-set m6_strip_rule_width [expr {round(0.032 * $dbu)}]
 set input [open $lane_obstructions]
 set shapes [split [string trim [read $input]] \n]
 close $input
@@ -85,10 +79,7 @@ foreach inst [$block getInsts] {
       set y1 [expr {[$box yMin] + round($bottom * $dbu)}]
       set y2 [expr {[$box yMin] + round($top * $dbu)}]
     }
-    set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
-    if {$layer eq "M6"} {
-      $obstruction setEffectiveWidth $m6_strip_rule_width
-    }
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
     incr count
   }
 }
