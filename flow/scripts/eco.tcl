@@ -65,8 +65,12 @@ global_route -start_incremental
 # The routed wires stay as extracted while repair works, so its estimate of
 # new and moved nets comes from global routing.
 # Setup and hold go in separate calls, as in the global route stage.
+# Setup repair sizes and swaps only. On the routed lane its buffering moves
+# stopped the second round, one building a buffer tree from a net's partial
+# global route (RSZ-0074) and one removing a buffer (a crash); sizing alone
+# took that round's start from +6.9 to +15.2 ps.
 repair_design -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Hold endpoints that repair left
