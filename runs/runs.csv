@@ -102,3 +102,13 @@ probe_lane_tree_leaves,tlsrx_lane,global route,-126.6,-1879.9,-75.3,0,,,main run
 probe_lane_tree_balance,tlsrx_lane,global route,-98.8,-2678.0,-66.2,0,,,as probe_lane_tree_leaves with subtrees balanced by delay stages at the tree stage; tree stage skew 47.6 ps at SS; at global route 105.3 ps at SS and 9 port registers over; not taken
 probe_lane_corner_cut,tlsrx_lane,global route,-184.0,-569.5,-88.1,0,,,main run's placement with rows and supply stacks cut from 4 x 6 um under each SRAM pin edge and the tree of probe_lane_tree_balance; pair 1's mouth 106 cells against 190 and 30 full M6 gcells against 61; wirelength 683144 um; -184.0 ps on one unbuffered net before repair
 probe_lane_macros_cut,tlsrx_lane,global route,-79.9,-4617.8,-108.7,0,,,flow from the macro stage with the corner cut and the tree of probe_lane_tree_balance; global placement 9% longer (HPWL 488835 um); 21 extra rounds; wirelength 744912 um
+route_top_grid,tlsrx_top,clock tree,10.1,0,12.2,,,,make route-top with the scripts of e93b477 (lane drops inside the lanes' pins; tree balanced to the lanes' mean; clock nets on M6 and M7); registers 775.0 to 816.5 ps (mean 793.9); lane pins 549.2 to 552.3 ps; lane flops about 814.2 ps; hold +3.7 ps at FF
+route_top_grid,tlsrx_top,global route,-123.4,-5135.8,-6.9,0,,,same run; no overflow in 866 s; slack before repair; hold -29.0 ps at FF; registers 727.2 to 820.8 ps (mean 774.3); lane pins 499.0 to 522.4 ps
+route_top_grid,tlsrx_top,global route repair,10.2,0,15.2,0,,286109,same run; 66 slew buffers; 133 hold buffers (1966 on route_top_trunk_45); hold -6.7 ps at FF (TNS -26.7)
+route_top_grid,tlsrx_top,detailed route,,,,,3691,,same run; five iterations on eight threads in 1 h 31 min (51622 20372 16583 5599 3691); 2156 of them M6 spacing between top wires on the free tracks and the lanes' strips; 1438 in the spine east of x = 800 um
+route_top_grid,tlsrx_top,final,-64.5,-1583.5,-8.3,,3691,,same run; flow extraction; hold -19.4 ps at FF (TNS -300.9); flow drop analysis VDD 0.80%; GDS merged with the lane of eco_lane_estimate round 1
+eco_lane_estimate,tlsrx_lane,ECO,6.9,0,15.7,,164,,make views-lane with the ECO of 4832b34; round 1 from the routed lane: repair on the placement estimate (no EST-0027), 8 slew buffers, 30 hold buffers, 457 cells changed, 920 nets rerouted; router 666 to 164 violations; flow extraction setup +6.9 ps at SS and hold +4.8 ps at FF; round 2 stopped in setup repair on RSZ-0074 (a net without a complete global route)
+signoff_lane_estimate,tlsrx_lane,sign-off,0.7,,4.8,,134,34438,signoff run --record (whole) on the ECO round 1 of eco_lane_estimate; SIGNOFF FAIL: slack fails only on its stale pending row; routing (134 checker violations and 36 traced shorts at pair 1's mouth), LVS (19 shorts), clocks (slew 74.6 ps at 14 pins; port skew 54.4 ps) and electrical (26 pins at SS) open; DRC, IR 0.376%, power 62.04 mW, gate-level 24 of 24, equivalence and RTL comparison pass
+signoff_top_third,tlsrx_top,sign-off parts,-64.5,,-6.2,,4253,,signoff run --only in three folders on route_top_grid with the lane views of d6a40dd; setup -64.5 ps (55 endpoints) and output setup -34.5 ps at SS; hold -6.2 ps at SS and -19.4 ps at FF (35 endpoints); 303 slew pins at SS; checker 4253 violations and 420 shorts; 143 LVS shorts; power passes; RTL comparison fails (13459 of 13535 registers paired; listed as a fault of the command); structure equiv crossings placement size parasitics corners pass
+flat_timing_top_third,tlsrx_top,flat timing,-64.5,-2655.4,14.8,,,,make check-flat-timing on route_top_grid with sign-off's extraction of signoff_top_third and the lane of signoff_lane_estimate; 121 endpoints; shift mode at SS passes (hold +23.1 ps)
+check_ir_top_third,tlsrx_top,own IR check,,,,,,,make check-ir on route_top_grid with sign-off's instance power of signoff_top_third; VDD 1.225% at gen_lane[3]; VSS 1.366% at gen_lane[7] and 1.261% at the top's own cells; with the lane 1.741% of 2%; IR_SPLIT PASS
