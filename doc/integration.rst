@@ -380,26 +380,30 @@ The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V
 nominal. Inside each lane, M1 and M2 rails feed M5 and M6 straps, and the M6
 straps are the lane's supply pins. The top's grid is an M8 and M9 mesh of
 1.6 um straps at a 12.8 um pitch, M5 straps from the spine's rails up to the
-mesh, and M7 straps over each lane (0.544 um at 10.24 um) that drop onto the lane's
-M6 pins. The block's supply pins are its M9 straps.
+mesh, and M7 straps over each lane (0.544 um at 10.176 um, 26 a rail and
+lane, all inside the lane's M6 pins) that drop onto the lane's M6 pins. The
+block's supply pins are its M9 straps.
 
 The top's static drop was judged with bumps as the only sources, each rail
 on a 50 um grid with 16 um pads, the two rails' grids half a pitch apart
-both ways. In um from the lower left corner, the 154 ``VDD`` bumps stand
-at x = 10 + 50 i and y = 10 + 50 j for i = 0 to 21 and j = 0 to 6, and the
-126 ``VSS`` bumps at x = 35 + 50 i and y = 35 + 50 j for i = 0 to 20 and
-j = 0 to 5. A bump feeds every M9 strap
-of its rail under its pad at three points 6 um apart, 560 points on
-``VDD`` and 486 on ``VSS``. The drop figures below hold for this bump map
-only, so the chip's bumps must match it or the drop must be judged again.
+both ways and the whole array centred on the die. In um from the lower
+left corner, the ``VDD`` bumps stand at x = 14.784 + 50 i (i = 0 to 21)
+and y = 11.2 + 50 j (j = 0 to 6), and the ``VSS`` bumps at
+x = 39.784 + 50 i (i = 0 to 20) and y = 36.2 + 50 j (j = 0 to 5). A bump
+feeds every M9 strap of its rail under its pad at three points 6 um apart,
+588 points on ``VDD`` and 468 on ``VSS`` (``flow/tlsrx_top/bumps.py`` and
+the sign-off configuration's ``[power]`` section). The drop figures below
+hold for this bump map only, so the chip's bumps must match it or the drop
+must be judged again.
 
-The workload run drew 521.89 mW at TT on the whole block, each lane's own
-run counted in (run ``signoff_top_second``). Divided by 0.7 V that is
-about 746 mA. No current was measured as such, and the dynamic drop and
-the current peaks have not been analysed. The lane alone drew 62.04 mW,
-47.85 mW of it in the SRAMs' Liberty power (run
-``signoff_lane_read_selects``). The SRAM figure is an estimate
-from the kit's model.
+The workload run drew 521.89 mW at TT on the whole block on its second
+GDS, each lane's own run counted in (run ``signoff_top_second``), and the
+top's own cells 25.56 mW on its third (``signoff_top_third``). Divided by
+0.7 V the whole is about 746 mA. No current was measured as such, and the
+dynamic drop and the current peaks have not been analysed. The lane alone
+drew 62.04 mW, 47.84 mW of it in the SRAMs' Liberty power (run
+``signoff_lane_estimate``). The SRAM figure is an estimate from the kit's
+model.
 
 .. list-table:: Static drop, each rail (of the specification's 2%)
    :header-rows: 1
@@ -411,17 +415,20 @@ from the kit's model.
    * - ``tlsrx_lane``
      - 0.6% (4.2 mV)
      - 0.38% (2.63 mV)
-     - ``signoff_lane_read_selects``
+     - ``signoff_lane_estimate``
    * - ``tlsrx_top``
      - 1.4% (9.8 mV)
-     - ``VDD`` 16.12% (113 mV), ``VSS`` 16.68% (117 mV)
-     - ``signoff_top_second``
+     - ``VDD`` 1.225% (8.58 mV), ``VSS`` 1.366% (9.56 mV)
+     - ``check_ir_top_third``
 
-The two levels' drops add, so the 2% is shared out between them. Sign-off
-measures from the bump points down, so the drop in the chip's package and
-bumps is not in these figures. The top's drop is far over its
-share, with the worst points inside two lanes. The path from the M7 drops
-into the lanes' M6 pins is not yet traced.
+The two levels' drops add, so the 2% is shared out between them; together
+they take 1.741%. The top's figure is the project's own check
+(``make check-ir``), which spreads each lane's current along its M6 straps
+at its M5 crossings. Sign-off's own IR item puts a lane's whole current at
+the middle of each strap shape and reads 16% there, which is listed as a
+fault of the command (``runs/ir_top_trace.rst``). Both measure from the
+bump points down, so the drop in the chip's package and bumps is not in
+these figures.
 
 Layers, keep-outs and fill
 --------------------------
