@@ -81,6 +81,13 @@ over lane 6 that the slew fixes of 998b1b2 rebuild). 143 LVS shorts
 corners pass. The RTL comparison failed: it paired 13,459 registers where
 it had paired 13,535 on the second pass, and called 34 of them different,
 while equivalence to the same synthesized netlist passed on both layouts;
-it is listed as a fault of the command. The power and IR items stopped
-in the first part because the lane's run was emptying its folder at the
-time, and ran again on their own (``signoff_top_third``).
+it is listed as a fault of the command. Port register skew reads 67.2 ps
+at SS (75.5 ps on the second pass) and clock slew 88.8 ps at 45 pins, the
+completion queue's result registers. The power and IR items stopped in the
+first part because the lane's run was emptying its folder at the time, and
+ran again on their own: power passes, and the IR item passes at 0.474% on
+VDD and 0.967% on VSS, worst at the top's own cells at the spine's east
+end. The own IR check reads 1.225% and 1.366% on the same layout
+(``check_ir_top_third``), since it spreads each lane's current along its
+straps. Flat timing gives setup -64.5 ps at SS, hold -19.4 ps at FF and
+shift-mode hold -16.3 ps at FF (``flat_timing_top_third``).

@@ -109,6 +109,6 @@ route_top_grid,tlsrx_top,detailed route,,,,,3691,,same run; five iterations on e
 route_top_grid,tlsrx_top,final,-64.5,-1583.5,-8.3,,3691,,same run; flow extraction; hold -19.4 ps at FF (TNS -300.9); flow drop analysis VDD 0.80%; GDS merged with the lane of eco_lane_estimate round 1
 eco_lane_estimate,tlsrx_lane,ECO,6.9,0,15.7,,164,,make views-lane with the ECO of 4832b34; round 1 from the routed lane: repair on the placement estimate (no EST-0027), 8 slew buffers, 30 hold buffers, 457 cells changed, 920 nets rerouted; router 666 to 164 violations; flow extraction setup +6.9 ps at SS and hold +4.8 ps at FF; round 2 stopped in setup repair on RSZ-0074 (a net without a complete global route)
 signoff_lane_estimate,tlsrx_lane,sign-off,0.7,,4.8,,134,34438,signoff run --record (whole) on the ECO round 1 of eco_lane_estimate; SIGNOFF FAIL: slack fails only on its stale pending row; routing (134 checker violations and 36 traced shorts at pair 1's mouth), LVS (19 shorts), clocks (slew 74.6 ps at 14 pins; port skew 54.4 ps) and electrical (26 pins at SS) open; DRC, IR 0.376%, power 62.04 mW, gate-level 24 of 24, equivalence and RTL comparison pass
-signoff_top_third,tlsrx_top,sign-off parts,-64.5,,-6.2,,4253,,signoff run --only in three folders on route_top_grid with the lane views of d6a40dd; setup -64.5 ps (55 endpoints) and output setup -34.5 ps at SS; hold -6.2 ps at SS and -19.4 ps at FF (35 endpoints); 303 slew pins at SS; checker 4253 violations and 420 shorts; 143 LVS shorts; power passes; RTL comparison fails (13459 of 13535 registers paired; listed as a fault of the command); structure equiv crossings placement size parasitics corners pass
+signoff_top_third,tlsrx_top,sign-off parts,-64.5,,-6.2,,4253,,signoff run --only in three folders on route_top_grid with the lane views of d6a40dd; setup -64.5 ps (55 endpoints) and output setup -34.5 ps at SS; hold -6.2 ps at SS and -19.4 ps at FF (35 endpoints); 303 slew pins at SS; checker 4253 violations and 420 shorts; 143 LVS shorts; power passes (25.56 mW of the top's own cells); IR passes (VDD 0.474%, VSS 0.967% at the top's own cells); clocks open (port register skew 67.2 ps at SS, clock slew 88.8 ps at 45 pins); RTL comparison fails (13459 of 13535 registers paired; listed as a fault of the command); goals has no bench figure in a run without the bench; structure equiv crossings placement size parasitics corners pass
 flat_timing_top_third,tlsrx_top,flat timing,-64.5,-2655.4,14.8,,,,make check-flat-timing on route_top_grid with sign-off's extraction of signoff_top_third and the lane of signoff_lane_estimate; 121 endpoints; shift mode at SS passes (hold +23.1 ps)
 check_ir_top_third,tlsrx_top,own IR check,,,,,,,make check-ir on route_top_grid with sign-off's instance power of signoff_top_third; VDD 1.225% at gen_lane[3]; VSS 1.366% at gen_lane[7] and 1.261% at the top's own cells; with the lane 1.741% of 2%; IR_SPLIT PASS

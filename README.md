@@ -44,9 +44,9 @@ the lane views it was built on (`signoff_top_third`).
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack | lane +0.7 ps; top -64.5 ps (55 endpoints in the completion queue), output setup -34.5 ps | `signoff_lane_estimate`, `signoff_top_third` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +4.8 ps at FF; top -6.2 ps at SS (the reset port's first flop) and -19.4 ps at FF (35 endpoints), the same in shift mode | `signoff_lane_estimate`, `signoff_top_third` |
 | Routing, DRC, LVS | no overflow, no DRC, no short | lane: 134 checker violations and 19 LVS shorts at pair 1's mouth, DRC passes; top: no overflow, 3,691 router violations (2,156 of them M6 spacing to the lanes' strips), sign-off's checker 4,253 and 420 shorts, 143 LVS shorts, DRC not run | `signoff_lane_estimate`, `route_top_grid`, `signoff_top_third` |
-| Clock slew and port register skew | 60 ps; 47.2 ps | lane 74.6 ps at 14 pins and 54.4 ps; top TOP_CLOCKS | `signoff_lane_estimate`, `signoff_top_third` |
+| Clock slew and port register skew | 60 ps; 47.2 ps | lane 74.6 ps at 14 pins and 54.4 ps; top 88.8 ps at 45 pins (the completion queue's result registers) and 67.2 ps at SS (82.3 ps and 75.5 ps on the second GDS) | `signoff_lane_estimate`, `signoff_top_third` |
 | Slew at every pin | 320 ps | lane 26 pins over at SS (worst 359 ps); top 303 pins over at SS (worst 552 ps) | `signoff_lane_estimate`, `signoff_top_third` |
-| Static IR drop | lane 0.6%, top 1.4%, 2% together | lane 0.38% (sign-off); top 1.23% on VDD and 1.37% on VSS (own check, 1.74% together); sign-off's own figure is listed as a fault of the command | `signoff_lane_estimate`, `check_ir_top_third` |
+| Static IR drop | lane 0.6%, top 1.4%, 2% together | lane 0.38% (sign-off); top 1.23% on VDD and 1.37% on VSS with each lane's current along its straps (own check, 1.74% together); sign-off's own item passes at 0.47% and 0.97% | `signoff_lane_estimate`, `check_ir_top_third`, `signoff_top_third` |
 | Equivalence, structure, crossings, grid, macros | pass | lane passes; top: equivalence to the synthesized netlist, structure, crossings, placement and grid pass; the RTL comparison fails with registers it could not pair (listed as a fault of the command) | `signoff_lane_estimate`, `signoff_top_third` |
 | Power in the workload run | estimate | lane 62.04 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate); the whole top 521.89 mW at TT on its second GDS | `signoff_lane_estimate`, `signoff_top_second` |
 | Excluded cells; SLVT share | 0; at most 28% at each level | lane 0 and 0.03%, top 0 and 0.16% on the second GDS | `handoff_views` |
@@ -114,12 +114,13 @@ Closed:
   and clock nets on M6 and M7, which took the hold buffers after global
   route from 1,966 to 133 and shift-mode hold from -59.8 to -6.2 ps
   (`runs/route_top_third_pass.rst`).
-- The top's static drop traced (`runs/ir_top_trace.rst`): sign-off's model
-  puts a lane's current at the middle of each supply strap, which is
-  listed as a fault of the command; the own check `make check-ir` stands
-  in, and it found two grid faults, both fixed: the lanes' last VDD drop
-  off their pins, and a bump array that left the east edge 48 um from a
-  VSS feed.
+- The top's static drop (`runs/ir_top_trace.rst`): on the second GDS
+  sign-off read 16%, because its model puts a lane's whole current at the
+  middle of each supply strap. The own check `make check-ir`, which
+  spreads it along the straps, found two grid faults, both fixed: the
+  lanes' last VDD drop off their pins, and a bump array that left the east
+  edge 48 um from a VSS feed. On the third GDS the own check reads 1.37%
+  and sign-off's item passes (0.97%); the IR split passes (1.74% of 2%).
 - Hand-off views, the cell and Vt report and the integration notes
   (`make views`, `runs/handoff_views.rst`), so far on the second GDS.
 
