@@ -29,7 +29,7 @@ At 0.38 ohm a square, 32 nm of M6 has 11.9 ohm/um, so 3.632 um and
 the 113 mV. In the lane each strap takes its current at its VIA56 cuts on
 every M5 strap, 2.16 um apart: 3.05 mA over 257 um is 11.9 uA/um, and the
 drop along the 10.2 um between two top drops is then about 2 mV. The item
-is listed as a fault of the command (``tool:``), and the project's own IR
+was listed as a fault of the command (``tool:``), and the project's own IR
 split check stands in for it.
 
 The stand-in
@@ -72,3 +72,15 @@ The VDD figure with the bumps centred still carries the lane drop fault;
 the first layout with the new grid is ``route_top_grid``, on which the
 check has not yet run. The lane's own drop (0.376%) adds to the top's in
 the split.
+
+Third GDS
+---------
+
+On ``route_top_grid`` (drops inside the pins, bumps centred) the own check
+reads 1.225% on VDD and 1.366% on VSS, and the split passes at 1.741% of
+2% (``check_ir_top_third``). Sign-off's own item now passes too, at 0.474%
+and 0.967%, worst at the top's own cells at the spine's east end
+(``signoff_top_third``), so its row is gone from the pending list. Its
+model has not changed: the middle of each lane strap now lies near a top
+drop, and its figure stays below the own check's, which is the one the
+split holds.
