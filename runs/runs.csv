@@ -112,3 +112,4 @@ signoff_lane_estimate,tlsrx_lane,sign-off,0.7,,4.8,,134,34438,signoff run --reco
 signoff_top_third,tlsrx_top,sign-off parts,-64.5,,-6.2,,4253,,signoff run --only in three folders on route_top_grid with the lane views of d6a40dd; setup -64.5 ps (55 endpoints) and output setup -34.5 ps at SS; hold -6.2 ps at SS and -19.4 ps at FF (35 endpoints); 303 slew pins at SS; checker 4253 violations and 420 shorts; 143 LVS shorts; power passes (25.56 mW of the top's own cells); IR passes (VDD 0.474%, VSS 0.967% at the top's own cells); clocks open (port register skew 67.2 ps at SS, clock slew 88.8 ps at 45 pins); RTL comparison fails (13459 of 13535 registers paired; listed as a fault of the command); goals has no bench figure in a run without the bench; structure equiv crossings placement size parasitics corners pass
 flat_timing_top_third,tlsrx_top,flat timing,-64.5,-2655.4,14.8,,,,make check-flat-timing on route_top_grid with sign-off's extraction of signoff_top_third and the lane of signoff_lane_estimate; 121 endpoints; shift mode at SS passes (hold +23.1 ps)
 check_ir_top_third,tlsrx_top,own IR check,,,,,,,make check-ir on route_top_grid with sign-off's instance power of signoff_top_third; VDD 1.225% at gen_lane[3]; VSS 1.366% at gen_lane[7] and 1.261% at the top's own cells; with the lane 1.741% of 2%; IR_SPLIT PASS
+checks_third,both,own checks,,,,,,,make check-scan check-cells on route_top_grid and the lane of signoff_lane_estimate: scan shift passes (lane 36 chains longest 220; top 360 chains 77035 flops longest 222); cell report passes (lane 51418 logic cells SLVT 0.01%; top 63461 SLVT 0.16%; 0 excluded)

@@ -49,8 +49,8 @@ the lane views it was built on (`signoff_top_third`).
 | Static IR drop | lane 0.6%, top 1.4%, 2% together | lane 0.38% (sign-off); top 1.23% on VDD and 1.37% on VSS with each lane's current along its straps (own check, 1.74% together); sign-off's own item passes at 0.47% and 0.97% | `signoff_lane_estimate`, `check_ir_top_third`, `signoff_top_third` |
 | Equivalence, structure, crossings, grid, macros | pass | lane passes; top: equivalence to the synthesized netlist, structure, crossings, placement and grid pass; the RTL comparison fails with registers it could not pair (listed as a fault of the command) | `signoff_lane_estimate`, `signoff_top_third` |
 | Power in the workload run | estimate | lane 62.04 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate); the whole top 521.89 mW at TT on its second GDS | `signoff_lane_estimate`, `signoff_top_second` |
-| Excluded cells; SLVT share | 0; at most 28% at each level | lane 0 and 0.03%, top 0 and 0.16% on the second GDS | `handoff_views` |
-| Scan chains | at most 250 flops | lane 36 chains of at most 220; top 71 `clk` chains of at most 204 and one `ctrl_clk` chain of 55; all 360 chains of the routed second GDS shifted | `handoff_views` |
+| Excluded cells; SLVT share | 0; at most 28% at each level | lane 0 and 0.01% (51,418 logic cells), top 0 and 0.16% (63,461) | `make check-cells` on `signoff_lane_estimate` and `route_top_grid` |
+| Scan chains | at most 250 flops | lane 36 chains of at most 220; top 71 `clk` chains of at most 204 and one `ctrl_clk` chain of 55; all 360 chains of the routed third GDS with eight lanes shifted (77,035 flops, longest 222) | `make check-scan` on `route_top_grid` |
 | Outline | lane at most 34,700 um2, top at most 350,000 um2 | 34,438 um2 (259.2 x 132.864 um) and 348,053 um2 (1,079.568 x 322.4 um) | `signoff_lane_estimate`, `route_top_grid` |
 | Cells | lane at most 93,000, top at most 96,000 | 46,486 and 48,080 synthesized | `signoff_lane_estimate`, `synth-top` at 89a6002 |
 | Record hold-off, 16 KB records mixed with 256-byte records | stated, not bounded | 24,682 cycles in all, longest 11,157 | bench run `mixed_holdoff` |
