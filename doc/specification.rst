@@ -332,12 +332,13 @@ Between the levels both sides count from the lane's mean register arrival.
 The lane's SDC gives every port a minimum delay of 0 from that mean, so the
 lane holds its outputs until its mean arrival plus the hold uncertainty,
 and the top balances its own registers to the same mean. The lane's slow
-view gives only its earliest and latest clock tree paths (190.1 and
-337.5 ps for the lane of the first ECO round), so the top takes their
-midpoint for the mean. Balancing to the latest path instead put the top's
-registers about 70 ps after the mean, and the drain columns' hold paths
-from the lanes then missed by up to 44.6 ps at FF after repair, with every
-hold buffer in the spine. What the on-chip variation leaves on the two
+Liberty view gives only its earliest and latest clock tree paths (190.1 and
+337.5 ps for the lane of the first ECO round), so the lane's views also
+write its registers' mean arrival at SS (303.2 ps), which the top's tree
+reads. Balancing to the latest path put the top's registers about 70 ps
+after the mean, and the drain columns' hold paths from the lanes then
+missed by up to 44.6 ps at FF after repair, with every hold buffer in the
+spine; balancing to the midpoint put them about 42 ps before it. What the on-chip variation leaves on the two
 trees' separate branches is repaired at the top, next to its capturing
 registers. The lanes' scan outputs into the top's stage flops follow the
 same rule in shift mode.

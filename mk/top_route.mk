@@ -6,7 +6,7 @@
 # Timing views set the lanes' clock insertion and time their paths, and
 # the routed lane's GDS goes into the top's. Each joins a stage's key when
 # it appears, so that stage and the later ones run again.
-LANE_TIMING_VIEWS = $(wildcard build/tlsrx_lane/views/tlsrx_lane_*.lib)
+LANE_TIMING_VIEWS = $(wildcard build/tlsrx_lane/views/tlsrx_lane_*.lib build/tlsrx_lane/views/tlsrx_lane_*.clock)
 LANE_GDS = build/tlsrx_lane/eco/final.gds
 TOP_ROUTE_INPUTS = flow/scripts/route_settings.tcl flow/scripts/top_route_settings.tcl $(TOP_SDC) $(LANE_TIMING_VIEWS)
 

@@ -33,6 +33,29 @@ if {$view in {slow typical fast}} {
   read_sdc $view_sdc
   read_spef $pnr_dir/final.spef
   write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
+
+  # Mean register clock arrival
+  # The Liberty view gives only the earliest and latest clock tree paths, and
+  # the registers' mean lies well off their midpoint (305.5 ps from the pin
+  # at SS against a midpoint of 263.8 ps), so the top reads the mean from here.
+  # The SRAMs' clock pins lead on purpose and are left out.
+  set arrivals {}
+  foreach cell [all_registers -clock clk -edge_triggered -cells] {
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 151 "No register clock pins to average for the $view view."
+  }
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+  set output [open $view_dir/${design}_$view.clock w]
+  puts $output [format "mean_register_clock_arrival_ps %.1f registers %d" $mean [llength $arrivals]]
+  close $output
+  utl::info FLW 152 [format "Views %s: mean register clock arrival %.1f ps over %d registers." $view $mean [llength $arrivals]]
   report_corner_slack "Views $view"
   exit
 }

@@ -64,14 +64,25 @@ foreach {corner view} {slow slow fast fast typical typical} {
 
 # Lane clock insertion
 # The lane's port budgets count from its registers' mean clock arrival, so
-# the top's registers are balanced to that mean. The slow view gives the
-# earliest and latest rising clock tree paths of the clk pin (its flops take
-# the rising edge), and their midpoint stands for the mean. The latest path
-# alone, used before, put the top's registers about 70 ps after the lanes'
-# mean, which the drain columns' hold paths from the lanes then had to
-# make up with buffers in the spine.
+# the top's registers are balanced to that mean, which the lane's views
+# write beside the slow Liberty view. The latest clock tree path alone, used
+# first, put the top's registers about 70 ps after the lanes' mean; the
+# midpoint of the earliest and the latest, used next, about 42 ps before
+# it, since most of the lane's registers lie near its latest path. Without
+# the file the midpoint stands in.
 proc lane_insertion_delay {} {
   global lane_views lane_clock_insertion
+  set mean_file $lane_views/tlsrx_lane_slow.clock
+  if {[file exists $mean_file]} {
+    set input [open $mean_file]
+    set text [read $input]
+    close $input
+    if {![regexp {mean_register_clock_arrival_ps\s+([0-9.]+)} $text - mean]} {
+      utl::error FLW 203 "Cannot read the mean register clock arrival in $mean_file."
+    }
+    utl::info FLW 204 [format "Lane clock insertion %.1f ps, the lane's mean register arrival from %s." $mean $mean_file]
+    return $mean
+  }
   set lib $lane_views/tlsrx_lane_slow.lib
   if {![file exists $lib]} {
     utl::info FLW 200 "No $lib yet: lane clock insertion taken as $lane_clock_insertion ps."
