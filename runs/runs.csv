@@ -114,3 +114,4 @@ flat_timing_top_third,tlsrx_top,flat timing,-64.5,-2655.4,14.8,,,,make check-fla
 check_ir_top_third,tlsrx_top,own IR check,,,,,,,make check-ir on route_top_grid with sign-off's instance power of signoff_top_third; VDD 1.225% at gen_lane[3]; VSS 1.366% at gen_lane[7] and 1.261% at the top's own cells; with the lane 1.741% of 2%; IR_SPLIT PASS
 checks_third,both,own checks,,,,,,,make check-scan check-cells on route_top_grid and the lane of signoff_lane_estimate: scan shift passes (lane 36 chains longest 220; top 360 chains 77035 flops longest 222); cell report passes (lane 51418 logic cells SLVT 0.01%; top 63461 SLVT 0.16%; 0 excluded)
 clock_tree_top_third,both,own check,,,,,,,make check-clock-tree on route_top_grid and the lane of signoff_lane_estimate; lane skew 103.9 ps SS 77.5 ps FF; top 135.8 ps SS 94.9 ps FF; lanes' registers +44 to +68 ps after the top's mean at SS (lane mean 305.5 ps from its pin against the 263.8 ps the tree took)
+checks_third_more,both,own checks,,,,,,,make check-scan-isolation and check-reset-netlist on route_top_grid and the lane of signoff_lane_estimate: both pass
