@@ -110,10 +110,10 @@ Closed:
 - The lane's timing: its ECO now repairs on the placement estimate, and its
   whole run meets setup and hold at every corner and mode; DRC, IR, power,
   gate-level runs, equivalence and the RTL comparison pass.
-- The top's clock tree: registers balanced to the lanes' mean flop arrival
-  and clock nets on M6 and M7, which took the hold buffers after global
-  route from 1,966 to 133 and shift-mode hold from -59.8 to -6.2 ps
-  (`runs/route_top_third_pass.rst`).
+- The top's clock tree balanced to the lanes' registers rather than to
+  their latest flop, and its clock nets on M6 and M7: hold buffers after
+  global route fell from 1,966 to 133, and shift-mode hold at SS from
+  -59.8 to -6.2 ps (`runs/route_top_third_pass.rst`).
 - The top's static drop (`runs/ir_top_trace.rst`): on the second GDS
   sign-off read 16%, because its model puts a lane's whole current at the
   middle of each supply strap. The own check `make check-ir`, which
@@ -138,6 +138,11 @@ Open (each with its figure in `signoff/pending`):
   only. None of these has been through detailed route.
 - The top's DRC has not run on a current layout, and there is no whole
   sign-off run of the top.
+- The lanes' registers arrive 44 to 68 ps after the top's mean at SS
+  (own clock skew check, 135.8 ps at the top), because the tree took the
+  midpoint of the lane view's clock tree paths for the lanes' mean. The
+  lane's views now write that mean and the tree reads it (4d5e837), not
+  yet run.
 - The top's ECO stage now pads new cells and fails unless its route ends
   with fewer violations than it started from; it has not run since.
 - The RTL comparison at the top pairs fewer registers on the third GDS
