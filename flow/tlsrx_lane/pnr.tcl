@@ -16,8 +16,6 @@ set core_margin 1.08
 set sram_channel 12.0
 set channel_density 65
 set macro_halo 1.0
-set mouth_width 4.0
-set mouth_depth 6.0
 
 # Pins
 set pin_layer M5
