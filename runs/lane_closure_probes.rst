@@ -278,5 +278,10 @@ floorplan check passed on the power grid with the cut rows (every rail
 joined to the straps within 20 um), but sign-off's grid, IR and placement
 checks have not seen them. The ECO's use of wire-load models is fixed
 since (4b9f95d: the placement estimate goes in ahead of the extraction).
-The row cut and the tree changes are in the flow since f11b745 and take
-effect at the lane's next run from its macro stage, which has not run.
+The row cut and the tree changes went into the flow (f11b745), and the
+lane's next run with them (``route_lane_tree_leaves``) stopped in the
+repair after global route: electrical repair inserted 242 buffers in 117
+nets and left one, ``wire9725`` (BUFx12f), at (199.7, 131.8) um over the
+SRAM row at the lane's north edge, which detailed placement could not
+legalise (DPL-0036). They were taken out again until such buffers are
+moved off the SRAMs ahead of legalisation, as the top does for its lanes.

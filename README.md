@@ -126,9 +126,11 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - The lane's routing and LVS at pair 1's mouth, its clock slew and port
-  register skew, and 26 slew pins. The flow now cuts rows under the SRAM
-  pin edges and builds leaves of 20 registers (f11b745), judged at global
-  route only.
+  register skew, and 26 slew pins. A row cut under the SRAM pin edges and
+  leaves of 20 registers, judged at global route in a worktree, stopped
+  the lane's next run in the repair after global route on a buffer left
+  over the SRAMs (DPL-0036), and were taken out again
+  (`runs/lane_closure_probes.rst`).
 - The top's setup in the completion queue (-64.5 ps), its 303 slew pins,
   143 LVS shorts and the router's 3,691 violations. 2,156 of them are M6
   spacing to the lanes' strips, which the flow now draws as one 32 nm
