@@ -116,3 +116,4 @@ checks_third,both,own checks,,,,,,,make check-scan check-cells on route_top_grid
 clock_tree_top_third,both,own check,,,,,,,make check-clock-tree on route_top_grid and the lane of signoff_lane_estimate; lane skew 103.9 ps SS 77.5 ps FF; top 135.8 ps SS 94.9 ps FF; lanes' registers +44 to +68 ps after the top's mean at SS (lane mean 305.5 ps from its pin against the 263.8 ps the tree took)
 checks_third_more,both,own checks,,,,,,,make check-scan-isolation and check-reset-netlist on route_top_grid and the lane of signoff_lane_estimate: both pass
 route_lane_tree_leaves,tlsrx_lane,global route repair,,,,0,,,make views-lane with the scripts of aedfe78 (row cut and tree changes of f11b745); tree stage setup +26.6 hold +10.9 (SS) +6.8 (FF); global route no overflow; repair inserted 242 buffers in 117 nets and stopped on DPL-0036 (wire9725 over the SRAM row at 199.7 131.8 um); the changes were taken out
+signoff_top_drc_third,tlsrx_top,sign-off DRC,,,,,,,signoff run --only drc on route_top_grid with six jobs beside the lane's run; 713 windows; stopped by hand after about 58 windows in 35 min, since it could not end within the session; no marker count
