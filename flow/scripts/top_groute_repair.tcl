@@ -52,7 +52,39 @@ proc report_clock_arrivals {stage} {
     $stage [lindex $arrivals 0] [lindex $arrivals end]]
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 report_clock_arrivals "Global route"
+
+# Skew trim on global-route parasitics
+# The tree stage trims on placement parasitics. On the third pass its
+# registers spread from 775.0 to 816.5 ps there and from 727.2 to 820.8 ps
+# after global route, and sign-off's worst setup paths lost 60 to 120 ps to
+# skew between registers 80 um apart in the spine's east end, where the
+# trunk's M6 runs detour around crowded tracks (clock_quarter_3's runs
+# carry 16 to 19 fF where the west's carry 9 to 13 fF). The leaf trim runs
+# again here, on this stage's parasitics, each round's delay buffers routed
+# incrementally before the next measure.
+source flow/scripts/top_clock_trim.tcl
+proc refresh_global_route {} {
+  global report_dir
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_trim.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+# insert_buffer legalises each buffer it places when the detailed placer
+# is set up, and without that set-up it stopped on a division by zero in
+# Opendp::pointOffMacro: the placement, already legal, is legalised once
+# first.
+detailed_placement
+global_route -start_incremental
+trim_skew clk route_trim refresh_global_route
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_trim.rpt
+overflow_left $report_dir/congestion_trim.rpt
+estimate_parasitics -global_routing
+report_clock_arrivals "After the skew trim"
+report_corner_slack "After the skew trim"
 
 # Electrical repair
 repair_design -max_wire_length $max_wire_length -verbose

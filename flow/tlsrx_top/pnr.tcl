@@ -189,6 +189,66 @@ proc lane_scan_link_buffers {} {
   return $names
 }
 
+# Completion events westward
+# The completion queue at the spine's east end sends each accepted
+# completion to the counters at the west end through one register in each
+# column's ingress stage. Those registers have no other loads, so the placer
+# drew all four to the counters and left one hop of 750 um from the queue's
+# output register (third pass: cpl_data[50] into event_verdict[2], 764 ps of
+# data path, the worst setup path). They are held at their column's middle
+# on the spine during global placement, so that each hop is one column
+# pitch and the cells between them are placed along the way, and are freed
+# for legalisation afterwards. They stand four rows under the trunk, whose
+# quarter buffers the tree stage puts at the same column middles.
+set event_register_pattern {^gen_column\\\[([0-3])\\\]\.u_ingress\.event_(valid|verdict|streamed)_out}
+
+proc anchor_event_registers {} {
+  global event_register_pattern lane_master
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set columns [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+      set box [$inst getBBox]
+      dict set columns [expr {([$box xMin] + [$box xMax]) / 2}] 1
+    }
+  }
+  set middles [lsort -integer [dict keys $columns]]
+  set spine_rows {}
+  foreach row [$block getRows] {
+    if {[[$row getBBox] dx] > 0.9 * [$core dx]} {
+      lappend spine_rows $row
+    }
+  }
+  if {[llength $middles] != 4 || [llength $spine_rows] == 0} {
+    utl::error FLW 243 "Event registers: [llength $middles] lane columns and [llength $spine_rows] spine rows found."
+  }
+  set spine_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $spine_rows]
+  set row [lindex $spine_rows [expr {[llength $spine_rows] / 2 - 4}]]
+  set row_box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set anchored {}
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp $event_register_pattern [$inst getName] - column]} {
+      continue
+    }
+    dict incr placed $column
+    set offset [dict get $placed $column]
+    set x [expr {[lindex $middles $column] + ($offset - 3) * 4 * [[$inst getMaster] getWidth]}]
+    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+    $inst setLocation $x [$row_box yMin]
+    $inst setOrient [$row getOrient]
+    $inst setPlacementStatus LOCKED
+    lappend anchored $inst
+  }
+  if {[dict size $placed] != 4} {
+    utl::error FLW 244 "Event registers found in [dict size $placed] of 4 columns."
+  }
+  utl::info FLW 245 "[llength $anchored] event registers held at their columns' middles during global placement."
+  return $anchored
+}
+
 # remove_buffers takes every buffer of the design when its list is empty or
 # matches nothing, so the names are checked before the call. Its own count
 # (RSZ-0026) also takes in the placer's removals, so FLW-0242 gives the
@@ -196,7 +256,11 @@ proc lane_scan_link_buffers {} {
 if {[info commands tlsrx_builtin_global_placement] eq ""} {
   rename global_placement tlsrx_builtin_global_placement
   proc global_placement {args} {
+    set anchored [anchor_event_registers]
     tlsrx_builtin_global_placement {*}$args
+    foreach inst $anchored {
+      $inst setPlacementStatus PLACED
+    }
     set names [lane_scan_link_buffers]
     set buffers [get_cells -quiet $names]
     if {[llength $names] == 0 || [llength $buffers] != [llength $names]} {
