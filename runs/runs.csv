@@ -117,3 +117,4 @@ clock_tree_top_third,both,own check,,,,,,,make check-clock-tree on route_top_gri
 checks_third_more,both,own checks,,,,,,,make check-scan-isolation and check-reset-netlist on route_top_grid and the lane of signoff_lane_estimate: both pass
 route_lane_tree_leaves,tlsrx_lane,global route repair,,,,0,,,make views-lane with the scripts of aedfe78 (row cut and tree changes of f11b745); tree stage setup +26.6 hold +10.9 (SS) +6.8 (FF); global route no overflow; repair inserted 242 buffers in 117 nets and stopped on DPL-0036 (wire9725 over the SRAM row at 199.7 131.8 um); the changes were taken out
 signoff_top_drc_third,tlsrx_top,sign-off DRC,,,,,,,signoff run --only drc on route_top_grid with six jobs beside the lane's run; 713 windows; stopped by hand after about 58 windows in 35 min, since it could not end within the session; no marker count
+signoff_top_rtl_retry,tlsrx_top,sign-off rtl,,,,,,,signoff 1.6d run --only rtl on route_top_grid (scripts of e93b477): fails again; 90 of 13459 paired registers and 2 outputs differ (34 on the first try); unpaired registers are those named from a memory in synthesis (u_counters count[0][32..255]); row stays tool:

@@ -9,7 +9,14 @@ read_routed_timing
 # threads, so this pass stops after four iterations on eight and keeps the
 # violations left, which the stage reports and sign-off counts. The top's
 # pass after a congested global route takes fewer (ROUTE_LAST_ITERATION).
+# The top's later iterations are short, since they work only around the
+# violations left: on the third pass its iterations took 28, 25, 19, 13 and
+# 6 minutes and left 3,751 violations after the fifth, 1,535 of them not
+# against the lanes' strips, so the top goes on to its twelfth.
 set last_iteration 4
+if {$level eq "tlsrx_top"} {
+  set last_iteration 12
+}
 if {[info exists ::env(ROUTE_LAST_ITERATION)]} {
   set last_iteration $::env(ROUTE_LAST_ITERATION)
 }
