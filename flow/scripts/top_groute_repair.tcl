@@ -79,9 +79,84 @@ proc refresh_global_route {} {
 detailed_placement
 global_route -start_incremental
 trim_skew clk route_trim refresh_global_route
+
+# Lanes to the registers
+# The tree stage balances the lanes' flops (clk pin plus the lane's mean
+# register arrival) to the registers' mean on placement parasitics. After
+# global route the fourth pass's lane pins came 35 to 50 ps earlier than
+# there (449.5 to 467.0 ps against 499.9 to 502.5 ps), while the trim
+# above brings the registers later, so each lane buffer whose lanes' flops
+# lie more than half a delay stage before the registers' mean takes one
+# stage ahead of it a round.
+set lane_insertion [lane_insertion_delay]
+proc quarter_lane_flops {quarter} {
+  global block lane_insertion
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[[$inst findITerm clk] getNet] getName] eq "lane_clock_${quarter}_net"} {
+      lappend arrivals [expr {[get_property [get_pins "[$inst getName]/clk"] arrival_max_rise] + $lane_insertion}]
+    }
+  }
+  return $arrivals
+}
+set lane_stages 0
+for {set round 1} {$round <= 6} {incr round} {
+  set target [mean [register_arrivals clk]]
+  set early 0
+  for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set flops [quarter_lane_flops $quarter]
+    if {[llength $flops] == 0} {
+      utl::error FLW 236 "No lanes on lane_clock_${quarter}_net."
+    }
+    set now [mean $flops]
+    utl::info FLW 237 [format "Lane balance round %d: lane_clock_%d flops at %.1f ps, registers' mean %.1f ps" \
+      $round $quarter $now $target]
+    if {$now >= $target - 12.0} {
+      continue
+    }
+    incr early
+    incr lane_stages
+    set input [get_pins lane_clock_$quarter/A]
+    lassign [[sta::sta_to_db_pin $input] getAvgXY] - x y
+    insert_buffer -buffer_cell $clock_delay_buffer -net [get_full_name [get_nets -of_objects $input]] \
+      -load_pins $input -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name lane_clock_route_delay_$lane_stages -net_name lane_clock_route_delay_net_$lane_stages
+  }
+  if {$early == 0} {
+    break
+  }
+  refresh_global_route
+}
+utl::info FLW 238 "$lane_stages delay stages ahead of the lane buffers after global route."
+
+# ctrl_clk to the registers
+# Every path between the two clocks is timed as synchronous, and the tree
+# stage brings ctrl_clk's registers to the clk registers' mean. With the
+# trims above that mean moved 47 ps later on the fourth pass, so ctrl_clk's
+# run takes a delay stage ahead of its first repeater a round until its
+# registers' mean is within half a stage of it.
+set control_stages 0
+for {set round 1} {$round <= 6} {incr round} {
+  set target [mean [register_arrivals clk]]
+  set now [mean [register_arrivals ctrl_clk]]
+  utl::info FLW 239 [format "ctrl_clk balance round %d: registers' mean %.1f ps against %.1f ps" $round $now $target]
+  if {$now >= $target - 12.0} {
+    break
+  }
+  incr control_stages
+  set input [get_pins control_clock_repeater_1/A]
+  lassign [[sta::sta_to_db_pin $input] getAvgXY] - x y
+  insert_buffer -buffer_cell $clock_delay_buffer -net [get_full_name [get_nets -of_objects $input]] \
+    -load_pins $input -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ctrl_clk_route_delay_$control_stages -net_name ctrl_clk_route_delay_net_$control_stages
+  refresh_global_route
+}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_trim.rpt
 overflow_left $report_dir/congestion_trim.rpt
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes when it is read; the trims moved that mean, so it is read again.
+read_sdc $sdc_file
 estimate_parasitics -global_routing
 report_clock_arrivals "After the skew trim"
 report_corner_slack "After the skew trim"
