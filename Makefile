@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 LEVELS := tlsrx_lane tlsrx_top
 
-.PHONY: all help test ci model reference bench-lock signoff views clean
+.PHONY: all help test ci model reference bench-lock $(addprefix bench-lock-,$(LEVELS)) signoff views clean
 
 all: help
 
@@ -29,13 +29,24 @@ model:
 reference:
 	$(PYTHON) -m pytest -q tests
 
-# Specification's limits, design, bench and mutants at both levels
-bench-lock:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$$level.function || exit 1; \
-	done
+# Specification's limits, design, bench and mutants, one job a level
+bench-lock: $(addprefix bench-lock-,$(LEVELS))
 
-test: ci
+$(addprefix bench-lock-,$(LEVELS)): bench-lock-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.function
+
+# CI's checks (ci, in mk/ci.mk), with the two levels' bench runs beside
+# each other and beside the lane's placement and the early sign-off runs:
+# those take most of the time, and one after another they took 34 minutes.
+# Only the bench runs go in parallel, so that no other make runs with jobs.
+test:
+	$(MAKE) reference unit check-cases
+	@mkdir -p build
+	$(MAKE) -j 2 bench-lock > build/bench_lock.log 2>&1 & bench=$$!; \
+	$(MAKE) gate-lane early; placed=$$?; \
+	wait $$bench; locked=$$?; cat build/bench_lock.log; \
+	test $$placed -eq 0 -a $$locked -eq 0
+	@echo "test: every check passed"
 
 # Every level from a clean checkout, then the sign-off command and the own checks.
 # Each step runs even when an earlier one failed, and the target fails at the end.

@@ -2,11 +2,15 @@
 include = "signoff/tlsrx_lane.limits.toml"
 design = "designs/tlsrx_lane.json"
 
-# The routed lane after its ECO (make eco-lane)
+# The routed lane after its ECO (make eco-lane), or the flow's own final
+# database ahead of the ECO (-D layout=pnr), for judging a flow change
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/tlsrx_lane/synth/1_synth.v"
-odb = "build/tlsrx_lane/eco/final.odb"
-gds = "build/tlsrx_lane/eco/final.gds"
+odb = "build/tlsrx_lane/$layout/final.odb"
+gds = "build/tlsrx_lane/$layout/final.gds"
 
 [[mode]]
 name = "func"
