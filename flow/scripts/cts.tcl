@@ -114,11 +114,57 @@ foreach inst [$block getInsts] {
 # Clusters are kept to 30 um, because at 50 um the flops in the SRAM
 # channels got leaf buffers outside them and arrived 100 ps late. The clock
 # gates, which the builder clusters as macros, are held to the same 30 um:
-# at its own 168 um one net fed gates in two SRAM columns.
+# at its own 168 um one net fed gates in two SRAM columns. Leaves are held
+# to 20 registers, because the builder chose 30 itself, and one such leaf of
+# the decrypt block reached 69.5 ps of slew at TT after routing.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets \
-  -macro_clustering_max_diameter 30 -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 20 \
+  -repair_clock_nets -macro_clustering_max_diameter 30 -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Registers on branch nets
+# A register left alone in its cluster hangs straight on a branch net, one
+# stage ahead of its neighbours and on that net's slew (ingress_row[4] on
+# clknet_3_6_0_clk_regs: 38 ps early at the tree, 74.6 ps of slew at TT
+# after routing). Such registers get a leaf buffer of their own.
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set hung 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend registers $iterm
+    } elseif {[lsearch -exact $clock_buffers $master] >= 0 || [string match ICG* $master]} {
+      incr branches
+    }
+  }
+  if {$branches == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set pins {}
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  incr hung [llength $registers]
+  insert_buffer -buffer_cell $clock_leaf_buffer -net [$net getName] -load_pins $pins \
+    -location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]] \
+    -buffer_name clock_leaf_$hung -net_name clock_leaf_net_$hung
+}
+utl::info FLW 116 "$hung registers on branch nets given a leaf buffer."
 estimate_parasitics -placement
 
 # SRAM branch

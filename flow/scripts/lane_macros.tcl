@@ -99,6 +99,48 @@ for {set pair 0} {$pair < 4} {incr pair} {
   $blockage setMaxDensity $channel_density
 }
 
+# Channel mouths
+# Every net between a channel and the logic band passes below the SRAMs'
+# lower edge. Pair 1's mouth carries about 550 of them, and the router kept
+# its last violations in the corner under bank 5's pin edge, where that
+# bank's read data comes down between the placed cells. The rows are cut
+# out of the corner under each pin edge, so that no later step places a
+# cell there. A placement blockage would not do, because the taps that
+# follow are placed inside it and then fail the placement check.
+proc cut_rows {left right bottom top} {
+  global block site
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMin] >= $top || [$box xMin] >= $right || [$box xMax] <= $left} {
+      continue
+    }
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    set name [$row getName]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    odb::dbRow_destroy $row
+    set sites [expr {($left - $row_left) / $site}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_west $row_site $row_left [$box yMin] $orient HORIZONTAL $sites $site
+    }
+    set start [expr {$row_left + (($right - $row_left + $site - 1) / $site) * $site}]
+    set sites [expr {($row_right - $start) / $site}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_east $row_site $start [$box yMin] $orient HORIZONTAL $sites $site
+    }
+  }
+}
+
+set mouth_x [expr {round($mouth_width * $dbu)}]
+set mouth_y [expr {round($mouth_depth * $dbu)}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set left [[[lindex $banks $pair 1] getBBox] xMax]
+  set right [[[lindex $banks [expr {$pair + 4}] 1] getBBox] xMin]
+  cut_rows $left [expr {$left + $mouth_x}] [expr {$y - $mouth_y}] $y
+  cut_rows [expr {$right - $mouth_x}] $right [expr {$y - $mouth_y}] $y
+}
+
 foreach entry $banks {
   set inst [lindex $entry 1]
   $inst setPlacementStatus LOCKED
@@ -108,5 +150,6 @@ foreach entry $banks {
 }
 utl::info FLW 33 [format "Channels %.3f um at most %.0f%% filled, gaps between pairs %.3f um kept free of cells" \
   [expr {double($channel) / $dbu}] $channel_density [expr {double($gap) / $dbu}]]
+utl::info FLW 34 [format "Rows cut from corners of %.1f x %.1f um under each pin edge" $mouth_width $mouth_depth]
 
 save_stage 3_macros
