@@ -285,3 +285,49 @@ nets and left one, ``wire9725`` (BUFx12f), at (199.7, 131.8) um over the
 SRAM row at the lane's north edge, which detailed placement could not
 legalise (DPL-0036). They were taken out again until such buffers are
 moved off the SRAMs ahead of legalisation, as the top does for its lanes.
+
+Second attempt: cells onto rows
+-------------------------------
+
+The stop was not caused by the SRAMs. Loading the global-route stage's
+database and running its electrical repair alone showed where the two
+buffers that the next attempt could not legalise stood::
+
+    u_staging/wire9824  BUFx16f  (54.810, 131.760) um, rows at that y: 0
+    wire9743            BUFx12f  (200.448, 131.760) um, rows at that y: 0
+    core                (1.080, 1.080) to (258.120, 131.760) um
+
+Both sit on the core's north edge, outside every row, above the gaps
+between SRAM pairs through which the long nets from the north edge run;
+the nearest rows lie beyond the legaliser's reach of 500 sites and 100
+rows. wire9725 of the first attempt stood at the same height. Ahead of
+every legalisation the lane now moves each placed cell that is off the
+rows or over an SRAM to the nearest row spot clear of the SRAMs and their
+halos (f5971b1, ``FLW-0246``); on the same database the two buffers went
+to the channels' rows 27 um away and legalisation passed.
+
+The lane's run with the row cut, the tree changes and this step, in a
+worktree (``route_lane_row_cut``): the global-route stage legalised, with
+setup +10.3 ps and hold +14.3 ps at SS and +7.9 ps at FF there, and the
+detailed route left 309 violations after its iteration 4, where the last
+run without these changes left 666. By layer and kind::
+
+    Viol/Layer      M1  M2  V2  M3  V3  M4  V4  M5  V5  M6
+    CutSpcTbl        0   0   0   0  10   0   3   0   1   0
+    EOL              0   8   0   5   0   9   0   0   0   0
+    Metal Spacing    2   9   0  28   0  13   0   1   0  30
+    Recheck          0   7   0   9   0   7   0   1   0   0
+    Short            0  21   2  21   0  26   0   3   0   1
+    eolKeepOut       0  33   0  22   0  37   0   0   0   0
+
+The flow's final timing, however, reads setup -77.5 ps with a TNS of
+-12,340 ps (-53.4 and -443 ps on the last run). Sign-off's parts on the
+database before the ECO (``signoff_lane_rowcut_pnr``): setup -77.5 ps at
+SS on 440 endpoints (``buffer_valid`` into ``u_ctrl/block_index[7]``,
+through an INVx1 on 19 fF at 217 ps of slew), hold -4.3 ps at FF at the
+SRAMs' write data, 30 LVS shorts (one of them VDD to VSS), and 379 pins
+over the slew limit at SS, worst ``u_staging/u_buffer.u_gate.u_icg/SE``
+at 0.512 ns. Those are figures before the ECO, which the last run's whole
+sign-off run followed; they are not yet compared with that run's own
+figures before its ECO, which were not kept. The ECO's rounds were
+running when this was written.

@@ -1,0 +1,138 @@
+Top fourth pass: event registers at their columns, the skew trim on global-route parasitics, a longer detailed route
+=================================================================================================================
+
+The third pass (``route_top_grid``) left setup at -64.5 ps at SS in the
+completion queue, hold at -19.4 ps at FF, port register skew of 67.2 ps
+and 3,691 router violations. This pass (``route_top_fourth``,
+``make route-top`` with the scripts of 957c18a) carries the fixes below, with the lane views written one
+corner a session from the lane's first ECO round (the round whose GDS the
+top merges), which now also give the lanes' mean register arrival
+(303.2 ps at SS).
+
+Causes and fixes
+----------------
+
+Event registers. Sign-off's worst path on the third pass ran from the
+completion queue's ``cpl_data[50]`` at x = 870 um to its
+``event_verdict[2]`` at x = 136 um: 764 ps of data path through seven
+buffers. The westward completion events pass one register in each
+column's ingress stage, and those registers have no other loads, so the
+placer drew all four to the counters at the west end and left one hop of
+750 um::
+
+    u_completion_queue/event_verdict[2]  x 136.5 um
+    gen_column[3].u_ingress.event_verdict_out[2]  x 119.7 um
+    u_completion_queue (10,857 cells)  mean x 890.4 um
+
+The 20 registers are now held at their columns' middles during global
+placement (``FLW-0245``). The tree stage's setup before repair went from
+-115.0 ps to -45.8 ps.
+
+Skew after global route. The third pass's tree stage had its registers at
+775.0 to 816.5 ps on placement parasitics, 727.2 to 820.8 ps after global
+route, and sign-off's failing paths lost 60 to 120 ps to skew between
+registers under the east taps. The trunk's east runs detour around
+crowded M6 tracks: ``clock_quarter_3_repeater_1_net`` leaves its track
+for M7 and back, 17.2 fF, where ``clock_quarter_0_repeater_1_net`` runs
+straight on M6 for 44 um, 9.5 fF::
+
+    clock_quarter_0_repeater_1/Y   9.46 fF   33 ps
+    clock_quarter_3_repeater_1/Y  17.15 fF   54 ps
+
+The leaf trim of the tree stage now runs again on global-route
+parasitics, each round's buffers routed incrementally, followed by the
+lanes (delay stages ahead of each lane buffer) and ctrl_clk, each brought
+to the registers' new mean, and the SDC is read again so that the port
+budgets count from that mean.
+
+Detailed route. The first route stopped after the router's iteration 4,
+as the lane's does, whose iterations take 40 minutes. The top's later
+iterations are short (28, 25, 19, 13 and 6 minutes on the third pass), so
+the top now goes on through iteration 12.
+
+Strips. The lanes' M6 strips are drawn for the top as one 32 nm shape a
+lane track (4316c9a), since the design-rule width of b458ccd did not reach
+the router.
+
+Figures
+-------
+
+Flow figures at the slow corner, placement and tree stage on placement
+parasitics, the rest on global-route parasitics:
+
+======================================  =====================  =====================
+figure                                  third pass             fourth pass
+======================================  =====================  =====================
+tree stage: setup before repair         -115.0 ps              -45.8 ps
+tree stage: registers                   775.0 to 816.5 ps      781.9 to 815.0 ps
+tree stage: after repair setup / hold   +10.1 / +12.2 ps        +11.4 / +9.1 ps
+global route: overflow                  0                      0
+global route: registers                 727.2 to 820.8 ps      738.3 to 838.4 ps
+global route: lane pins                 499.0 to 522.4 ps      449.5 to 467.0 ps
+after the trims: registers              (no trim)              815.8 to 858.5 ps
+after the trims: lanes' flops, ctrl     (no trim)              833.9-844.3, 834.1 ps
+trim, lane and ctrl_clk delay cells     0                      1,081, 12 and 3
+electrical repair buffers               66 in 53 nets          3,460 in 3,444 nets
+hold buffers                            133                    75
+after repair: setup / hold SS / FF      +10.2 / +15.2 / -6.7   +7.7 / +8.7 / +1.7 ps
+router iteration 0: violations          63,423 (27:53)         170,842 (1:07:48)
+======================================  =====================  =====================
+
+The global-route stage took 74 minutes, 45 of them in the electrical
+repair, whose 120 um wire limit (998b1b2) inserted 3,460 buffers where the
+third pass's plain repair inserted 66. The trims and the balancing took
+about 15 minutes.
+
+Detailed route. The router's first iteration left 170,842 violations, 2.7
+times the third pass's, and took 68 minutes beside the lane's detailed
+route (both on eight threads). By layer and kind, against the third
+pass's first iteration::
+
+    kind / layer          third pass   fourth pass
+    Short M2                   5,234        27,481
+    Short M4                   3,899        21,750
+    eolKeepOut M2              9,225        20,175
+    eolKeepOut M4              6,810        25,302
+    Metal Spacing M3           2,720         6,028
+    Metal Spacing M4           2,314         7,570
+    Metal Spacing M6           2,319           623
+    Short M6                   2,043         2,459
+
+M6 spacing fell to a quarter, as the strips drawn a track at a time
+should give; the rise lies on M2 to M4, where the cells' pins are reached.
+The stage was stopped there (``route_top_fourth``), since at that rate it
+could not end within the session; no later iteration, fill, extraction or
+sign-off ran on this pass.
+
+Cause. The cell area in the spine's east end rose. In 100 um bins of x,
+cells without fill and taps (um2)::
+
+    x (um)          third pass final   fourth pass placed   fourth pass routed globally
+    700-800                554                  561                   660
+    800-900              1,939                2,173                 2,520
+    900-1000             1,907                1,343                 1,527
+    1000-1100            1,397                1,370                 1,435
+
+At placement the bin from 800 um already held 12% more than the third
+pass's routed layout, and after the global-route stage 30% more. Global routing counts
+tracks, not pin access, so it showed no overflow on either pass. Not
+separated: how much of the rise comes from the placement of 998b1b2 (port
+buffers, wire limit in the resize stage) and how much from the timing-driven
+placement's own scatter with the event registers held.
+
+Probes of a density cap (``probe_top_spine_density``, a worktree from
+957c18a, placement only): a partial blockage at 50% over the spine east
+of x = 775 um emptied the bin from 800 um (944 um2) but filled the bin
+west of the blockage (1,943 um2 at 700-800 um); one at 70% over the whole
+spine gave bins of 1,347, 1,597, 1,205 and 1,289 um2 from 700 um, at the
+cost of placement slack (-39.2 ps against +23.0 ps). Neither has been
+through the tree stage, global or detailed route.
+
+Open
+----
+
+The fourth pass gave no routed layout, so the third pass's figures stand
+in ``signoff/pending``. Next: a spine density cap, judged at placement by
+the bins above and by the router's first iteration, and the electrical
+repair's 120 um limit at global route checked against the router's load
+it adds.

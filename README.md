@@ -34,7 +34,12 @@ run `signoff_lane_estimate` (`signoff run signoff/tlsrx_lane.toml --record`
 on the first ECO round of `make views-lane` with the scripts of 4832b34).
 The top's come from `make route-top` with the scripts of e93b477
 (`route_top_grid`) and sign-off's checks run in parts on that layout with
-the lane views it was built on (`signoff_top_third`).
+the lane views it was built on (`signoff_top_third`). A fourth pass of the
+top with the scripts of 957c18a (`route_top_fourth`) met setup and hold
+after global route but was stopped in detailed route, whose first
+iteration left 2.7 times the third pass's violations
+(`runs/route_top_fourth_pass.rst`); it gave no routed layout, so the third
+pass's figures stand.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -126,30 +131,38 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - The lane's routing and LVS at pair 1's mouth, its clock slew and port
-  register skew, and 26 slew pins. A row cut under the SRAM pin edges and
-  leaves of 20 registers, judged at global route in a worktree, stopped
-  the lane's next run in the repair after global route on a buffer left
-  over the SRAMs (DPL-0036), and were taken out again
-  (`runs/lane_closure_probes.rst`).
-- The top's setup in the completion queue (-64.5 ps), its 303 slew pins,
-  143 LVS shorts and the router's 3,691 violations. 2,156 of them are M6
-  spacing to the lanes' strips, which the flow now draws as one 32 nm
-  shape a track (4316c9a); the rest lie in the spine's east end. The
-  slew fixes of 998b1b2 (scan pins by the bus span, rebuilt link buffers,
-  a 120 um wire limit, sizable scan flops) were judged at global route
-  only. None of these has been through detailed route.
-- The top's DRC has not run on a current layout, and there is no whole
-  sign-off run of the top.
-- The lanes' registers arrive 44 to 68 ps after the top's mean at SS
-  (own clock skew check, 135.8 ps at the top), because the tree took the
-  midpoint of the lane view's clock tree paths for the lanes' mean. The
-  lane's views now write that mean and the tree reads it (4d5e837), not
-  yet run.
-- The top's ECO stage now pads new cells and fails unless its route ends
-  with fewer violations than it started from; it has not run since.
-- The RTL comparison at the top pairs fewer registers on the third GDS
-  than on the second although equivalence to the same synthesized netlist
-  passes on both (`tlsrx_top:rtl`, a fault of the command).
-- CI takes longer than its 20-minute aim.
+  register skew, and 26 slew pins (whole run `signoff_lane_estimate`).
+  The row cut under the SRAM pin edges and leaves of 20 registers are
+  back in the flow: the stop on DPL-0036 came from repair buffers on the
+  core's north edge, outside every row, and every cell off the rows or
+  over an SRAM now goes to the nearest row spot before legalisation
+  (f5971b1). The lane's run with them left 309 router violations after
+  detailed route against 666, but its flow timing before the ECO reads
+  -77.5 ps (-53.4 ps before) and sign-off's parts on that database found
+  30 LVS shorts and 379 slew pins; its ECO and whole run are not finished
+  (`runs/lane_closure_probes.rst`, `route_lane_row_cut`).
+- The top's setup (-64.5 ps on the third pass), its slew pins, LVS shorts
+  and router violations. On the fourth pass the completion events'
+  column registers are held at their columns (the third pass's worst
+  path crossed 750 um in a cycle), the skew trim runs again after global
+  route with the lanes and ctrl_clk brought to the registers' mean, and
+  the strips drawn a track at a time cut M6 spacing at the router's first
+  iteration from 2,319 to 623; but 30% more cell area in the spine's east
+  end took M2 to M4 violations up four to six times, and the pass was
+  stopped. A density cap over the spine is probed at placement only.
+- The top's DRC has not run on a current layout, there is no whole
+  sign-off run of the top, and its ECO stage has not run since it was
+  gated on the router's violations.
+- The project's clock skew check: the lanes' registers arrived 44 to 68
+  ps after the top's mean on the third pass. The fourth pass's tree took
+  the lanes' mean from the lane's views (303.2 ps) and balanced again
+  after global route, without a routed layout to check.
+- The RTL comparison at the top (`tlsrx_top:rtl`, listed as a fault of
+  the command): tried again with the command's version 1.6d, it calls 90
+  registers different; those left without a partner are the ones that
+  synthesis named from a memory, and synthesis does not yet keep register
+  names as the command's help advises.
+- CI: the two levels' bench runs now go side by side; its time against
+  the 20-minute aim is given under Testing.
 - The per-lane B-response counting of the completion queue is checked by the
   testbench only, not by the Murphi models.
