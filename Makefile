@@ -36,16 +36,16 @@ $(addprefix bench-lock-,$(LEVELS)): bench-lock-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.function
 
 # CI's checks (ci, in mk/ci.mk), with the two levels' bench runs beside
-# each other and beside the lane's placement and the early sign-off runs:
-# those take most of the time, and one after another they took 34 minutes.
-# Only the bench runs go in parallel, so that no other make runs with jobs.
+# each other and beside everything else: one after another the checks took
+# 34 minutes; with the bench runs beside the lane's placement and the early
+# runs only, 25.5 minutes, of which the top's mutants took 15. Only the
+# bench runs go in parallel, so that no other make runs with jobs.
 test:
-	$(MAKE) reference unit check-cases
 	@mkdir -p build
 	$(MAKE) -j 2 bench-lock > build/bench_lock.log 2>&1 & bench=$$!; \
-	$(MAKE) gate-lane early; placed=$$?; \
+	$(MAKE) reference unit check-cases gate-lane early; others=$$?; \
 	wait $$bench; locked=$$?; cat build/bench_lock.log; \
-	test $$placed -eq 0 -a $$locked -eq 0
+	test $$others -eq 0 -a $$locked -eq 0
 	@echo "test: every check passed"
 
 # Every level from a clean checkout, then the sign-off command and the own checks.

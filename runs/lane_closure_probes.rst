@@ -327,7 +327,11 @@ SS on 440 endpoints (``buffer_valid`` into ``u_ctrl/block_index[7]``,
 through an INVx1 on 19 fF at 217 ps of slew), hold -4.3 ps at FF at the
 SRAMs' write data, 30 LVS shorts (one of them VDD to VSS), and 379 pins
 over the slew limit at SS, worst ``u_staging/u_buffer.u_gate.u_icg/SE``
-at 0.512 ns. Those are figures before the ECO, which the last run's whole
+at 0.512 ns; sign-off's checker counts 239 violations and traces 65
+shorts, at x 91 to 123 um and y 7 to 65 um, so now below pair 1 and 2's
+mouths as well; clock slew reads 190.9 ps at TT at 31 pins
+(``u_staging/u_buffer.u_register.q[9]``) and port register skew 87.1 ps
+at SS. Those are figures before the ECO, which the last run's whole
 sign-off run followed; they are not yet compared with that run's own
 figures before its ECO, which were not kept. The ECO's rounds were
 running when this was written.
