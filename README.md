@@ -92,8 +92,13 @@ unit benches, the project's own checks on their bad cases, `signoff run
 through detailed placement with a gate that fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, the floorplan check, and `signoff run --early` on both
-levels. It took 34 minutes on this machine beside two routing runs, over
-the 20 minutes that it aims at.
+levels. The two levels' bench, coverage and mutant runs go side by side
+from the start, beside the other checks. At aa934e6, `.ci/run` in a clean
+worktree passed in 28 min 17 s beside a lane ECO route and a top route
+probe on eight threads each (the top's mutants alone took 12 min 51 s);
+run one step after another it had taken 34 minutes. No run on an idle
+machine has been timed, so the 20 minutes that it aims at are not shown
+to be met.
 
 ## Documents
 
@@ -162,7 +167,7 @@ Open (each with its figure in `signoff/pending`):
   registers different; those left without a partner are the ones that
   synthesis named from a memory, and synthesis does not yet keep register
   names as the command's help advises.
-- CI: the two levels' bench runs now go side by side; its time against
-  the 20-minute aim is given under Testing.
+- CI time: 28 min 17 s on a busy machine against the 20-minute aim
+  (Testing).
 - The per-lane B-response counting of the completion queue is checked by the
   testbench only, not by the Murphi models.
