@@ -249,6 +249,54 @@ proc anchor_event_registers {} {
   return $anchored
 }
 
+# Spine density
+# The completion queue, the write manager and the third drain column share
+# the spine's east end. On the third pass its 100 um bins from x = 800 um
+# held 1,939, 1,907 and 1,397 um2 of cells against 269 to 554 um2 in the
+# middle bins, and the router left 1,474 of its 1,535 violations that were
+# not against the lanes' strips east of x = 800 um. On the fourth pass the
+# bin from 800 um held 2,173 um2 once placed and 2,520 um2 after global
+# route, and the router's first iteration left 170,842 violations, M2 and
+# M4 shorts and end-of-line keep-outs four to six times the third pass's.
+# During global placement a partial blockage now holds the spine from
+# spine_density_from of the core's width to its east end to spine_density
+# percent, and global placement's script removes it afterwards, as it does
+# all partial blockages. Held east of 72% of the width to 50%, the cells
+# piled up west of it (1,943 um2 at 700 to 800 um); the whole spine held
+# to 70% gave 1,347, 1,597, 1,205 and 1,289 um2 in the bins from 700 um,
+# and the router's first iteration on that placement's global route,
+# without the repair after it, left 57,543 violations in 28 minutes
+# (probe_top_spine_density). Placement slack went from +23.0 to -39.2 ps.
+set spine_density_from 0.0
+set spine_density 70
+
+proc hold_spine_density {} {
+  global spine_density_from spine_density
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set low {}
+  set high {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] > 0.9 * [$core dx]} {
+      if {$low eq {} || [$box yMin] < $low} {
+        set low [$box yMin]
+      }
+      if {$high eq {} || [$box yMax] > $high} {
+        set high [$box yMax]
+      }
+    }
+  }
+  if {$low eq {}} {
+    utl::error FLW 248 "No spine rows for the spine's density blockage."
+  }
+  set west [expr {[$core xMin] + round($spine_density_from * [$core dx])}]
+  set blockage [odb::dbBlockage_create $block $west $low [$core xMax] $high]
+  $blockage setMaxDensity $spine_density
+  utl::info FLW 249 [format "Spine east of x = %.1f um held to %d%% during global placement." \
+    [expr {double($west) / [$block getDbUnitsPerMicron]}] $spine_density]
+}
+
 # remove_buffers takes every buffer of the design when its list is empty or
 # matches nothing, so the names are checked before the call. Its own count
 # (RSZ-0026) also takes in the placer's removals, so FLW-0242 gives the
@@ -257,6 +305,7 @@ if {[info commands tlsrx_builtin_global_placement] eq ""} {
   rename global_placement tlsrx_builtin_global_placement
   proc global_placement {args} {
     set anchored [anchor_event_registers]
+    hold_spine_density
     tlsrx_builtin_global_placement {*}$args
     foreach inst $anchored {
       $inst setPlacementStatus PLACED
