@@ -333,5 +333,7 @@ mouths as well; clock slew reads 190.9 ps at TT at 31 pins
 (``u_staging/u_buffer.u_register.q[9]``) and port register skew 87.1 ps
 at SS. Those are figures before the ECO, which the last run's whole
 sign-off run followed; they are not yet compared with that run's own
-figures before its ECO, which were not kept. The ECO's rounds were
-running when this was written.
+figures before its ECO, which were not kept. The ECO's first round
+started from those 309 router violations and setup -77.5 ps; its router
+was down to 48 violations after its iteration 7 when this was written,
+and its second round, the views and a whole sign-off run had not run.

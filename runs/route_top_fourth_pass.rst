@@ -125,14 +125,32 @@ Probes of a density cap (``probe_top_spine_density``, a worktree from
 of x = 775 um emptied the bin from 800 um (944 um2) but filled the bin
 west of the blockage (1,943 um2 at 700-800 um); one at 70% over the whole
 spine gave bins of 1,347, 1,597, 1,205 and 1,289 um2 from 700 um, at the
-cost of placement slack (-39.2 ps against +23.0 ps). Neither has been
-through the tree stage, global or detailed route.
+cost of placement slack (-39.2 ps against +23.0 ps). The 70% placement
+went on through the tree stage (setup before repair -131.5 ps, after it
++13.4 ps, hold +12.1 ps) and global route (no overflow, setup before
+repair -143.1 ps), and the router's first iteration ran on that global
+route without the repair after it (``ROUTE_LAST_ITERATION=0``)::
+
+    kind / layer          third pass   fourth pass   70% probe
+    Short M2                   5,234        27,481       4,756
+    Short M4                   3,899        21,750       4,298
+    eolKeepOut M2              9,225        20,175       9,855
+    eolKeepOut M4              6,810        25,302       6,946
+    Metal Spacing M6           2,319           623         941
+    all                       63,423       170,842      57,543
+    time                       27:53       1:07:48       28:03
+
+The probe has none of the global-route stage's buffers (3,460 repair and
+1,081 trim cells on the fourth pass), so it is not the fourth pass with a
+cap; it shows that the placement alone no longer overloads M2 to M4. The
+cap is in the flow since (1a29b31).
 
 Open
 ----
 
 The fourth pass gave no routed layout, so the third pass's figures stand
-in ``signoff/pending``. Next: a spine density cap, judged at placement by
-the bins above and by the router's first iteration, and the electrical
-repair's 120 um limit at global route checked against the router's load
-it adds.
+in ``signoff/pending``. Next: the top from its placement with the cap,
+through the repair after global route (whose setup starts 60 ps lower
+than the fourth pass's) and a whole detailed route; and the electrical
+repair's 120 um limit at global route, 45 minutes and 3,460 buffers on
+the fourth pass, checked against the router's load it adds.

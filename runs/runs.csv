@@ -120,7 +120,7 @@ signoff_top_drc_third,tlsrx_top,sign-off DRC,,,,,,,signoff run --only drc on rou
 signoff_top_rtl_retry,tlsrx_top,sign-off rtl,,,,,,,signoff 1.6d run --only rtl on route_top_grid (scripts of e93b477): fails again; 90 of 13459 paired registers and 2 outputs differ (34 on the first try); unpaired registers are those named from a memory in synthesis (u_counters count[0][32..255]); row stays tool:
 probe_top_route_trim,tlsrx_top,global route repair,-75.5,-320.5,-38.1,0,,,the skew trim of 54a2635 on the third pass's global route (route_top_grid) in a folder of its own; registers 727.2-820.8 -> 795.7-833.6 ps; setup before repair -123.4 -> -75.5 ps SS; hold -6.9 -> -38.1 ps SS and -29.0 -> -17.5 ps FF; first try stopped on a division by zero in Opendp::pointOffMacro inside insert_buffer (no detailed placement set up yet); stopped by hand in the electrical repair
 route_top_fourth,tlsrx_top,detailed route,7.7,0,1.7,0,170842,,make route-top with the scripts of 957c18a and the lane views of the first ECO round (mean register arrival 303.2 ps); tree stage setup before repair -45.8 ps (-115.0 on the third pass); global route stage: trims 1081 leaf + 12 lane + 3 ctrl_clk delay cells; registers 815.8-858.5 ps; 3460 electrical repair buffers; setup +7.7 ps hold +8.7 SS +1.7 FF; router iteration 0 left 170842 violations in 68 min (63423 on the third pass; M2 and M4 shorts and end-of-line keep-outs up 4-6 times; M6 spacing 2319 -> 623); stopped there
-probe_top_spine_density,tlsrx_top,global placement,-39.2,-249.7,,,,,worktree from 957c18a with a partial blockage over the spine during global placement; 50% east of x=775 um: bin 800-900 um 944 um2 but 700-800 um 1943 um2; 70% over the whole spine: bins from 700 um 1347 1597 1205 1289 um2 (2173 at 800-900 on the fourth pass); placement slack -39.2 ps against +23.0
+probe_top_spine_density,tlsrx_top,global placement,-39.2,-249.7,,,,,worktree from 957c18a with a partial blockage over the spine during global placement; 50% east of x=775 um: bin 800-900 um 944 um2 but 700-800 um 1943 um2; 70% over the whole spine: bins from 700 um 1347 1597 1205 1289 um2 (2173 at 800-900 on the fourth pass); placement slack -39.2 ps against +23.0; the 70% placement through the tree stage (setup before repair -131.5 ps after +13.4 hold +12.1) and global route (no overflow; -143.1 ps before repair); router iteration 0 on that global route without its repair (ROUTE_LAST_ITERATION=0): 57543 violations in 28 min (63423 third pass 170842 fourth)
 route_lane_row_cut,tlsrx_lane,detailed route,10.3,0,7.9,,309,,make views-lane in a worktree with the row cut and tree changes of f11b745 and the move onto rows of f5971b1; global route stage legalised (DPL-0036 gone); setup +10.3 ps hold +14.3 SS +7.9 FF there; detailed route left 309 violations after iteration 4 (666 with d6a40dd's scripts); flow's final setup -77.5 ps TNS -12340 ps (-53.4 and -443 with d6a40dd's scripts)
 signoff_lane_rowcut_pnr,tlsrx_lane,sign-off parts,-77.5,,-4.3,,,,signoff run --only routing lvs slack clocks electrical -D layout=pnr on route_lane_row_cut before its ECO; setup -77.5 ps SS (440 endpoints; buffer_valid into u_ctrl block_index through INVx1 on 19 fF); hold -4.3 ps FF (44 endpoints at the SRAM write data); 30 LVS shorts (one VDD to VSS); 379 slew pins at SS (worst u_staging/u_buffer.u_gate.u_icg/SE 0.512 ns); checker 239 violations and 65 shorts at x 91 to 123 um y 7 to 65 um; clock slew 190.9 ps at TT at 31 pins (u_staging/u_buffer.u_register.q[9]); port register skew 87.1 ps at SS
 ci_parallel,both,CI,,,,,,,.ci/run in a clean worktree at aa934e6 with an empty HOME: passed in 28 min 17 s beside a lane ECO route and a top route probe on eight threads each; top mutants 771 s; at 9cb0bc8 (bench runs beside the placement only) 25 min 27 s beside lighter load

@@ -154,7 +154,11 @@ Open (each with its figure in `signoff/pending`):
   the strips drawn a track at a time cut M6 spacing at the router's first
   iteration from 2,319 to 623; but 30% more cell area in the spine's east
   end took M2 to M4 violations up four to six times, and the pass was
-  stopped. A density cap over the spine is probed at placement only.
+  stopped. The spine is now held to 70% during global placement
+  (1a29b31): on a probe's global route without its repair the router's
+  first iteration left 57,543 violations (third pass 63,423), at a cost
+  of 60 ps of setup before the repair after global route; no pass has
+  run with it yet.
 - The top's DRC has not run on a current layout, there is no whole
   sign-off run of the top, and its ECO stage has not run since it was
   gated on the router's violations.
