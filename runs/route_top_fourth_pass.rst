@@ -5,7 +5,7 @@ The third pass (``route_top_grid``) left setup at -64.5 ps at SS in the
 completion queue, hold at -19.4 ps at FF, port register skew of 67.2 ps
 and 3,691 router violations. This pass (``route_top_fourth``,
 ``make route-top`` with the scripts of 957c18a) carries the fixes below, with the lane views written one
-corner a session from the lane's first ECO round (the round whose GDS the
+corner a run from the lane's first ECO round (the round whose GDS the
 top merges), which now also give the lanes' mean register arrival
 (303.2 ps at SS).
 
@@ -101,7 +101,7 @@ pass's first iteration::
 M6 spacing fell to a quarter, as the strips drawn a track at a time
 should give; the rise lies on M2 to M4, where the cells' pins are reached.
 The stage was stopped there (``route_top_fourth``), since at that rate it
-could not end within the session; no later iteration, fill, extraction or
+could not end in the time left; no later iteration, fill, extraction or
 sign-off ran on this pass.
 
 Cause. The cell area in the spine's east end rose. In 100 um bins of x,
