@@ -333,7 +333,15 @@ mouths as well; clock slew reads 190.9 ps at TT at 31 pins
 (``u_staging/u_buffer.u_register.q[9]``) and port register skew 87.1 ps
 at SS. Those are figures before the ECO, which the last run's whole
 sign-off run followed; they are not yet compared with that run's own
-figures before its ECO, which were not kept. The ECO's first round
+figures before its ECO, which were not kept. The clock slew traces to one
+net of the staging buffer's gated tree, ``clknet_3_3_0_u_staging/u_buffer.gated_clk``:
+a BUFx12 at (104.7, 19.2) um drives ten of the buffer's data registers
+spread over x 96.8 to 162.1 um and y 1.6 to 43.2 um, with no leaf buffer
+between (read from the database before the ECO). The builder's 30 um
+cluster diameter did not hold on this gated net with leaves of 20, and
+the leaf-buffer step found only one register on a branch net
+(``FLW-0116``), since here the net drives registers only. Not yet
+mended. The ECO's first round
 started from those 309 router violations and setup -77.5 ps; its router
 was down to 48 violations after its iteration 7 when this was written,
 and its second round, the views and a whole sign-off run had not run.
