@@ -342,6 +342,15 @@ cluster diameter did not hold on this gated net with leaves of 20, and
 the leaf-buffer step found only one register on a branch net
 (``FLW-0116``), since here the net drives registers only. Not yet
 mended. The ECO's first round
-started from those 309 router violations and setup -77.5 ps; its router
-was down to 48 violations after its iteration 7 when this was written,
-and its second round, the views and a whole sign-off run had not run.
+started from those 309 router violations and setup -77.5 ps and ended
+with 18 router violations, but with setup at -115.1 ps (TNS -13,026 ps)
+on the flow's extraction, hold +18.6 ps at SS and +7.4 ps at FF::
+
+    [INFO FLW-0166] Router violations: 309 at the start (build/tlsrx_lane/pnr/reports/route_drc.rpt), 18 after the ECO.
+    [INFO FLW-0101] Final slow: setup WNS -115.1 ps, TNS -13025.6 ps, hold WNS 18.6 ps, TNS 0.0 ps
+
+So the row cut clears the mouth's routing, while the lane's timing after
+detailed route is 60 ps worse than on the last run's first round, and the
+ECO's sizing-only setup repair does not mend it. Its second round was
+running when this was written; the views and a whole sign-off run did
+not run.

@@ -124,3 +124,4 @@ probe_top_spine_density,tlsrx_top,global placement,-39.2,-249.7,,,,,worktree fro
 route_lane_row_cut,tlsrx_lane,detailed route,10.3,0,7.9,,309,,make views-lane in a worktree with the row cut and tree changes of f11b745 and the move onto rows of f5971b1; global route stage legalised (DPL-0036 gone); setup +10.3 ps hold +14.3 SS +7.9 FF there; detailed route left 309 violations after iteration 4 (666 with d6a40dd's scripts); flow's final setup -77.5 ps TNS -12340 ps (-53.4 and -443 with d6a40dd's scripts)
 signoff_lane_rowcut_pnr,tlsrx_lane,sign-off parts,-77.5,,-4.3,,,,signoff run --only routing lvs slack clocks electrical -D layout=pnr on route_lane_row_cut before its ECO; setup -77.5 ps SS (440 endpoints; buffer_valid into u_ctrl block_index through INVx1 on 19 fF); hold -4.3 ps FF (44 endpoints at the SRAM write data); 30 LVS shorts (one VDD to VSS); 379 slew pins at SS (worst u_staging/u_buffer.u_gate.u_icg/SE 0.512 ns); checker 239 violations and 65 shorts at x 91 to 123 um y 7 to 65 um; clock slew 190.9 ps at TT at 31 pins (u_staging/u_buffer.u_register.q[9]); port register skew 87.1 ps at SS
 ci_parallel,both,CI,,,,,,,.ci/run in a clean worktree at aa934e6 with an empty HOME: passed in 28 min 17 s beside a lane ECO route and a top route probe on eight threads each; top mutants 771 s; at 9cb0bc8 (bench runs beside the placement only) 25 min 27 s beside lighter load
+eco_lane_row_cut,tlsrx_lane,ECO round 1,-115.1,-13025.6,7.4,,18,,first ECO round of route_lane_row_cut (make views-lane in a worktree with the scripts of f5971b1): router 309 -> 18 violations; setup -77.5 -> -115.1 ps on the flow extraction; hold +18.6 SS +7.4 FF; second round not finished
