@@ -144,8 +144,10 @@ Open (each with its figure in `signoff/pending`):
   (f5971b1). The lane's run with them left 309 router violations after
   detailed route against 666, but its flow timing before the ECO reads
   -77.5 ps (-53.4 ps before) and sign-off's parts on that database found
-  30 LVS shorts and 379 slew pins; its ECO and whole run are not finished
-  (`runs/lane_closure_probes.rst`, `route_lane_row_cut`).
+  30 LVS shorts and 379 slew pins. Its first ECO round took the router
+  to 18 violations, but setup to -115.1 ps; the second round and a whole
+  run are not finished (`runs/lane_closure_probes.rst`,
+  `route_lane_row_cut`, `eco_lane_row_cut`).
 - The top's setup (-64.5 ps on the third pass), its slew pins, LVS shorts
   and router violations. On the fourth pass the completion events'
   column registers are held at their columns (the third pass's worst
