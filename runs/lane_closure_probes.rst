@@ -350,7 +350,14 @@ on the flow's extraction, hold +18.6 ps at SS and +7.4 ps at FF::
     [INFO FLW-0101] Final slow: setup WNS -115.1 ps, TNS -13025.6 ps, hold WNS 18.6 ps, TNS 0.0 ps
 
 So the row cut clears the mouth's routing, while the lane's timing after
-detailed route is 60 ps worse than on the last run's first round, and the
-ECO's sizing-only setup repair does not mend it. Its second round was
+detailed route is 24 ps worse than on the last run (-77.5 against -53.4
+ps before the ECO), and the ECO made it worse. Its setup repair has sized
+and swapped only since e2cfcec, because buffering had stopped the last
+run's second round (RSZ-0074); that last run's first round, with
+buffering, had gone from -53.4 to +6.9 ps. The worst path after this
+round (``buffer_valid`` into ``u_ctrl/block_index[7]``) still runs
+through an INVx1 on 19.4 fF (217 ps of slew), an AO21x1 on 20.3 fF
+(198 ps) and a NAND2x2 on 21.1 fF (165 ps of delay): long nets that
+want buffers, not sizes. Its second round was
 running when this was written; the views and a whole sign-off run did
 not run.
