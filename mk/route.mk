@@ -72,4 +72,8 @@ endef
 $(foreach corner,slow typical fast,$(eval $(call lane_view,$(LANE_VIEWS)/tlsrx_lane_$(corner).lib,$(corner))))
 $(eval $(call lane_view,$(LANE_VIEWS)/tlsrx_lane.lef,abstract))
 
+# The abstract view copies the placement stages' abstract, which nothing
+# else here builds: from a clean checkout make views-lane stopped there.
+$(LANE_VIEWS)/tlsrx_lane.lef: | $(LANE_ABSTRACT)
+
 views-lane: $(LANE_VIEW_FILES)

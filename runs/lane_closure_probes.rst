@@ -358,6 +358,10 @@ buffering, had gone from -53.4 to +6.9 ps. The worst path after this
 round (``buffer_valid`` into ``u_ctrl/block_index[7]``) still runs
 through an INVx1 on 19.4 fF (217 ps of slew), an AO21x1 on 20.3 fF
 (198 ps) and a NAND2x2 on 21.1 fF (165 ps of delay): long nets that
-want buffers, not sizes. Its second round was
-running when this was written; the views and a whole sign-off run did
-not run.
+want buffers, not sizes. Its second round took the
+router from 18 to 15 violations and setup from -115.1 to -94.3 ps (TNS
+-12,769 ps), and the views were written from it (mean register arrival
+306.9 ps at SS; the abstract equals the one the top carries). make
+views-lane had stopped at the abstract view, which copies the placement
+stages' abstract that nothing in that target built; mk/route.mk now
+orders it ahead. No whole sign-off run has judged this lane.

@@ -154,3 +154,30 @@ through the repair after global route (whose setup starts 60 ps lower
 than the fourth pass's) and a whole detailed route; and the electrical
 repair's 120 um limit at global route, 45 minutes and 3,460 buffers on
 the fourth pass, checked against the router's load it adds.
+
+Fifth pass through global route
+--------------------------------
+
+``make route-top`` with the scripts of 1a29b31 (the spine held to 70%
+during global placement), the same lane views (``route_top_fifth``). Its
+placement, tree stage and global route repeat the probe's figures
+exactly. The global-route stage, on global-route parasitics at SS:
+
+=====================================  =====================  =====================
+figure                                 fourth pass            fifth pass
+=====================================  =====================  =====================
+registers before the trim              738.3 to 838.4 ps      778.5 to 904.7 ps
+registers after the trim               815.8 to 858.5 ps      848.9 to 908.8 ps
+trim, lane and ctrl_clk delay cells    1,081, 12 and 3        1,488, 8 and 3
+setup before repair                    -104.3 ps (trimmed)    -126.1 ps (trimmed)
+electrical repair buffers              3,460 in 3,444 nets    1,583 in 1,554 nets
+hold buffers                           75                     94
+after repair: setup                    +7.7 ps                -0.3 ps (TNS -0.3 ps)
+after repair: hold SS / FF             +8.7 / +1.7 ps         +9.6 / -3.6 ps
+overflow                               0                      0
+=====================================  =====================  =====================
+
+The spread placement leaves the registers' latest arrival 41 ps over the
+trim's target, which the trim cannot mend, since it only delays early
+leaves. Its detailed route was started and had not ended when this was
+written.
