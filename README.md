@@ -144,10 +144,11 @@ Open (each with its figure in `signoff/pending`):
   (f5971b1). The lane's run with them left 309 router violations after
   detailed route against 666, but its flow timing before the ECO reads
   -77.5 ps (-53.4 ps before) and sign-off's parts on that database found
-  30 LVS shorts and 379 slew pins. Its first ECO round took the router
-  to 18 violations, but setup to -115.1 ps; the second round and a whole
-  run are not finished (`runs/lane_closure_probes.rst`,
-  `route_lane_row_cut`, `eco_lane_row_cut`).
+  30 LVS shorts and 379 slew pins. Its two ECO rounds took the router
+  to 18 and 15 violations, but setup to -115.1 and -94.3 ps, since the
+  ECO's setup repair only sizes; no whole run has judged it
+  (`runs/lane_closure_probes.rst`, `route_lane_row_cut`,
+  `eco_lane_row_cut`, `views_lane_row_cut`).
 - The top's setup (-64.5 ps on the third pass), its slew pins, LVS shorts
   and router violations. On the fourth pass the completion events'
   column registers are held at their columns (the third pass's worst
@@ -158,9 +159,10 @@ Open (each with its figure in `signoff/pending`):
   end took M2 to M4 violations up four to six times, and the pass was
   stopped. The spine is now held to 70% during global placement
   (1a29b31): on a probe's global route without its repair the router's
-  first iteration left 57,543 violations (third pass 63,423), at a cost
-  of 60 ps of setup before the repair after global route; no pass has
-  run with it yet.
+  first iteration left 57,543 violations (third pass 63,423). A fifth
+  pass with it reached setup -0.3 ps and hold +9.6 ps SS and -3.6 ps FF
+  after the global-route stage (`route_top_fifth`); its detailed route
+  had not ended at this landing.
 - The top's DRC has not run on a current layout, there is no whole
   sign-off run of the top, and its ECO stage has not run since it was
   gated on the router's violations.
