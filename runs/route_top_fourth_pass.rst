@@ -179,5 +179,12 @@ overflow                               0                      0
 
 The spread placement leaves the registers' latest arrival 41 ps over the
 trim's target, which the trim cannot mend, since it only delays early
-leaves. Its detailed route was started and had not ended when this was
-written.
+leaves. Its detailed route had reached 60% of the router's first
+iteration when this was written, with 87,582 violations, against 36,283
+at that point on the third pass, 116,533 on the fourth and fewer than
+40,751 (the count at 70%) on the probe of the same placement without the
+global-route stage. So the stage's 3,100 inserted cells (1,488 trim
+delay cells, 1,583 repair buffers, hold buffers), placed into an area
+that global routing had already filled, bring back much of the load that
+the cap took away. The trim after global route and the repair's wire
+limit there are the next things to weigh against the router.

@@ -125,5 +125,5 @@ route_lane_row_cut,tlsrx_lane,detailed route,10.3,0,7.9,,309,,make views-lane in
 signoff_lane_rowcut_pnr,tlsrx_lane,sign-off parts,-77.5,,-4.3,,,,signoff run --only routing lvs slack clocks electrical -D layout=pnr on route_lane_row_cut before its ECO; setup -77.5 ps SS (440 endpoints; buffer_valid into u_ctrl block_index through INVx1 on 19 fF); hold -4.3 ps FF (44 endpoints at the SRAM write data); 30 LVS shorts (one VDD to VSS); 379 slew pins at SS (worst u_staging/u_buffer.u_gate.u_icg/SE 0.512 ns); checker 239 violations and 65 shorts at x 91 to 123 um y 7 to 65 um; clock slew 190.9 ps at TT at 31 pins (u_staging/u_buffer.u_register.q[9]); port register skew 87.1 ps at SS
 ci_parallel,both,CI,,,,,,,.ci/run in a clean worktree at aa934e6 with an empty HOME: passed in 28 min 17 s beside a lane ECO route and a top route probe on eight threads each; top mutants 771 s; at 9cb0bc8 (bench runs beside the placement only) 25 min 27 s beside lighter load
 eco_lane_row_cut,tlsrx_lane,ECO round 1,-115.1,-13025.6,7.4,,18,,first ECO round of route_lane_row_cut (make views-lane in a worktree with the scripts of f5971b1): router 309 -> 18 violations; setup -77.5 -> -115.1 ps on the flow extraction; hold +18.6 SS +7.4 FF; second round not finished
-route_top_fifth,tlsrx_top,global route repair,-0.3,-0.3,-3.6,0,,,make route-top with the scripts of 1a29b31 (spine held to 70% in global placement) and the lane views of the first ECO round; placement tree stage and global route repeat probe_top_spine_density; trim 1488 leaf + 8 lane + 3 ctrl_clk delay cells (registers 848.9-908.8 ps); 1583 electrical repair buffers; setup -0.3 ps hold +9.6 SS -3.6 FF after the stage; detailed route started
+route_top_fifth,tlsrx_top,global route repair,-0.3,-0.3,-3.6,0,,,make route-top with the scripts of 1a29b31 (spine held to 70% in global placement) and the lane views of the first ECO round; placement tree stage and global route repeat probe_top_spine_density; trim 1488 leaf + 8 lane + 3 ctrl_clk delay cells (registers 848.9-908.8 ps); 1583 electrical repair buffers; setup -0.3 ps hold +9.6 SS -3.6 FF after the stage; detailed route at 60% of iteration 0 with 87582 violations (third pass 36283; fourth 116533; probe without the stage's cells under 40751 at 70%), not ended
 views_lane_row_cut,tlsrx_lane,views,-94.3,-12713.5,7.1,,15,,second ECO round of route_lane_row_cut: router 18 -> 15 violations; setup -115.1 -> -94.3 ps on the flow extraction; views written one corner a run (mean register arrival 306.9 ps at SS); the abstract equals the one the top carries; make views-lane had stopped on the missing placement abstract (mk/route.mk now orders it)
