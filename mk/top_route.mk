@@ -8,7 +8,7 @@
 # it appears, so that stage and the later ones run again.
 LANE_TIMING_VIEWS = $(wildcard build/tlsrx_lane/views/tlsrx_lane_*.lib build/tlsrx_lane/views/tlsrx_lane_*.clock)
 LANE_GDS = build/tlsrx_lane/eco/final.gds
-TOP_ROUTE_INPUTS = flow/scripts/route_settings.tcl flow/scripts/top_route_settings.tcl $(TOP_SDC) $(LANE_TIMING_VIEWS)
+TOP_ROUTE_INPUTS = flow/scripts/route_settings.tcl flow/scripts/top_route_settings.tcl flow/scripts/top_clock_trim.tcl $(TOP_SDC) $(LANE_TIMING_VIEWS)
 
 # Stages
 $(eval $(call pnr_stage,tlsrx_top,10_cts,top_cts,8_dplace,$(TOP_ROUTE_INPUTS) flow/scripts/top_scan_stitch.tcl))

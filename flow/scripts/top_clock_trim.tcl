@@ -37,40 +37,154 @@ proc group_mean {pins} {
   mean $arrivals
 }
 
+# Shared stages
+# A round's early leaf drivers are not each given a stage of their own.
+# Where every leaf under a tree node is early, and the node drives nothing
+# but registers of this clock and other such nodes, the stage goes ahead of
+# the highest such node, so that its whole subtree shares it; the arrivals
+# that the round gives are the same as with a stage at each leaf. On the
+# fifth pass the leaf trim took 1,135 delay buffers at the tree stage and
+# 1,488 after global route, where 793 of 834 leaf drivers were early in
+# the first round, and the router's first iteration held 87,582 violations
+# at 60% against 40,751 without that stage's cells.
+proc tree_node_master {inst} {
+  regexp {^(BUF|ICG|HB)} [[$inst getMaster] getName]
+}
+
+proc tree_node_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc tree_node_output {inst} {
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc tree_parent {inst} {
+  set input [tree_node_input $inst]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[tree_node_master $driver]} {
+        return $driver
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+# Whether every leaf under a node is early: register_pins holds the clock
+# pins of the trimmed registers, early the names of this round's early
+# leaf drivers.
+proc fully_early {inst register_pins early memo_name} {
+  upvar $memo_name memo
+  set name [$inst getName]
+  if {[info exists memo($name)]} {
+    return $memo($name)
+  }
+  set result 0
+  set output [tree_node_output $inst]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    set result 1
+    set registers 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set pin_name "[$load getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $register_pins $pin_name]} {
+        incr registers
+        if {![dict exists $early $name]} {
+          set result 0
+          break
+        }
+      } elseif {[tree_node_master $load] && [[$iterm getMTerm] getName] in {A CLK}} {
+        if {![fully_early $load $register_pins $early memo]} {
+          set result 0
+          break
+        }
+        incr registers
+      } else {
+        set result 0
+        break
+      }
+    }
+    if {$registers == 0} {
+      set result 0
+    }
+  }
+  set memo($name) $result
+  return $result
+}
+
 proc trim_skew {clock {prefix trim} {refresh {estimate_parasitics -placement}}} {
   global trim_percentile trim_tolerance trim_rounds clock_delay_buffer dbu
   set arrivals [register_arrivals $clock]
   set target [lindex $arrivals [expr {int($trim_percentile * ([llength $arrivals] - 1))}]]
-  set groups [leaf_groups $clock]
   set inserted 0
   for {set round 1} {$round <= $trim_rounds} {incr round} {
-    set early 0
+    # The groups are taken again each round, since the stages of the last
+    # one changed the nets above the leaves.
+    set groups [leaf_groups $clock]
+    set register_pins [dict create]
+    set early [dict create]
     dict for {driver pins} $groups {
-      if {[group_mean $pins] >= $target - $trim_tolerance} {
-        continue
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set register_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
       }
-      incr early
-      set inst [get_cells -of_objects [get_pins $driver]]
-      set input {}
-      foreach name {A CLK} {
-        set pin [get_pins -quiet [get_full_name $inst]/$name]
-        if {[llength $pin]} {
-          set input $pin
-          break
+      if {[group_mean $pins] < $target - $trim_tolerance} {
+        set inst [[sta::sta_to_db_pin [get_pins $driver]] getInst]
+        dict set early [$inst getName] $inst
+      }
+    }
+    array unset memo
+    set chosen [dict create]
+    dict for {name node} $early {
+      if {[fully_early $node $register_pins $early memo]} {
+        while {1} {
+          set parent [tree_parent $node]
+          if {$parent eq "NULL" || ![fully_early $parent $register_pins $early memo]} {
+            break
+          }
+          set node $parent
         }
       }
-      if {$input eq {}} {
+      dict set chosen [$node getName] $node
+    }
+    set stages 0
+    dict for {name inst} $chosen {
+      set input [tree_node_input $inst]
+      if {$input eq "NULL"} {
         continue
       }
-      lassign [[sta::sta_to_db_pin $input] getAvgXY] - x y
+      set pin [get_pins "$name/[[$input getMTerm] getName]"]
+      lassign [$input getAvgXY] - x y
       incr inserted
-      insert_buffer -buffer_cell $clock_delay_buffer -net [get_full_name [get_nets -of_objects $input]] \
-        -load_pins $input -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      incr stages
+      insert_buffer -buffer_cell $clock_delay_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${clock}_${prefix}_$inserted -net_name ${clock}_${prefix}_net_$inserted
     }
-    utl::info FLW 213 [format "%s skew trim round %d: %d of %d leaf drivers under %.1f ps" \
-      $clock $round $early [dict size $groups] [expr {$target - $trim_tolerance}]]
-    if {$early == 0} {
+    utl::info FLW 213 [format "%s skew trim round %d: %d of %d leaf drivers under %.1f ps, %d shared stages" \
+      $clock $round [dict size $early] [dict size $groups] [expr {$target - $trim_tolerance}] $stages]
+    if {$stages == 0} {
       break
     }
     eval $refresh
