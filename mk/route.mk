@@ -20,14 +20,18 @@ route-lane: build/tlsrx_lane/pnr/final.odb
 # ECO
 # The ECO starts from the routed lane, which make still builds from the
 # frozen scripts, and writes its own final database, netlist and GDS. It
-# runs in two rounds, the second from the first's final database and its
+# runs in three rounds, each from the last one's final database and its
 # extraction: the first round's reroute took setup from +10.3 ps on its
-# estimate to -22.1 ps, and its router stopped with 72 violations.
+# estimate to -22.1 ps, and its router stopped with 72 violations. The
+# first two size and swap only; the third may buffer as well
+# (ECO_SETUP_BUFFERING, flow/scripts/eco.tcl), since on the row-cut lane
+# two rounds of sizing left setup at -94.3 ps, and splits the clock leaves
+# that slew too much (ECO_CLOCK_LEAVES, flow/scripts/clock_leaves.tcl).
 LANE_ECO = build/tlsrx_lane/eco
 LANE_ECO_ENV = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(LANE_ECO)
 
 $(LANE_ECO)/eco.key: build/tlsrx_lane/pnr/final.key pnr-keys
-	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/eco.tcl mk/route.mk $(ROUTE_INPUTS))
+	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl mk/route.mk $(ROUTE_INPUTS))
 
 lane_eco_round = $(LANE_ECO_ENV) $(1) ECO_LOG=$(LANE_ECO)/logs/eco$(2).log $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
 	  > $(LANE_ECO)/logs/eco$(2).log 2>&1 || { tail -20 $(LANE_ECO)/logs/eco$(2).log; exit 1; }
@@ -41,7 +45,10 @@ $(LANE_ECO)/eco.odb: $(LANE_ECO)/eco.key | build/tlsrx_lane/pnr/final.odb
 	@$(call lane_eco_round,,_1)
 	@$(call lane_eco_final,_1)
 	@echo "tlsrx_lane: eco, second round"
-	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt,)
+	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt,_2)
+	@$(call lane_eco_final,_2)
+	@echo "tlsrx_lane: eco, third round"
+	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt ECO_SETUP_BUFFERING=1 ECO_CLOCK_LEAVES=1,)
 
 $(LANE_ECO)/final.odb: $(LANE_ECO)/eco.odb
 	@rm -f $@

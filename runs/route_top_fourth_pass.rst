@@ -188,3 +188,50 @@ delay cells, 1,583 repair buffers, hold buffers), placed into an area
 that global routing had already filled, bring back much of the load that
 the cap took away. The trim after global route and the repair's wire
 limit there are the next things to weigh against the router.
+
+Sixth pass: shared trim stages
+------------------------------
+
+``make route-top`` from the tree stage with the scripts of 3019b91
+(``route_top_sixth``). The skew trim now puts each round's stage ahead of
+the highest tree node whose leaves are all early, so that the node's
+subtree shares it, where the fifth pass gave every early leaf driver a
+stage of its own. The arrivals that a round gives are the same; the cell
+counts are not:
+
+=====================================  =====================  =====================
+figure                                 fifth pass             sixth pass
+=====================================  =====================  =====================
+tree stage: trim delay buffers         1,135                  253
+tree stage: setup before repair        -131.5 ps              -128.3 ps
+tree stage: setup / hold after repair  +13.4 / +12.1 ps       -6.6 / +10.4 ps
+global route: registers                778.5 to 904.7 ps      780.7 to 965.7 ps
+global route: setup before repair      -143.1 ps              -112.0 ps
+trim after global route                1,488                  356
+lane and ctrl_clk delay stages         8 and 3                14 and 5
+registers after that trim              848.9 to 908.8 ps      887.5 to 966.1 ps
+electrical repair buffers (120 um)     1,583 in 1,554 nets    1,614 in 1,582 nets
+hold buffers                           94                     343
+after repair: setup                    -0.3 ps                +10.4 ps
+after repair: hold SS / FF             +9.6 / -3.6 ps         +9.3 / -14.3 ps
+router, first iteration                87,582 at 60%          81,654 at 60%; 123,037 at its end (47 min)
+=====================================  =====================  =====================
+
+So the trim's 2,000 fewer cells changed the router's load little. Its
+first iteration's violations, by kind (``12_droute_sixth_stopped.log``):
+shorts 16,199 on M2 and 12,387 on M4, end-of-line keep-outs 17,280 on M2
+and 17,219 on M4, metal spacing 5,029 on M3 and 5,594 on M4. The pass was
+stopped there. The cells that the global-route stage still adds are the
+electrical repair's 1,614 buffers, whose 120 um wire limit counts the
+routed length to the farthest pin on global-route parasitics (1,560 long
+wires found, 47 slew violations), and the probe of the fifth pass's
+placement without that stage left 57,543 after its first iteration. The
+stage's electrical repair now works to slew and capacitance margins of 30
+and 20% instead, the wire length limit staying at the tree stage on
+placement parasitics (sixth pass, second try). On the same global route a
+probe of that repair inserted 465 buffers in 296 nets.
+
+The registers' latest arrival after global route, 965.7 ps, lies 48 ps
+over the trim's target of 912.9 ps, so the trim moved the registers' mean
+from 825.4 to 918.8 ps and the lanes and ctrl_clk after it; which leaves
+arrive that late is not yet traced.

@@ -127,3 +127,5 @@ ci_parallel,both,CI,,,,,,,.ci/run in a clean worktree at aa934e6 with an empty H
 eco_lane_row_cut,tlsrx_lane,ECO round 1,-115.1,-13025.6,7.4,,18,,first ECO round of route_lane_row_cut (make views-lane in a worktree with the scripts of f5971b1): router 309 -> 18 violations; setup -77.5 -> -115.1 ps on the flow extraction; hold +18.6 SS +7.4 FF; second round not finished
 route_top_fifth,tlsrx_top,global route repair,-0.3,-0.3,-3.6,0,,,make route-top with the scripts of 1a29b31 (spine held to 70% in global placement) and the lane views of the first ECO round; placement tree stage and global route repeat probe_top_spine_density; trim 1488 leaf + 8 lane + 3 ctrl_clk delay cells (registers 848.9-908.8 ps); 1583 electrical repair buffers; setup -0.3 ps hold +9.6 SS -3.6 FF after the stage; detailed route at 60% of iteration 0 with 87582 violations (third pass 36283; fourth 116533; probe without the stage's cells under 40751 at 70%), not ended
 views_lane_row_cut,tlsrx_lane,views,-94.3,-12713.5,7.1,,15,,second ECO round of route_lane_row_cut: router 18 -> 15 violations; setup -115.1 -> -94.3 ps on the flow extraction; views written one corner a run (mean register arrival 306.9 ps at SS); the abstract equals the one the top carries; make views-lane had stopped on the missing placement abstract (mk/route.mk now orders it)
+route_top_sixth,tlsrx_top,detailed route,10.4,0,-14.3,0,123037,,make route-top from the tree stage with the scripts of 3019b91 (shared trim stages); tree stage trim 253 delay buffers (1135 on the fifth pass); global route stage: trim 356 (1488) + 14 lane + 5 ctrl_clk stages; registers 887.5-966.1 ps; 1614 electrical repair buffers (120 um wire limit); 343 hold buffers; setup +10.4 ps hold +9.3 SS -14.3 FF; router first iteration 123037 violations in 47 min (81654 at 60%; fifth 87582 at 60%); stopped
+signoff_lane_rowcut_r2,tlsrx_lane,sign-off parts,-94.3,-12770,6.9,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_rowcut_round2 on the second ECO round of route_lane_row_cut: routing and LVS pass (the pending rows now fail as empty); setup -94.3 ps SS (463 endpoints; buffer_valid into u_ctrl block_index); clock slew 192.1 ps at TT at 31 pins in four leaf nets routed mostly on M2 and M3; port register skew 86.7 ps SS (one register of g_bank[5]); 32 slew pins at SS (worst u_table/_5102_/A 0.951 ns on a BUFx16f net of 64 fF)

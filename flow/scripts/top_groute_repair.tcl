@@ -162,7 +162,15 @@ report_clock_arrivals "After the skew trim"
 report_corner_slack "After the skew trim"
 
 # Electrical repair
-repair_design -max_wire_length $max_wire_length -verbose
+# Here it works to slew and capacitance margins, without the wire length
+# limit that the tree stage applies on placement parasitics. On global-route
+# parasitics that limit counts the routed length to the farthest pin: on
+# the sixth pass it found 1,560 long wires and inserted 1,614 buffers into
+# a spine that global routing had filled, and the router's first iteration
+# then left 123,037 violations (63,423 on the third pass, whose stage had
+# no such repair). The margins stand in for the 1.41 times the global-route
+# slew estimate that sign-off read on the pins over the limit.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_design.rpt
