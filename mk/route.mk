@@ -23,10 +23,8 @@ route-lane: build/tlsrx_lane/pnr/final.odb
 # runs in three rounds, each from the last one's final database and its
 # extraction: the first round's reroute took setup from +10.3 ps on its
 # estimate to -22.1 ps, and its router stopped with 72 violations. The
-# first two size and swap only; the third may buffer as well
-# (ECO_SETUP_BUFFERING, flow/scripts/eco.tcl), since on the row-cut lane
-# two rounds of sizing left setup at -94.3 ps, and splits the clock leaves
-# that slew too much (ECO_CLOCK_LEAVES, flow/scripts/clock_leaves.tcl).
+# third also splits the clock leaves that slew too much (ECO_CLOCK_LEAVES,
+# flow/scripts/clock_leaves.tcl).
 LANE_ECO = build/tlsrx_lane/eco
 LANE_ECO_ENV = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(LANE_ECO)
 
@@ -48,7 +46,7 @@ $(LANE_ECO)/eco.odb: $(LANE_ECO)/eco.key | build/tlsrx_lane/pnr/final.odb
 	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt,_2)
 	@$(call lane_eco_final,_2)
 	@echo "tlsrx_lane: eco, third round"
-	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt ECO_SETUP_BUFFERING=1 ECO_CLOCK_LEAVES=1,)
+	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt ECO_CLOCK_LEAVES=1,)
 
 $(LANE_ECO)/final.odb: $(LANE_ECO)/eco.odb
 	@rm -f $@

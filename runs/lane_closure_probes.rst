@@ -365,3 +365,52 @@ router from 18 to 15 violations and setup from -115.1 to -94.3 ps (TNS
 views-lane had stopped at the abstract view, which copies the placement
 stages' abstract that nothing in that target built; mk/route.mk now
 orders it ahead. No whole sign-off run has judged this lane.
+
+Sign-off parts on the second round, and a third round
+------------------------------------------------------
+
+Sign-off's parts on the second ECO round (``signoff_lane_rowcut_r2``,
+``signoff run --only routing,lvs,slack,clocks,electrical -D
+layout=eco_rowcut_round2``): routing and LVS pass, so both pending rows
+now fail only as empty. Setup reads -94.3 ps at SS (463 endpoints, the
+same ``buffer_valid`` path), 32 pins slew over 320 ps at SS (worst
+``u_table/_5102_/A`` at 0.951 ns, on a BUFx16f net of 64 fF whose two
+loads lie 32 and 95 um from it), clock slew 192.1 ps at TT at 31 pins and
+port register skew 86.7 ps at SS (one register of ``g_bank[5]``'s data,
+395.7 ps against a mean of 309.0).
+
+The clock slew sits on four leaf nets, all in the crowded band at x 95 to
+165 um, y 0 to 50 um. Read from the database with sign-off's TT
+extraction: ``clknet_3_3_0_u_staging/u_buffer.gated_clk`` (10 registers,
+192.1 ps; 48 of its 139 global-route guides on M2 and 40 on M3, 44 fF of
+wire), ``clknet_3_4__leaf_u_table/g_slot[1].u_info.gated_clk`` (14
+registers, 115 to 138 ps; guides M2 56, M3 26, M4 2) and
+``g_slot[0].u_info``'s leaf (up to 71.6 ps). The global router holds only
+the tree's inner nets to the clock layers; a leaf net, which drives
+registers alone, is routed among the signal nets, and here it took M2 and
+M3. The late port register hangs below a branch net routed on M4 and M5
+with 33 fF of wire and 155 ps of slew at SS at its far buffer.
+
+A third round (scripts of d8c8031) started from the
+second round's database with buffering allowed in setup repair and the
+slow leaves split (flow/scripts/clock_leaves.tcl: five leaves, 23
+buffers). Its first try ended with the 15 router violations it started
+from, all M6 spacing between the root clock nets' double-spacing rule and
+the lane's obstructions, which sign-off's checker does not count, and the
+gate refused it (FLW-0167); the gate now takes a route whose violations
+are all of kinds that its start had. The second try's sign-off parts
+(``signoff_lane_rowcut_r3``): routing and LVS pass again, clock slew
+passes, but setup reads -81.9 ps, hold -26.4 ps at FF (13 endpoints into
+``u_staging/u_buffer``), port register skew 110.3 ps at SS (``u_buffer``'s
+``q[25]`` at 420.1 ps), and 29 slew pins, the worst net unchanged.
+
+Two causes were read from these. The split leaves kept their own driver,
+so their registers took one more stage behind the same M2 and M3 wire:
+the leaf's driver is now taken out and the cluster buffers hang on its
+input net, which then drives buffers only and goes on the clock layers
+(on the placement estimate ``q[25]`` then reads 317.0 ps and ``q[9]``
+314.4 ps at SS). And the ECO's repair did not see the extraction: the
+placement estimate that goes in ahead of it is taken again for every net
+that a repair touches, so setup repair read +10.6 ps where the round's
+extraction reads -81.9 ps, and electrical repair found 8 slew violations
+where sign-off finds 29, among them the 0.951 ns net.

@@ -235,3 +235,22 @@ The registers' latest arrival after global route, 965.7 ps, lies 48 ps
 over the trim's target of 912.9 ps, so the trim moved the registers' mean
 from 825.4 to 918.8 ps and the lanes and ctrl_clk after it; which leaves
 arrive that late is not yet traced.
+
+Sixth pass, second try: repair to margins after global route
+-------------------------------------------------------------
+
+``make route-top`` from the global-route stage with the scripts of
+d8c8031 (``route_top_sixth_b``); the tree stage and global route are the
+sixth pass's. The stage's electrical repair, now to slew and capacitance
+margins of 30 and 20% without the wire limit, inserted 465 buffers in 296
+nets (1,614 with the limit). After the stage setup reads +10.4 ps, but
+hold -45.9 ps at SS and -48.1 ps at FF: hold repair found 400 endpoints,
+inserted 413 buffers and stayed at -48.5 ps from its 280th iteration on,
+on the scan input of a completion queue record register
+(``u_completion_queue/gen_entry[5].u_record.u_register.q[7]``, RSZ-0064).
+With the wire limit, the scan links' buffers had given those paths their
+delay. No overflow.
+
+The router's first iteration left 71,157 violations in 34 minutes
+(123,037 with the wire limit, 63,423 on the third pass, 57,543 on the
+probe without the stage), the second 24,378 and the third 20,029.

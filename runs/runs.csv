@@ -129,3 +129,4 @@ route_top_fifth,tlsrx_top,global route repair,-0.3,-0.3,-3.6,0,,,make route-top 
 views_lane_row_cut,tlsrx_lane,views,-94.3,-12713.5,7.1,,15,,second ECO round of route_lane_row_cut: router 18 -> 15 violations; setup -115.1 -> -94.3 ps on the flow extraction; views written one corner a run (mean register arrival 306.9 ps at SS); the abstract equals the one the top carries; make views-lane had stopped on the missing placement abstract (mk/route.mk now orders it)
 route_top_sixth,tlsrx_top,detailed route,10.4,0,-14.3,0,123037,,make route-top from the tree stage with the scripts of 3019b91 (shared trim stages); tree stage trim 253 delay buffers (1135 on the fifth pass); global route stage: trim 356 (1488) + 14 lane + 5 ctrl_clk stages; registers 887.5-966.1 ps; 1614 electrical repair buffers (120 um wire limit); 343 hold buffers; setup +10.4 ps hold +9.3 SS -14.3 FF; router first iteration 123037 violations in 47 min (81654 at 60%; fifth 87582 at 60%); stopped
 signoff_lane_rowcut_r2,tlsrx_lane,sign-off parts,-94.3,-12770,6.9,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_rowcut_round2 on the second ECO round of route_lane_row_cut: routing and LVS pass (the pending rows now fail as empty); setup -94.3 ps SS (463 endpoints; buffer_valid into u_ctrl block_index); clock slew 192.1 ps at TT at 31 pins in four leaf nets routed mostly on M2 and M3; port register skew 86.7 ps SS (one register of g_bank[5]); 32 slew pins at SS (worst u_table/_5102_/A 0.951 ns on a BUFx16f net of 64 fF)
+signoff_lane_rowcut_r3,tlsrx_lane,sign-off parts,-81.9,-9628,-26.4,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round3 on a third ECO round (scripts of d8c8031: buffering allowed and five slow clock leaves split into 23 clusters) from the second round of route_lane_row_cut: router 15 -> 15 violations (the same M6 rule spacing); routing LVS and clock slew pass; setup -81.9 ps SS (402 endpoints); hold -26.4 ps FF (13 endpoints into u_buffer); port register skew 110.3 ps SS (u_buffer q[25]); 29 slew pins at SS; the repair read +10.6 ps on its estimate

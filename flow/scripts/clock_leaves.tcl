@@ -12,7 +12,8 @@
 # clusters of at most clock_leaf_cluster_size registers within
 # clock_leaf_cluster_reach um of a seed, the seed being the register
 # farthest from the driver that no cluster holds yet, and each cluster
-# gets a leaf buffer at its centre. A net whose registers form one cluster
+# gets a leaf buffer at its centre, and the leaf's own buffer is taken out,
+# the cluster buffers hanging on its input net. A net whose registers form one cluster
 # is left as it is unless it slews more than clock_leaf_single_limit ps,
 # since its buffer would only make its registers later: on the lane,
 # g_bank[5]'s leaf of seven registers (61.6 ps at SS, 56.5 at TT) would
@@ -30,6 +31,16 @@ set clock_leaf_eco_buffer BUFx8_ASAP7_75t_L
 proc manhattan_um {a b} {
   global dbu
   expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}
+}
+
+proc tree_input_iterm {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
 proc split_clock_leaves {} {
@@ -131,8 +142,33 @@ proc split_clock_leaves {} {
       set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
       $new_net setSigType CLOCK
     }
-    utl::info FLW 170 [format "Clock leaf %s: worst register slew %.1f ps, %d registers in %d clusters." \
-      $name $worst [llength $loads] [llength $clusters]]
+    # The leaf's own driver now drives the cluster buffers alone. It is
+    # taken out, and they hang on its input net, so that the registers keep
+    # their number of stages, and that net, which now drives buffers only,
+    # is routed on the clock layers.
+    set bypassed 0
+    set driver_inst [$driver getInst]
+    set input [tree_input_iterm $driver_inst]
+    if {[string match BUF* [[$driver_inst getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+      set upstream [$input getNet]
+      set buffers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend buffers $iterm
+        }
+      }
+      foreach iterm $buffers {
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+      $input disconnect
+      [$driver_inst findITerm Y] disconnect
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $net
+      set bypassed 1
+    }
+    utl::info FLW 170 [format "Clock leaf %s: worst register slew %.1f ps, %d registers in %d clusters%s." \
+      $name $worst [llength $loads] [llength $clusters] [expr {$bypassed ? ", its driver taken out" : ""}]]
   }
   utl::info FLW 171 "$split clock leaves split, $inserted leaf buffers."
   return $inserted

@@ -85,8 +85,26 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Repair
+# The routed wires stay as extracted while repair works, so its estimate of
+# new and moved nets comes from global routing.
+# Setup and hold go in separate calls, as in the global route stage.
+# Setup repair sizes only: no buffers, no pin swaps, no clones. On the
+# routed lane its buffering moves stopped a second round, one building a
+# buffer tree from a net's partial global route (RSZ-0074) and one removing
+# a buffer (a crash). A net whose pins a swap or a clone reconnects loses
+# its extraction for the placement estimate, which the repair then trusts:
+# on the row-cut lane's third round it read +10.6 ps after 7 resizes and 2
+# swaps, and the round's own extraction -81.9 ps. Sizing alone keeps each
+# net's extraction: from that round's database it resized 111 cells, and
+# with the extraction read again afterwards setup read +10.6 ps.
+repair_design -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
+  -skip_pin_swap -skip_gate_cloning -verbose
+
 # Slow clock leaves: flow/scripts/clock_leaves.tcl, when ECO_CLOCK_LEAVES
-# is 1. They are split ahead of repair, so that repair times the new
+# is 1. They are split after setup repair, which then still reads their
+# nets' extraction, and ahead of hold repair, which times the new
 # arrivals.
 set dbu [$block getDbUnitsPerMicron]
 if {[info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES)} {
@@ -94,30 +112,6 @@ if {[info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES)} {
   split_clock_leaves
 }
 
-# Repair
-# The routed wires stay as extracted while repair works, so its estimate of
-# new and moved nets comes from global routing.
-# Setup and hold go in separate calls, as in the global route stage.
-# Setup repair sizes and swaps only, unless ECO_SETUP_BUFFERING is 1. On
-# the routed lane its buffering moves stopped a second round, one building
-# a buffer tree from a net's partial global route (RSZ-0074) and one
-# removing a buffer (a crash); sizing alone took that round's start from
-# +6.9 to +15.2 ps. But on the row-cut lane two rounds of sizing left setup
-# at -94.3 ps, on paths whose weak drivers load 19 to 21 fF of wire, so the
-# lane's last round buffers too. It never removes buffers, and should the
-# buffering stop on a partial global route, sizing alone follows.
-repair_design -verbose
-set setup_moves {-skip_buffer_removal}
-if {!([info exists ::env(ECO_SETUP_BUFFERING)] && $::env(ECO_SETUP_BUFFERING))} {
-  lappend setup_moves -skip_buffering
-}
-if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_moves -verbose} message]} {
-  if {![string match *RSZ-0074* $message]} {
-    error $message
-  }
-  utl::warn FLW 168 "Setup repair with buffering stopped on a partial global route (RSZ-0074); sizing alone follows."
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
-}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # Hold endpoints that repair left
