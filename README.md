@@ -137,18 +137,18 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 - The lane's routing and LVS at pair 1's mouth, its clock slew and port
   register skew, and 26 slew pins (whole run `signoff_lane_estimate`).
-  The row cut under the SRAM pin edges and leaves of 20 registers are
-  back in the flow: the stop on DPL-0036 came from repair buffers on the
-  core's north edge, outside every row, and every cell off the rows or
-  over an SRAM now goes to the nearest row spot before legalisation
-  (f5971b1). The lane's run with them left 309 router violations after
-  detailed route against 666, but its flow timing before the ECO reads
-  -77.5 ps (-53.4 ps before) and sign-off's parts on that database found
-  30 LVS shorts and 379 slew pins. Its two ECO rounds took the router
-  to 18 and 15 violations, but setup to -115.1 and -94.3 ps, since the
-  ECO's setup repair only sizes; no whole run has judged it
-  (`runs/lane_closure_probes.rst`, `route_lane_row_cut`,
-  `eco_lane_row_cut`, `views_lane_row_cut`).
+  On the row-cut flow (f5971b1) sign-off's parts pass routing and LVS
+  after two ECO rounds (`signoff_lane_rowcut_r2`), but setup read -94.3
+  ps, clock slew 192.1 ps on four leaf nets routed on M2 and M3 (the
+  global router holds only the tree's inner nets to the clock layers),
+  port register skew 86.7 ps and 32 slew pins. The ECO's setup repair
+  had been trusting the placement estimate on nets that its pin swaps
+  reconnected; it now only sizes (7e4b12b), and a third round splits the
+  slow clock leaves. That round ended with the router's 15 violations of
+  its start and setup +1.2 ps, hold -13.7 ps at FF on the flow's
+  extraction (`eco_lane_round3`); its sign-off parts were running at this
+  landing (`runs/lane_closure_probes.rst`). No whole run has judged it,
+  and the top still carries the older lane.
 - The top's setup (-64.5 ps on the third pass), its slew pins, LVS shorts
   and router violations. On the fourth pass the completion events'
   column registers are held at their columns (the third pass's worst
@@ -159,10 +159,17 @@ Open (each with its figure in `signoff/pending`):
   end took M2 to M4 violations up four to six times, and the pass was
   stopped. The spine is now held to 70% during global placement
   (1a29b31): on a probe's global route without its repair the router's
-  first iteration left 57,543 violations (third pass 63,423). A fifth
-  pass with it reached setup -0.3 ps and hold +9.6 ps SS and -3.6 ps FF
-  after the global-route stage (`route_top_fifth`); its detailed route
-  had not ended at this landing.
+  first iteration left 57,543 violations (third pass 63,423). The trim
+  now shares its delay stages in the tree (3019b91: 253 and 356 delay
+  buffers against 1,135 and 1,488), and the repair after global route
+  works to slew and capacitance margins without the 120 um wire limit,
+  whose 1,614 buffers there had taken the router's first iteration to
+  123,037 violations (d8c8031: 465 buffers). On that sixth pass
+  (`route_top_sixth_b`) setup reads +10.4 ps after the global-route
+  stage but hold -45.9 ps at SS and -48.1 ps at FF (scan inputs of the
+  completion queue), and its router went from 71,157 violations after
+  the first iteration to 392 after the eighth; its detailed route was
+  running at this landing (`runs/route_top_fourth_pass.rst`).
 - The top's DRC has not run on a current layout, there is no whole
   sign-off run of the top, and its ECO stage has not run since it was
   gated on the router's violations.
