@@ -414,3 +414,28 @@ placement estimate that goes in ahead of it is taken again for every net
 that a repair touches, so setup repair read +10.6 ps where the round's
 extraction reads -81.9 ps, and electrical repair found 8 slew violations
 where sign-off finds 29, among them the 0.951 ns net.
+
+The third round again, sizing only
+-----------------------------------
+
+With the scripts of 7e4b12b the third round started again from the
+second round's database (``eco_lane_round3``): setup repair resized 165
+cells and nothing else, the five slow leaves were split with their
+drivers taken out (23 leaf buffers), hold repair inserted 22 buffers, and
+the router went from the start's 15 violations to 4,469 after its first
+iteration and back to the same 15 after its eighth. On the flow's
+extraction: setup +1.2 ps (-94.3 ps at the start), hold +16.8 ps at SS
+and -13.7 ps at FF at one endpoint.
+
+Sign-off's parts on it (``signoff_lane_rowcut_r3b``, ``signoff run --only
+routing,lvs,slack,clocks,electrical -D layout=eco_round3``): routing and
+LVS pass, setup passes at every corner and mode (+1.2 ps at SS), clock
+slew passes. Open: hold -13.7 ps at FF and -2.9 ps at TT at one endpoint,
+``u_staging/u_buffer.u_register.q[29]`` from ``u_ingress``'s ``q[157]``
+through two cells, on the unsplit sibling leaf ``clkbuf_3_2_0`` whose
+input net now also feeds the seven new leaf buffers (42.9 fF), so it
+arrives later; port register skew 87.0 ps at SS at ``g_bank[5]``'s
+``q[53]``, as before; and 17 pins over the slew limit at SS (8 at TT),
+worst ``u_table/_5102_/A`` at 0.953 ns on the same 64 fF net, which the
+electrical repair on the placement estimate does not see. No whole run
+and no views yet.

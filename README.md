@@ -145,10 +145,12 @@ Open (each with its figure in `signoff/pending`):
   had been trusting the placement estimate on nets that its pin swaps
   reconnected; it now only sizes (7e4b12b), and a third round splits the
   slow clock leaves. That round ended with the router's 15 violations of
-  its start and setup +1.2 ps, hold -13.7 ps at FF on the flow's
-  extraction (`eco_lane_round3`); its sign-off parts were running at this
-  landing (`runs/lane_closure_probes.rst`). No whole run has judged it,
-  and the top still carries the older lane.
+  its start and setup +1.2 ps on the flow's extraction
+  (`eco_lane_round3`). Sign-off's parts on it pass routing, LVS, setup
+  and clock slew; open are hold -13.7 ps at FF at one register behind
+  the split leaves, port register skew 87.0 ps at one register, and 17
+  slew pins (`signoff_lane_rowcut_r3b`, `runs/lane_closure_probes.rst`).
+  No whole run has judged it, and the top still carries the older lane.
 - The top's setup (-64.5 ps on the third pass), its slew pins, LVS shorts
   and router violations. On the fourth pass the completion events'
   column registers are held at their columns (the third pass's worst
