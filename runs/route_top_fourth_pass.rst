@@ -254,3 +254,11 @@ delay. No overflow.
 The router's first iteration left 71,157 violations in 34 minutes
 (123,037 with the wire limit, 63,423 on the third pass, 57,543 on the
 probe without the stage), the second 24,378 and the third 20,029.
+
+Its router ended at iteration 12 with 207 violations (3,691 on the third
+pass), the whole detailed route taking 13,291 s on eight threads; fill
+and the final stage (1,499 s) followed. The flow's own extraction of the
+final database reads setup -123.1 ps at SS (TNS -3,048.5 ps) and hold
+-47.4 ps at SS and -49.6 ps at FF. Sign-off has not yet judged this
+layout; its timing wants the top's ECO, and the electrical repair's
+margins are not yet checked against sign-off's slew pins.

@@ -130,6 +130,6 @@ views_lane_row_cut,tlsrx_lane,views,-94.3,-12713.5,7.1,,15,,second ECO round of 
 route_top_sixth,tlsrx_top,detailed route,10.4,0,-14.3,0,123037,,make route-top from the tree stage with the scripts of 3019b91 (shared trim stages); tree stage trim 253 delay buffers (1135 on the fifth pass); global route stage: trim 356 (1488) + 14 lane + 5 ctrl_clk stages; registers 887.5-966.1 ps; 1614 electrical repair buffers (120 um wire limit); 343 hold buffers; setup +10.4 ps hold +9.3 SS -14.3 FF; router first iteration 123037 violations in 47 min (81654 at 60%; fifth 87582 at 60%); stopped
 signoff_lane_rowcut_r2,tlsrx_lane,sign-off parts,-94.3,-12770,6.9,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_rowcut_round2 on the second ECO round of route_lane_row_cut: routing and LVS pass (the pending rows now fail as empty); setup -94.3 ps SS (463 endpoints; buffer_valid into u_ctrl block_index); clock slew 192.1 ps at TT at 31 pins in four leaf nets routed mostly on M2 and M3; port register skew 86.7 ps SS (one register of g_bank[5]); 32 slew pins at SS (worst u_table/_5102_/A 0.951 ns on a BUFx16f net of 64 fF)
 signoff_lane_rowcut_r3,tlsrx_lane,sign-off parts,-81.9,-9628,-26.4,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round3 on a third ECO round (scripts of d8c8031: buffering allowed and five slow clock leaves split into 23 clusters) from the second round of route_lane_row_cut: router 15 -> 15 violations (the same M6 rule spacing); routing LVS and clock slew pass; setup -81.9 ps SS (402 endpoints); hold -26.4 ps FF (13 endpoints into u_buffer); port register skew 110.3 ps SS (u_buffer q[25]); 29 slew pins at SS; the repair read +10.6 ps on its estimate
-route_top_sixth_b,tlsrx_top,detailed route,10.4,0,-48.1,0,392,,make route-top from the global-route stage with the scripts of d8c8031 (repair after global route to slew and cap margins of 30 and 20% without the wire limit): 465 repair buffers (1614); 413 hold buffers with hold stuck at -48.5 ps on a completion queue scan input (RSZ-0064); setup +10.4 ps hold -45.9 SS -48.1 FF; router 71157 after the first iteration (34 min) 24378 20029 5512 2107 1722 1027 876 392; running at landing
+route_top_sixth_b,tlsrx_top,final,-123.1,-3048.5,-49.6,0,207,,make route-top from the global-route stage with the scripts of d8c8031 (repair after global route to slew and cap margins of 30 and 20% without the wire limit): 465 repair buffers (1614); 413 hold buffers with hold stuck at -48.5 ps on a completion queue scan input (RSZ-0064); setup +10.4 ps hold -45.9 SS -48.1 FF; router 71157 after the first iteration (34 min) 24378 20029 5512 2107 1722 1027 876 392 207 after iteration 12 (13291 s); final stage on the flow extraction: setup -123.1 ps SS hold -47.4 SS -49.6 FF; not yet judged by sign-off
 eco_lane_round3,tlsrx_lane,ECO round 3,1.2,0,-13.7,,15,,third ECO round with the scripts of 7e4b12b (sizing-only setup repair without pin swaps and clones; five slow clock leaves split into 23 clusters with their drivers taken out) from the second round of route_lane_row_cut: 165 cells resized; router 15 -> 4469 -> 15 violations (the start's M6 rule spacing); flow extraction setup -94.3 -> +1.2 ps; hold +16.8 SS -13.7 FF (1 endpoint)
 signoff_lane_rowcut_r3b,tlsrx_lane,sign-off parts,1.2,0,-13.7,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round3 on eco_lane_round3: routing LVS setup and clock slew pass; hold -13.7 ps FF -2.9 ps TT at u_buffer q[29] (1 endpoint, a sibling leaf behind the split leaves' new buffers); port register skew 87.0 ps SS (g_bank[5] q[53]); 17 slew pins at SS 8 at TT (worst u_table/_5102_/A 0.953 ns)

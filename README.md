@@ -170,8 +170,10 @@ Open (each with its figure in `signoff/pending`):
   (`route_top_sixth_b`) setup reads +10.4 ps after the global-route
   stage but hold -45.9 ps at SS and -48.1 ps at FF (scan inputs of the
   completion queue), and its router went from 71,157 violations after
-  the first iteration to 392 after the eighth; its detailed route was
-  running at this landing (`runs/route_top_fourth_pass.rst`).
+  the first iteration to 207 after the twelfth (3,691 on the third
+  pass). The flow's extraction of its final database reads setup -123.1
+  ps and hold -49.6 ps at FF; sign-off has not judged it and its ECO
+  has not run (`runs/route_top_fourth_pass.rst`).
 - The top's DRC has not run on a current layout, there is no whole
   sign-off run of the top, and its ECO stage has not run since it was
   gated on the router's violations.
