@@ -29,7 +29,7 @@ LANE_ECO = build/tlsrx_lane/eco
 LANE_ECO_ENV = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(LANE_ECO)
 
 $(LANE_ECO)/eco.key: build/tlsrx_lane/pnr/final.key pnr-keys
-	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl mk/route.mk $(ROUTE_INPUTS))
+	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl flow/scripts/slew_nets.tcl mk/route.mk $(ROUTE_INPUTS))
 
 lane_eco_round = $(LANE_ECO_ENV) $(1) ECO_LOG=$(LANE_ECO)/logs/eco$(2).log $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
 	  > $(LANE_ECO)/logs/eco$(2).log 2>&1 || { tail -20 $(LANE_ECO)/logs/eco$(2).log; exit 1; }

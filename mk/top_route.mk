@@ -32,7 +32,7 @@ TOP_ECO_ENV = $(PNR_ENV_tlsrx_top) PNR_DIR=$(TOP_ECO)
 .PHONY: eco-top
 
 $(TOP_ECO)/eco.key: build/tlsrx_top/pnr/final.key pnr-keys
-	$(call pnr_key,build/tlsrx_top/pnr/final.key $(PNR_INPUTS_tlsrx_top) flow/scripts/eco.tcl mk/top_route.mk $(TOP_ROUTE_INPUTS) $(wildcard $(LANE_GDS)))
+	$(call pnr_key,build/tlsrx_top/pnr/final.key $(PNR_INPUTS_tlsrx_top) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl flow/scripts/slew_nets.tcl mk/top_route.mk $(TOP_ROUTE_INPUTS) $(wildcard $(LANE_GDS)))
 
 $(TOP_ECO)/final.odb: $(TOP_ECO)/eco.key | build/tlsrx_top/pnr/final.odb
 	@mkdir -p $(TOP_ECO)/logs

@@ -173,3 +173,128 @@ proc split_clock_leaves {} {
   utl::info FLW 171 "$split clock leaves split, $inserted leaf buffers."
   return $inserted
 }
+
+# Slow tree branches
+# A tree buffer whose input slews more than clock_branch_slew_limit ps at
+# the slow corner sits at the far end of a branch net that the router took
+# round: on the row-cut lane clknet_2_3_0 of g_bank[5]'s data register,
+# driven from (99, 89) um to a buffer at (117, 46) um, went down to y = 14
+# um first (33 fF of wire), its far buffer's input slewed 155 ps at SS and
+# took 105 ps, and that buffer's registers arrived 87 ps after the mean of
+# the port registers, against 47.2. Such a buffer is hung on its parent's
+# input net, one stage up, and both nets are routed anew, when the
+# registers that it drives arrive more than clock_branch_late ps after the
+# mean of all registers. Lifting by slew alone moved ten buffers on the
+# lane, among them leaves of the main tree and the SRAM clock buffers,
+# whose earlier subtrees then took 516 hold buffers.
+set clock_branch_slew_limit 120.0
+set clock_branch_late 40.0
+
+proc is_register_clock {iterm} {
+  expr {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}
+}
+
+# Latest register clock arrival behind a tree buffer, through buffers
+proc latest_register_behind {inst} {
+  set latest ""
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[is_register_clock $iterm]} {
+      set arrival [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise]
+    } elseif {[string match BUF* [[$load getMaster] getName]]} {
+      set arrival [latest_register_behind $load]
+    } else {
+      continue
+    }
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc lift_slow_branches {} {
+  global clock_branch_slew_limit eco_reroute_nets
+  global clock_branch_late
+  set block [ord::get_db_block]
+  set lifted 0
+  set moves {}
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [is_register_clock $clock]} {
+      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      if {$arrival ne ""} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 179 "No register clock arrivals to judge slow tree branches by."
+  }
+  set mean [expr {$sum / $count}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    set inner 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend loads $iterm
+        } else {
+          set inner 0
+        }
+      }
+    }
+    if {!$inner || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent_input [tree_input_iterm [$driver getInst]]
+    if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm $loads {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max_rise]
+      if {$slew eq "" || $slew <= $clock_branch_slew_limit} {
+        continue
+      }
+      set latest [latest_register_behind [$iterm getInst]]
+      if {$latest eq "" || $latest <= $mean + $clock_branch_late} {
+        utl::info FLW 180 [format "Clock branch: %s (input slew %.1f ps) kept, its registers arrive by %s ps against a mean of %.1f." \
+          [[$iterm getInst] getName] $slew [expr {$latest eq "" ? "none" : [format %.1f $latest]}] $mean]
+        continue
+      }
+      lappend moves [list $iterm $net [$parent_input getNet] $slew]
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm net upstream slew
+    $iterm disconnect
+    $iterm connect $upstream
+    foreach changed [list $net $upstream] {
+      if {$changed ni $eco_reroute_nets} {
+        lappend eco_reroute_nets $changed
+      }
+    }
+    incr lifted
+    utl::info FLW 177 [format "Clock branch: %s (input slew %.1f ps) moved from %s to %s, one stage up." \
+      [[$iterm getInst] getName] $slew [$net getName] [$upstream getName]]
+  }
+  utl::info FLW 178 "$lifted tree buffers moved one stage up."
+  return $lifted
+}

@@ -85,6 +85,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Slow signal nets on the extraction: flow/scripts/slew_nets.tcl. Nets that
+# it and the clock steps change without changing a cell on them are listed
+# in eco_reroute_nets, so that they lose their wires too.
+set dbu [$block getDbUnitsPerMicron]
+set eco_reroute_nets {}
+source flow/scripts/slew_nets.tcl
+if {![info exists ::env(ECO_SLEW_NETS)] || $::env(ECO_SLEW_NETS)} {
+  mend_slow_nets
+}
+
 # Repair
 # The routed wires stay as extracted while repair works, so its estimate of
 # new and moved nets comes from global routing.
@@ -102,11 +112,20 @@ repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
   -skip_pin_swap -skip_gate_cloning -verbose
 
-# Slow clock leaves: flow/scripts/clock_leaves.tcl, when ECO_CLOCK_LEAVES
-# is 1. They are split after setup repair, which then still reads their
-# nets' extraction, and ahead of hold repair, which times the new
-# arrivals.
-set dbu [$block getDbUnitsPerMicron]
+# Slow clock branches and leaves: flow/scripts/clock_leaves.tcl. With
+# ECO_CLOCK_BRANCHES at 1 a tree buffer at the slow end of a branch net
+# moves one stage up; with ECO_CLOCK_LEAVES at 1 slow leaves are split.
+# Both follow setup repair, which then still reads their nets' extraction,
+# and go ahead of hold repair, which times the new arrivals. Moving
+# branches is off in the make rules: on the lane's fourth round the two
+# nets that took the moved buffers were routed anew with the root clock
+# rule's double spacing and left 10 M6 spacing violations against SRAM
+# and lane obstructions beyond the start's kinds, and the gate refused the
+# round (FLW-0167).
+if {[info exists ::env(ECO_CLOCK_BRANCHES)] && $::env(ECO_CLOCK_BRANCHES)} {
+  source flow/scripts/clock_leaves.tcl
+  lift_slow_branches
+}
 if {[info exists ::env(ECO_CLOCK_LEAVES)] && $::env(ECO_CLOCK_LEAVES)} {
   source flow/scripts/clock_leaves.tcl
   split_clock_leaves
@@ -211,6 +230,11 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial] && $net ni $changed_nets} {
       lappend changed_nets $net
     }
+  }
+}
+foreach net $eco_reroute_nets {
+  if {$net ni $changed_nets} {
+    lappend changed_nets $net
   }
 }
 foreach net $changed_nets {

@@ -1,0 +1,154 @@
+# Slow signal nets on a routed level
+#
+# The ECO's electrical repair times a net that it has not changed on the
+# placement estimate, which takes each net as its shortest tree. A routed
+# net that the router took far round is not seen: on the lane's row-cut
+# layout net11021 (a BUFx16f from (135, 26) um to loads at (103, 25) and
+# (91, 77) um) was routed down to y = 0.3 um and up to y = 132 um, 64 fF of
+# wire, and its far load slewed 0.95 ns at SS against 0.32 ns. Other
+# misses were weak drivers on long nets (an INVx1 on 26 fF into a clock
+# gate's enable, a BUFx2 on 42 fF).
+#
+# So the nets are found on the routed extraction, before any repair, at
+# slew_net_limit ps at any corner (sign-off's limit is 320 ps; the margin
+# covers the difference between the flow's extraction and sign-off's,
+# 0.953 against 0.945 ns on net11021):
+# - a weak driver (a size below x4) gets a buffer of slew_net_driver_buffer
+#   at its own place, which then drives the whole net;
+# - otherwise each group of slow loads farther than slew_net_reach um from
+#   the driver gets a buffer of slew_net_buffer at its centre, so that the
+#   net is routed anew from the driver to that buffer.
+# Drivers are not resized here: the timer's replace_cell left the placement
+# estimate inconsistent (EST-0104 in the repair that follows) and, with
+# buffers beside it, the incremental global route with negative edge
+# usage (GRT-0229). Clock nets are left to flow/scripts/clock_leaves.tcl.
+# Every changed net loses its wires and is routed again by the ECO.
+
+set slew_net_limit 305.0
+set slew_net_reach 15.0
+set slew_net_buffer BUFx4f_ASAP7_75t_L
+set slew_net_driver_buffer BUFx6f_ASAP7_75t_L
+
+# Slow pins at the stage's corners: {pin slew} pairs, from the checker's
+# own report at a limit tightened to slew_net_limit.
+proc slow_pins {} {
+  global slew_net_limit
+  set_max_transition $slew_net_limit [current_design]
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
+  set pins {}
+  foreach line [split $report "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line - pin limit slew slack]} {
+      lappend pins [list $pin $slew]
+      continue
+    }
+    utl::error FLW 172 "Unparsed line in the slew report: $line"
+  }
+  return $pins
+}
+
+# A weak driver: a cell of size x1 to x3 by its name
+proc weak_driver {master} {
+  expr {[regexp {x([0-9]+)f?_ASAP7_75t_[A-Z]+$} $master - size] && $size < 4}
+}
+
+proc mend_slow_nets {} {
+  global slew_net_reach slew_net_buffer slew_net_driver_buffer dbu eco_reroute_nets
+  set slow [slow_pins]
+  # Load pins by net, each pin once (the report can list it at each corner)
+  set by_net [dict create]
+  set seen [dict create]
+  foreach entry $slow {
+    lassign $entry name slew
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    set net [$db_pin getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend by_net [$net getName] [list $db_pin $slew]
+  }
+  set beside 0
+  set buffered 0
+  dict for {net_name loads} $by_net {
+    set net [[ord::get_db_block] findNet $net_name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::warn FLW 173 "Slow net $net_name has no cell driver; left as it is."
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    lassign [$driver getAvgXY] - dx dy
+    if {[weak_driver $master]} {
+      incr beside
+      insert_buffer -buffer_cell $slew_net_driver_buffer -net $net_name \
+        -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+        -buffer_name slew_drive_$beside -net_name slew_drive_net_$beside
+      utl::info FLW 174 "Slow net $net_name ([llength $loads] slow loads, worst [format %.0f [lindex [lsort -real -decreasing -index 1 $loads] 0 1]] ps): weak driver [$driver_inst getName] $master, buffer slew_drive_$beside beside it."
+      lappend eco_reroute_nets $net
+      continue
+    }
+    # Groups of far slow loads
+    set far {}
+    set left {}
+    foreach entry $loads {
+      lassign [[lindex $entry 0] getAvgXY] - x y
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $slew_net_reach} {
+        lappend far [list [lindex $entry 0] [list $x $y]]
+      } else {
+        lappend left [lindex $entry 0]
+      }
+    }
+    if {[llength $left]} {
+      utl::warn FLW 181 "Slow net $net_name: [llength $left] slow loads within $slew_net_reach um of its driver [$driver_inst getName] ($master) left as they are."
+    }
+    while {[llength $far]} {
+      set seed [lindex $far 0]
+      set members {}
+      set rest {}
+      foreach entry $far {
+        set d [expr {(abs([lindex $entry 1 0] - [lindex $seed 1 0]) + abs([lindex $entry 1 1] - [lindex $seed 1 1])) / double($dbu)}]
+        if {$d <= $slew_net_reach} {
+          lappend members $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set pins {}
+      set x 0
+      set y 0
+      foreach entry $members {
+        set iterm [lindex $entry 0]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr x [lindex $entry 1 0]
+        incr y [lindex $entry 1 1]
+      }
+      set n [llength $members]
+      incr buffered
+      insert_buffer -buffer_cell $slew_net_buffer -net $net_name -load_pins $pins \
+        -location [list [expr {double($x) / $n / $dbu}] [expr {double($y) / $n / $dbu}]] \
+        -buffer_name slew_eco_$buffered -net_name slew_eco_net_$buffered
+      utl::info FLW 175 "Slow net $net_name: $n far slow loads behind buffer slew_eco_$buffered, driver [$driver_inst getName] $master."
+    }
+    # The driven net keeps its name; its wires go, so that it is routed anew.
+    lappend eco_reroute_nets $net
+  }
+  utl::info FLW 176 "[llength $slow] slow pins on [dict size $by_net] signal nets: $beside buffers beside weak drivers, $buffered buffers at far loads."
+}
