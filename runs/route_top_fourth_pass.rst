@@ -262,3 +262,47 @@ final database reads setup -123.1 ps at SS (TNS -3,048.5 ps) and hold
 -47.4 ps at SS and -49.6 ps at FF. Sign-off has not yet judged this
 layout; its timing wants the top's ECO, and the electrical repair's
 margins are not yet checked against sign-off's slew pins.
+
+Sign-off's parts and DRC on the sixth pass
+------------------------------------------
+
+``signoff run signoff/tlsrx_top.toml --only routing,lvs,slack,clocks,electrical
+-j 5 --out build/signoff/top_sixth`` and, beside it, ``--only drc -j 6
+--out build/signoff/top_sixth_drc`` on the final database of
+``route_top_sixth_b``, with the lane views it was built on
+(``signoff_top_sixth``, ``signoff_top_sixth_drc``). Against the third
+pass (``signoff_top_third``):
+
+- Routing: sign-off's checker counts 205 violations in 18 rules (4,253)
+  and 58 shorts (420), no open net. Nearly all lie in the spine's east end
+  at x 750 to 770 um, y 157 to 165 um, where the completion queue's
+  record clock nets meet the third drain column (end-of-line keep-outs
+  on M2 to M5, M2 and M4 shorts), and a few at the east edge near x 1,066
+  um, y 142 um (M2 shorts with the lane result lines, M1 spacing at a
+  scan stage flop).
+- LVS: 37 shorts traced (143), at the same places.
+- Port register skew passes for the first time: 44.2 ps at SS against
+  47.2 (``u_counters/count[1][11]`` earliest), 36.0 at TT, 31.7 at FF;
+  ctrl_clk 12.7 ps. Clock slew fails: 96.1 ps at TT at 235 of 13,811
+  pins (88.8 at 45), the completion queue's record registers behind their
+  clock gates.
+- Setup -123.1 ps at SS (68 of 28,985 endpoints; ``head[5]`` into
+  ``cpl_data[16]``, whose path holds an OR4x1 on 25.6 fF slewing 285 ps
+  and a hold buffer ahead of the register), output setup -69.1 ps (5
+  endpoints, ``cpl_data[26]``); hold -47.4 ps at SS and -49.6 ps at FF
+  (94 endpoints at FF, the record registers' scan inputs, where hold
+  repair after global route had stopped, RSZ-0064), the same in shift
+  mode.
+- Slew: 110 pins over 320 ps at SS (303), worst the record result gates'
+  enables (``gen_entry[34].u_result.u_gate.u_icg/SE``, 0.443 ns).
+- DRC (713 of the die's 3,564 windows, 8,547 s on six jobs): markers in
+  11 judged rules, most of them at the same east-end spot (M4.AUX.3 20,
+  M4.S.1 20, M4.S.2 24, M5.S.2 2, M6.S.1 2, V4.S.1-2-3 2), one spot at
+  (643.9, 229.8) um (M6.S.2, V5), and the grid's M7 to M8 via arrays:
+  V7.S.1-2-3 124 and V7.W.1 32 at x 58.7, 782.3 and 868.7 um, y 138 um,
+  with M7.AUX.3 6 there; the deck's own hint is a wider cut pitch in the
+  grid's connection. 553,074 markers in 17 rules that stock blocks break
+  too are not judged.
+
+The top's ECO (flow/scripts/eco.tcl with the scripts of 4c47af9) started
+from this database.

@@ -133,3 +133,6 @@ signoff_lane_rowcut_r3,tlsrx_lane,sign-off parts,-81.9,-9628,-26.4,,0,,signoff r
 route_top_sixth_b,tlsrx_top,final,-123.1,-3048.5,-49.6,0,207,,make route-top from the global-route stage with the scripts of d8c8031 (repair after global route to slew and cap margins of 30 and 20% without the wire limit): 465 repair buffers (1614); 413 hold buffers with hold stuck at -48.5 ps on a completion queue scan input (RSZ-0064); setup +10.4 ps hold -45.9 SS -48.1 FF; router 71157 after the first iteration (34 min) 24378 20029 5512 2107 1722 1027 876 392 207 after iteration 12 (13291 s); final stage on the flow extraction: setup -123.1 ps SS hold -47.4 SS -49.6 FF; not yet judged by sign-off
 eco_lane_round3,tlsrx_lane,ECO round 3,1.2,0,-13.7,,15,,third ECO round with the scripts of 7e4b12b (sizing-only setup repair without pin swaps and clones; five slow clock leaves split into 23 clusters with their drivers taken out) from the second round of route_lane_row_cut: 165 cells resized; router 15 -> 4469 -> 15 violations (the start's M6 rule spacing); flow extraction setup -94.3 -> +1.2 ps; hold +16.8 SS -13.7 FF (1 endpoint)
 signoff_lane_rowcut_r3b,tlsrx_lane,sign-off parts,1.2,0,-13.7,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round3 on eco_lane_round3: routing LVS setup and clock slew pass; hold -13.7 ps FF -2.9 ps TT at u_buffer q[29] (1 endpoint, a sibling leaf behind the split leaves' new buffers); port register skew 87.0 ps SS (g_bank[5] q[53]); 17 slew pins at SS 8 at TT (worst u_table/_5102_/A 0.953 ns)
+signoff_top_sixth,tlsrx_top,sign-off parts,-123.1,,-49.6,,205,,signoff run --only routing,lvs,slack,clocks,electrical -j 5 on route_top_sixth_b with the lane views it was built on: checker 205 violations in 18 rules and 58 shorts (4253 and 420 on the third pass) nearly all at x 750-770 um y 157-165 um; LVS 37 shorts (143); port register skew passes (44.2 ps SS); clock slew 96.1 ps TT at 235 pins (record registers); setup -123.1 ps SS (68 endpoints) output setup -69.1 ps; hold -47.4 SS -49.6 FF (94 endpoints at record scan inputs); 110 slew pins at SS
+signoff_top_sixth_drc,tlsrx_top,sign-off DRC,,,,,,,signoff run --only drc -j 6 on route_top_sixth_b (713 windows 8547 s): 11 judged rules with markers; east-end spot M4.AUX.3 20 M4.S.1 20 M4.S.2 24 and a few on M5 M6 V4; grid M7-M8 via arrays V7.S.1-2-3 124 V7.W.1 32 M7.AUX.3 6 at y 138 um; 553074 markers in 17 rules that stock blocks break too not judged
+eco_lane_round4_lift,tlsrx_lane,ECO round 4,,,,,25,,fourth ECO round from eco_lane_round3 with the scripts of 4c47af9 before the branch move went behind ECO_CLOCK_BRANCHES: 111 slow pins on 39 nets (27 buffers beside weak drivers 15 at far loads); two slow branch buffers moved one stage up (u_buffer's clock_leaf_eco and g_bank[5]'s clkbuf_4_12); router 15 -> 3520 -> 49 ... -> 25 violations with 10 of new kinds (M6 spacing of the two moved nets' root rule against SRAM and lane obstructions); refused by the gate (FLW-0167)
