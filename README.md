@@ -77,7 +77,7 @@ packages that the checks use.
 | `make cells` | Approved cell views from the installed kit, under `build/cells` |
 | `make synth-lane`, `make synth-top` | ORFS synthesis of each level |
 | `make place-lane`, `make place-top` | The project's own stages from floorplan to detailed placement |
-| `make route-lane`, `make eco-lane`, `make views-lane` | The lane's tree, routing, GDS, its timing ECO in two rounds and its views for the top |
+| `make route-lane`, `make eco-lane`, `make views-lane` | The lane's tree, routing, GDS, its timing ECO in rounds (three in the make rule) and its views for the top |
 | `make route-top`, `make eco-top` | The top's trees, scan chains, routing and GDS, and its timing ECO in a folder of its own |
 | `make views` | Hand-off of both levels under `build/<level>/handoff`: GDS, LEF, Liberty (lane), netlist, SPEF and SDC, with pin, clock and cell reports |
 | `make checks` | The project's own checks on final layouts: cells by Vt, reset, scan shift, scan isolation, IR (`make check-ir`), clock slew, flat timing, clock skew |
@@ -151,32 +151,34 @@ Open (each with its figure in `signoff/pending`):
   the split leaves, port register skew 87.0 ps at one register, and 17
   slew pins (`signoff_lane_rowcut_r3b`, `runs/lane_closure_probes.rst`).
   No whole run has judged it, and the top still carries the older lane.
-- The top's setup (-64.5 ps on the third pass), its slew pins, LVS shorts
-  and router violations. On the fourth pass the completion events'
-  column registers are held at their columns (the third pass's worst
-  path crossed 750 um in a cycle), the skew trim runs again after global
-  route with the lanes and ctrl_clk brought to the registers' mean, and
-  the strips drawn a track at a time cut M6 spacing at the router's first
-  iteration from 2,319 to 623; but 30% more cell area in the spine's east
-  end took M2 to M4 violations up four to six times, and the pass was
-  stopped. The spine is now held to 70% during global placement
-  (1a29b31): on a probe's global route without its repair the router's
-  first iteration left 57,543 violations (third pass 63,423). The trim
-  now shares its delay stages in the tree (3019b91: 253 and 356 delay
-  buffers against 1,135 and 1,488), and the repair after global route
-  works to slew and capacitance margins without the 120 um wire limit,
-  whose 1,614 buffers there had taken the router's first iteration to
-  123,037 violations (d8c8031: 465 buffers). On that sixth pass
-  (`route_top_sixth_b`) setup reads +10.4 ps after the global-route
-  stage but hold -45.9 ps at SS and -48.1 ps at FF (scan inputs of the
-  completion queue), and its router went from 71,157 violations after
-  the first iteration to 207 after the twelfth (3,691 on the third
-  pass). The flow's extraction of its final database reads setup -123.1
-  ps and hold -49.6 ps at FF; sign-off has not judged it and its ECO
-  has not run (`runs/route_top_fourth_pass.rst`).
-- The top's DRC has not run on a current layout, there is no whole
-  sign-off run of the top, and its ECO stage has not run since it was
-  gated on the router's violations.
+- The top. Its sixth pass (`route_top_sixth_b`, scripts of d8c8031) is
+  the first whose routing comes near closure: sign-off's parts on it
+  (`signoff_top_sixth`) count 205 checker violations and 58 shorts
+  (4,253 and 420 on the third pass) and 37 LVS shorts (143), nearly all
+  in one spot of the spine's east end where the completion queue's
+  record clock nets meet the third drain column; port register skew
+  passes for the first time (44.2 ps at SS against 47.2). Open there:
+  setup -123.1 ps at SS (68 endpoints in the completion queue) and
+  output setup -69.1 ps, hold -49.6 ps at FF at the record registers'
+  scan inputs (94 endpoints), clock slew 96.1 ps at 235 pins (the record
+  registers behind their gates), and 110 slew pins. Its DRC
+  (`signoff_top_sixth_drc`) has markers in 11 judged rules: the same
+  east-end spot, and the grid's M7 to M8 via arrays (V7 spacing 124,
+  V7 width 32), whose cut pitch is not yet widened. The way there is
+  in `runs/route_top_fourth_pass.rst`: event registers held at their
+  columns, the spine held to 70% in global placement, the skew trim's
+  shared delay stages (3019b91), and electrical repair after global
+  route to margins without the 120 um wire limit (d8c8031). The top's
+  ECO on this layout (scripts of 4c47af9) was running at this landing.
+- No whole sign-off run of the top.
+- The ECO stage's gate (flow/scripts/eco.tcl) takes a route that has
+  fewer router violations than its start, or as many or more when none
+  of them is of a kind (rule, nets, layer) that the start lacked. That is
+  looser than taking only fewer: it was widened because the lane's third
+  round ended with exactly its start's 15 M6 spacing violations of the
+  root clock nets' rule against obstructions, which sign-off's checker
+  does not count. It still refused the lane's fourth round with branch
+  moves, whose route added 10 of new kinds (`eco_lane_round4_lift`).
 - The project's clock skew check: the lanes' registers arrived 44 to 68
   ps after the top's mean on the third pass. The fourth pass's tree took
   the lanes' mean from the lane's views (303.2 ps) and balanced again
