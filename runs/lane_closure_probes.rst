@@ -439,3 +439,54 @@ arrives later; port register skew 87.0 ps at SS at ``g_bank[5]``'s
 worst ``u_table/_5102_/A`` at 0.953 ns on the same 64 fF net, which the
 electrical repair on the placement estimate does not see. No whole run
 and no views yet.
+
+Fourth round: slow nets on the extraction, and slow branches
+-------------------------------------------------------------
+
+The third round's misses come from the route, not from the placement:
+``net11021`` (a BUFx16f at (135, 26) um to loads at (103, 25) and (91, 77)
+um) runs from y = 0.3 to y = 132 um, 64 fF of wire, and the branch net
+above ``g_bank[5]``'s late port register, driven from (99, 89) um to a
+buffer at (117, 46) um, goes down to y = 14 um first (33 fF). Two steps
+went into the ECO (4c47af9): flow/scripts/slew_nets.tcl reads the slow
+pins on the routed extraction before any repair and puts a buffer beside
+a weak driver or at a net's far slow loads, and clock_leaves.tcl moves a
+tree buffer whose input slews over 120 ps one stage up when its registers
+arrive over 40 ps after the registers' mean.
+
+Three tries from the third round's database (``eco_lane_round3``):
+
+- Both steps (``eco_lane_round4_lift``): 111 slow pins at 305 ps on 39
+  nets, 27 buffers beside weak drivers and 15 at far loads; two branch
+  buffers moved (``g_bank[5]``'s ``clkbuf_4_12`` and one of ``u_buffer``'s
+  leaf buffers). The router ended at 25 violations, 10 of them M6 spacing
+  of the two moved nets' root clock rule against SRAM and lane
+  obstructions, kinds that the start did not have, and the gate refused
+  the round (FLW-0167). Resizing weak drivers with the timer's
+  ``replace_cell`` had been tried first and dropped: the repair after it
+  stopped on an inconsistent placement estimate (EST-0104), and with it
+  the incremental global route stopped on negative edge usage (GRT-0229).
+  A first version that moved branches by input slew alone moved ten,
+  among them main-tree leaves and the SRAM clock buffers, and hold repair
+  then wanted 516 buffers.
+- Slow nets only (``eco_lane_round4``, branch moves now behind
+  ECO_CLOCK_BRANCHES): router 15 -> 3,648 -> 385 -> ... -> 15, the start's
+  kinds, so the gate took it; hold repair's 12 buffers mended the FF hold
+  miss. But the flow's extraction reads setup -133.7 ps at SS (TNS
+  -15,408 ps), and sign-off's parts (``signoff_lane_r4``, ``--only
+  electrical,slack``) agree: setup -133.7 ps at 298 endpoints, hold +5.9
+  ps at FF, and 53 slow pins at SS (17 before), worst at the new buffers'
+  own inputs (``u_table/slew_eco_1``, 0.922 ns). The buffered trunks were
+  routed round again: ``aes_req_tag[11]``'s trunk from its INVx8 to the
+  far buffer now takes 323 ps, on a path that the repair had timed on the
+  placement estimate at +10.6 ps.
+
+So a buffer does not mend a detour: the slow slew moves to the buffer's
+input. The step stays in flow/scripts/slew_nets.tcl behind ECO_SLEW_NETS
+and is off in the make rules; the third round stays the lane's best
+layout. The cause, the router's detours in the crowded band below the
+middle pairs, is still open: the next attempt is to read the congestion
+along those detours and give the trunks a way (a layer range for the
+net, or a reroute with the band's demand lowered), not more buffers.
+The reader of the timer's slew report is tested on a bad report
+(``tclsh tests/flow/slow_pins_test.tcl``: it stops with FLW-0172).

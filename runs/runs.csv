@@ -136,3 +136,5 @@ signoff_lane_rowcut_r3b,tlsrx_lane,sign-off parts,1.2,0,-13.7,,0,,signoff run --
 signoff_top_sixth,tlsrx_top,sign-off parts,-123.1,,-49.6,,205,,signoff run --only routing,lvs,slack,clocks,electrical -j 5 on route_top_sixth_b with the lane views it was built on: checker 205 violations in 18 rules and 58 shorts (4253 and 420 on the third pass) nearly all at x 750-770 um y 157-165 um; LVS 37 shorts (143); port register skew passes (44.2 ps SS); clock slew 96.1 ps TT at 235 pins (record registers); setup -123.1 ps SS (68 endpoints) output setup -69.1 ps; hold -47.4 SS -49.6 FF (94 endpoints at record scan inputs); 110 slew pins at SS
 signoff_top_sixth_drc,tlsrx_top,sign-off DRC,,,,,,,signoff run --only drc -j 6 on route_top_sixth_b (713 windows 8547 s): 11 judged rules with markers; east-end spot M4.AUX.3 20 M4.S.1 20 M4.S.2 24 and a few on M5 M6 V4; grid M7-M8 via arrays V7.S.1-2-3 124 V7.W.1 32 M7.AUX.3 6 at y 138 um; 553074 markers in 17 rules that stock blocks break too not judged
 eco_lane_round4_lift,tlsrx_lane,ECO round 4,,,,,25,,fourth ECO round from eco_lane_round3 with the scripts of 4c47af9 before the branch move went behind ECO_CLOCK_BRANCHES: 111 slow pins on 39 nets (27 buffers beside weak drivers 15 at far loads); two slow branch buffers moved one stage up (u_buffer's clock_leaf_eco and g_bank[5]'s clkbuf_4_12); router 15 -> 3520 -> 49 ... -> 25 violations with 10 of new kinds (M6 spacing of the two moved nets' root rule against SRAM and lane obstructions); refused by the gate (FLW-0167)
+eco_lane_round4,tlsrx_lane,ECO round 4,-133.7,-15408.2,18.6,,15,,fourth ECO round from eco_lane_round3 with slow-net buffers only (27 beside weak drivers 15 at far loads; scripts of 4c47af9 with branch moves off): router 15 -> 3648 -> 385 -> 15 (the start's kinds); 12 hold buffers; flow extraction setup -133.7 ps SS (the buffered trunks routed round again; aes_req_tag[11] 323 ps to its new buffer) hold +18.6 SS +5.9 FF
+signoff_lane_r4,tlsrx_lane,sign-off parts,-133.7,,5.9,,,,signoff run --only electrical,slack -D layout=eco_round4 on eco_lane_round4: setup -133.7 ps SS (298 endpoints); hold +5.9 ps FF; 53 slow pins at SS (17 on round 3) worst u_table/slew_eco_1/A 0.922 ns; the step is now off (ECO_SLEW_NETS)

@@ -85,13 +85,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Slow signal nets on the extraction: flow/scripts/slew_nets.tcl. Nets that
-# it and the clock steps change without changing a cell on them are listed
-# in eco_reroute_nets, so that they lose their wires too.
+# Slow signal nets on the extraction: flow/scripts/slew_nets.tcl, when
+# ECO_SLEW_NETS is 1. Nets that it and the clock steps change without
+# changing a cell on them are listed in eco_reroute_nets, so that they lose
+# their wires too. It is off in the make rules: on the lane's fourth round
+# (eco_lane_round4) the router took the buffered nets' trunks round again,
+# so sign-off found 53 slow pins where it had found 17, the worst now at
+# the new buffers' inputs, and setup fell from +1.2 to -133.7 ps through a
+# trunk that the repair had timed on the placement estimate.
 set dbu [$block getDbUnitsPerMicron]
 set eco_reroute_nets {}
 source flow/scripts/slew_nets.tcl
-if {![info exists ::env(ECO_SLEW_NETS)] || $::env(ECO_SLEW_NETS)} {
+if {[info exists ::env(ECO_SLEW_NETS)] && $::env(ECO_SLEW_NETS)} {
   mend_slow_nets
 }
 

@@ -23,6 +23,14 @@
 # buffers beside it, the incremental global route with negative edge
 # usage (GRT-0229). Clock nets are left to flow/scripts/clock_leaves.tcl.
 # Every changed net loses its wires and is routed again by the ECO.
+#
+# It does not mend a net that the router takes round: the buffer at the
+# far loads moves the slow slew to its own input, since the trunk to it is
+# routed round again. On the lane's fourth round net11021's far buffer
+# slewed 0.922 ns, sign-off found 53 slow pins against 17, and aes_req_tag
+# [11]'s trunk took 323 ps to its new buffer, setup -133.7 ps. So the ECO
+# runs it only with ECO_SLEW_NETS at 1; the cause, the router's detours in
+# the lane's crowded band, is still open.
 
 set slew_net_limit 305.0
 set slew_net_reach 15.0
