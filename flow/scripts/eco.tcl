@@ -181,13 +181,27 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# A change of threshold voltage only: the same cell in another Vt, whose
+# outline and pins are the same, so it keeps its place and its wires. On
+# the top's first ECO on the sixth pass, 149 of setup repair's 183 resized
+# cells were such swaps, and taking their nets' wires with the rest (1,295
+# nets) took the router from 207 violations to 31,409 after its first
+# iteration and 18,330 after its fourth, nearly all in the spine's east
+# end (eco_top_sixth).
+proc vt_swap_only {before after} {
+  set pattern {_ASAP7_75t_(L|R|SL)$}
+  expr {[regexp $pattern $before] && [regsub $pattern $before {}] eq [regsub $pattern $after {}]}
+}
+
 # Legalize new and resized cells only
-# Every other cell is locked around detailed placement, so that nothing
+# Every other cell, a Vt swap included, is locked around detailed placement, so that nothing
 # else moves, and set back afterwards.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [vt_swap_only [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]
+      || [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -225,7 +239,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+    if {($master eq [[$inst getMaster] getName] || [vt_swap_only $master [[$inst getMaster] getName]])
+        && $location eq [$inst getLocation]} {
       continue
     }
   }
