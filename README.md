@@ -138,19 +138,23 @@ Open (each with its figure in `signoff/pending`):
 - The lane's routing and LVS at pair 1's mouth, its clock slew and port
   register skew, and 26 slew pins (whole run `signoff_lane_estimate`).
   On the row-cut flow (f5971b1) sign-off's parts pass routing and LVS
-  after two ECO rounds (`signoff_lane_rowcut_r2`), but setup read -94.3
-  ps, clock slew 192.1 ps on four leaf nets routed on M2 and M3 (the
-  global router holds only the tree's inner nets to the clock layers),
-  port register skew 86.7 ps and 32 slew pins. The ECO's setup repair
-  had been trusting the placement estimate on nets that its pin swaps
-  reconnected; it now only sizes (7e4b12b), and a third round splits the
-  slow clock leaves. That round ended with the router's 15 violations of
-  its start and setup +1.2 ps on the flow's extraction
-  (`eco_lane_round3`). Sign-off's parts on it pass routing, LVS, setup
-  and clock slew; open are hold -13.7 ps at FF at one register behind
-  the split leaves, port register skew 87.0 ps at one register, and 17
-  slew pins (`signoff_lane_rowcut_r3b`, `runs/lane_closure_probes.rst`).
-  No whole run has judged it, and the top still carries the older lane.
+  after the ECO's rounds. The ECO's setup repair now only sizes (7e4b12b;
+  with pin swaps it had trusted the placement estimate on reconnected
+  nets), and its third round splits slow clock leaves. On that round
+  (`eco_lane_round3`, `signoff_lane_rowcut_r3b`) sign-off's parts pass
+  routing, LVS, setup (+1.2 ps) and clock slew; open are hold -13.7 ps at
+  FF at one register, port register skew 87.0 ps at one register, and 17
+  slew pins, worst 0.953 ns on a net that the router took from y = 0.3 to
+  132 um. A fourth round that buffered such nets at their far loads
+  (`eco_lane_round4`) mended the hold miss but moved the slow slew to the
+  buffers' inputs, since their trunks were routed round again: 53 slow
+  pins and setup -133.7 ps (`signoff_lane_r4`); the step is off in the
+  make rules (ECO_SLEW_NETS). Moving the late port register's branch
+  buffer one stage up broke the ECO's gate (`eco_lane_round4_lift`). The
+  router's detours in the crowded band are the open cause
+  (`runs/lane_closure_probes.rst`). The third round stays the lane's
+  best layout; no whole run has judged it, and the top still carries the
+  older lane.
 - The top. Its sixth pass (`route_top_sixth_b`, scripts of d8c8031) is
   the first whose routing comes near closure: sign-off's parts on it
   (`signoff_top_sixth`) count 205 checker violations and 58 shorts
