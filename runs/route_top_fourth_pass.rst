@@ -306,3 +306,27 @@ pass (``signoff_top_third``):
 
 The top's ECO (flow/scripts/eco.tcl with the scripts of 4c47af9) started
 from this database.
+
+The top's ECO on the sixth pass
+-------------------------------
+
+flow/scripts/eco.tcl with the scripts of 4c47af9 (slow-net buffers then
+still on) from the sixth pass's final database and the flow's
+extraction of it (``eco_top_sixth``): at its start setup -123.1 ps at SS
+(TNS -3,048.5 ps) and hold -47.4 ps at SS and -49.6 ps at FF. The
+slow-net step put 16 buffers beside weak drivers and 23 at far loads
+(152 slow pins at 305 ps on 29 nets; ``scan_in[0]`` and ``scan_in[9]``,
+driven from ports, left). Setup repair resized 183 cells, 149 of them Vt
+swaps, and read +10.2 ps on its estimate; hold repair found 559
+endpoints and inserted 42 buffers, leaving none. 642 cells were new,
+resized or moved and their 1,295 nets lost their wires. The router
+stopped twice on pins without access (DRT-1231, a completion queue
+result register's D and a write manager flop's SE), freed those nets
+and went on; from the start's 207 violations its first iteration left
+31,409, then 20,000, 19,523, 18,540 and 18,330 after the fourth, nearly
+all in the spine's east end (x 700 to 900 um, y 100 to 200 um: shorts
+8,222, end-of-line keep-outs 5,957, on M2 to M4). It was stopped there,
+since the gate could not take it within its eight iterations.
+
+The Vt swaps keep their outline and pins, so the ECO now keeps their
+place and wires (aa60905), and the slow-net step is off. A second try with both started at this landing.

@@ -138,3 +138,4 @@ signoff_top_sixth_drc,tlsrx_top,sign-off DRC,,,,,,,signoff run --only drc -j 6 o
 eco_lane_round4_lift,tlsrx_lane,ECO round 4,,,,,25,,fourth ECO round from eco_lane_round3 with the scripts of 4c47af9 before the branch move went behind ECO_CLOCK_BRANCHES: 111 slow pins on 39 nets (27 buffers beside weak drivers 15 at far loads); two slow branch buffers moved one stage up (u_buffer's clock_leaf_eco and g_bank[5]'s clkbuf_4_12); router 15 -> 3520 -> 49 ... -> 25 violations with 10 of new kinds (M6 spacing of the two moved nets' root rule against SRAM and lane obstructions); refused by the gate (FLW-0167)
 eco_lane_round4,tlsrx_lane,ECO round 4,-133.7,-15408.2,18.6,,15,,fourth ECO round from eco_lane_round3 with slow-net buffers only (27 beside weak drivers 15 at far loads; scripts of 4c47af9 with branch moves off): router 15 -> 3648 -> 385 -> 15 (the start's kinds); 12 hold buffers; flow extraction setup -133.7 ps SS (the buffered trunks routed round again; aes_req_tag[11] 323 ps to its new buffer) hold +18.6 SS +5.9 FF
 signoff_lane_r4,tlsrx_lane,sign-off parts,-133.7,,5.9,,,,signoff run --only electrical,slack -D layout=eco_round4 on eco_lane_round4: setup -133.7 ps SS (298 endpoints); hold +5.9 ps FF; 53 slow pins at SS (17 on round 3) worst u_table/slew_eco_1/A 0.922 ns; the step is now off (ECO_SLEW_NETS)
+eco_top_sixth,tlsrx_top,ECO,10.2,,8.0,,18330,,flow/scripts/eco.tcl with the scripts of 4c47af9 on route_top_sixth_b: 39 slow-net buffers; setup repair 183 resized (149 Vt swaps) to +10.2 ps on its estimate; 42 hold buffers for 559 endpoints; 642 cells changed and 1295 nets rerouted; router 207 -> 31409 -> 20000 -> 19523 -> 18540 -> 18330 (spine east end); two DRT-1231 retries; stopped by hand as not converging
