@@ -32,25 +32,22 @@ Each row names its run in `runs/runs.csv`, where the commit of each run's
 scripts is given. The lane's layout figures come from its whole sign-off
 run `signoff_lane_estimate` (`signoff run signoff/tlsrx_lane.toml --record`
 on the first ECO round of `make views-lane` with the scripts of 4832b34).
-The top's come from `make route-top` with the scripts of e93b477
-(`route_top_grid`) and sign-off's checks run in parts on that layout with
-the lane views it was built on (`signoff_top_third`). A fourth pass of the
-top with the scripts of 957c18a (`route_top_fourth`) met setup and hold
-after global route but was stopped in detailed route, whose first
-iteration left 2.7 times the third pass's violations
-(`runs/route_top_fourth_pass.rst`); it gave no routed layout, so the third
-pass's figures stand.
+The top's come from `make route-top` with the scripts of d8c8031
+(`route_top_sixth_b`, the sixth pass) and sign-off's checks run in parts
+on that layout with the lane views it was built on (`signoff_top_sixth`,
+`signoff_top_sixth_drc`); where the third pass (`route_top_grid`,
+`signoff_top_third`) is still the only figure, the row says so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, `signoff_lane_estimate` |
 | Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; lane 99.3% lines and 98.3% branches, 30 of 30 and 19 of 20 mutants; top 99.7% lines and 98.9% branches, 29 of 30 and 19 of 20 mutants | `mutants_aad_fill` |
 | Gate-level runs | pass from every starting state | lane 24 of 24 | `signoff_lane_estimate` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack | lane +0.7 ps; top -64.5 ps (55 endpoints in the completion queue), output setup -34.5 ps | `signoff_lane_estimate`, `signoff_top_third` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +4.8 ps at FF; top -6.2 ps at SS (the reset port's first flop) and -19.4 ps at FF (35 endpoints), the same in shift mode | `signoff_lane_estimate`, `signoff_top_third` |
-| Routing, DRC, LVS | no overflow, no DRC, no short | lane: 134 checker violations and 19 LVS shorts at pair 1's mouth, DRC passes; top: no overflow, 3,691 router violations (2,156 of them M6 spacing to the lanes' strips), sign-off's checker 4,253 and 420 shorts, 143 LVS shorts, DRC not run | `signoff_lane_estimate`, `route_top_grid`, `signoff_top_third` |
-| Clock slew and port register skew | 60 ps; 47.2 ps | lane 74.6 ps at 14 pins and 54.4 ps; top 88.8 ps at 45 pins (the completion queue's result registers) and 67.2 ps at SS (82.3 ps and 75.5 ps on the second GDS) | `signoff_lane_estimate`, `signoff_top_third` |
-| Slew at every pin | 320 ps | lane 26 pins over at SS (worst 359 ps); top 303 pins over at SS (worst 552 ps) | `signoff_lane_estimate`, `signoff_top_third` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack | lane +0.7 ps; top -123.1 ps (68 endpoints in the completion queue), output setup -69.1 ps (third pass -64.5 and -34.5 ps) | `signoff_lane_estimate`, `signoff_top_sixth` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +4.8 ps at FF; top -47.4 ps at SS and -49.6 ps at FF (94 endpoints, the completion queue's record scan inputs), the same in shift mode (third pass -6.2 and -19.4 ps) | `signoff_lane_estimate`, `signoff_top_sixth` |
+| Routing, DRC, LVS | no overflow, no DRC, no short | lane: 134 checker violations and 19 LVS shorts at pair 1's mouth, DRC passes; top: no overflow, 207 router violations, sign-off's checker 205 and 58 shorts, 37 LVS shorts (third pass 4,253, 420 and 143), DRC markers in 11 rules (the spine's east end and the grid's M7 to M8 vias) | `signoff_lane_estimate`, `route_top_sixth_b`, `signoff_top_sixth`, `signoff_top_sixth_drc` |
+| Clock slew and port register skew | 60 ps; 47.2 ps | lane 74.6 ps at 14 pins and 54.4 ps; top 96.1 ps at 235 pins (the completion queue's record registers) and 44.2 ps at SS, which passes (third pass 88.8 ps and 67.2 ps) | `signoff_lane_estimate`, `signoff_top_sixth` |
+| Slew at every pin | 320 ps | lane 26 pins over at SS (worst 359 ps); top 110 pins over at SS (worst 443 ps; third pass 303) | `signoff_lane_estimate`, `signoff_top_sixth` |
 | Static IR drop | lane 0.6%, top 1.4%, 2% together | lane 0.38% (sign-off); top 1.23% on VDD and 1.37% on VSS with each lane's current along its straps (own check, 1.74% together); sign-off's own item passes at 0.47% and 0.97% | `signoff_lane_estimate`, `check_ir_top_third`, `signoff_top_third` |
 | Equivalence, structure, crossings, grid, macros | pass | lane passes; top: equivalence to the synthesized netlist, structure, crossings, placement and grid pass; the RTL comparison fails with registers it could not pair (listed as a fault of the command) | `signoff_lane_estimate`, `signoff_top_third` |
 | Power in the workload run | estimate | lane 62.04 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate); the whole top 521.89 mW at TT on its second GDS | `signoff_lane_estimate`, `signoff_top_second` |
@@ -96,7 +93,8 @@ levels. The two levels' bench, coverage and mutant runs go side by side
 from the start, beside the other checks. At aa934e6, `.ci/run` in a clean
 worktree passed in 28 min 17 s beside a lane ECO route and a top route
 probe on eight threads each (the top's mutants alone took 12 min 51 s);
-run one step after another it had taken 34 minutes. No run on an idle
+run one step after another it had taken 34 minutes. The CI run on 350e9bb
+took 30 min 19 s. No run on an idle
 machine has been timed, so the 20 minutes that it aims at are not shown
 to be met.
 
@@ -192,7 +190,7 @@ Open (each with its figure in `signoff/pending`):
   registers different; those left without a partner are the ones that
   synthesis named from a memory, and synthesis does not yet keep register
   names as the command's help advises.
-- CI time: 28 min 17 s on a busy machine against the 20-minute aim
-  (Testing).
+- CI time: the CI run on 350e9bb passed in 30 min 19 s, on a machine busy
+  with routing runs, against the 20-minute aim (Testing).
 - The per-lane B-response counting of the completion queue is checked by the
   testbench only, not by the Murphi models.
