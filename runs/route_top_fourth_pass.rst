@@ -330,3 +330,17 @@ since the gate could not take it within its eight iterations.
 
 The Vt swaps keep their outline and pins, so the ECO now keeps their
 place and wires (aa60905), and the slow-net step is off. A second try with both started at this landing.
+
+The second try (``eco_top_sixth_b``, scripts of aa60905: Vt swaps keep
+their place and wires, slow-net buffers off): repair_design 9 buffers,
+setup repair 178 resized (145 Vt swaps, 33 up) to +10.2 ps on its
+estimate, 43 hold buffers with no endpoint left; but 465 cells still
+changed master or place (85 new or resized, the rest moved by the
+legalizer, not yet traced) and 928 nets lost their wires. After two
+restarts on pins without access (DRT-1231) the router left 27,585
+violations after its first iteration, 18,555 and 18,140 after the next
+two, again in the spine's east end (M2 to M4 shorts and end-of-line
+keep-outs), and was stopped. The ECO's router gets eight iterations,
+where the pass's own detailed route needed twelve and 3.7 hours to come
+down from 71,157 in that area; the next attempt is to change fewer nets
+there (trace the 380 moved cells first) rather than to route longer.

@@ -139,3 +139,4 @@ eco_lane_round4_lift,tlsrx_lane,ECO round 4,,,,,25,,fourth ECO round from eco_la
 eco_lane_round4,tlsrx_lane,ECO round 4,-133.7,-15408.2,18.6,,15,,fourth ECO round from eco_lane_round3 with slow-net buffers only (27 beside weak drivers 15 at far loads; scripts of 4c47af9 with branch moves off): router 15 -> 3648 -> 385 -> 15 (the start's kinds); 12 hold buffers; flow extraction setup -133.7 ps SS (the buffered trunks routed round again; aes_req_tag[11] 323 ps to its new buffer) hold +18.6 SS +5.9 FF
 signoff_lane_r4,tlsrx_lane,sign-off parts,-133.7,,5.9,,,,signoff run --only electrical,slack -D layout=eco_round4 on eco_lane_round4: setup -133.7 ps SS (298 endpoints); hold +5.9 ps FF; 53 slow pins at SS (17 on round 3) worst u_table/slew_eco_1/A 0.922 ns; the step is now off (ECO_SLEW_NETS)
 eco_top_sixth,tlsrx_top,ECO,10.2,,8.0,,18330,,flow/scripts/eco.tcl with the scripts of 4c47af9 on route_top_sixth_b: 39 slow-net buffers; setup repair 183 resized (149 Vt swaps) to +10.2 ps on its estimate; 42 hold buffers for 559 endpoints; 642 cells changed and 1295 nets rerouted; router 207 -> 31409 -> 20000 -> 19523 -> 18540 -> 18330 (spine east end); two DRT-1231 retries; stopped by hand as not converging
+eco_top_sixth_b,tlsrx_top,ECO,10.2,,8.0,,18140,,flow/scripts/eco.tcl with the scripts of aa60905 (Vt swaps keep place and wires; slow-net buffers off) on route_top_sixth_b: 9 repair buffers; 178 resized (145 Vt swaps) to +10.2 ps on its estimate; 43 hold buffers; 465 cells changed or moved and 928 nets rerouted; two DRT-1231 retries; router 207 -> 27585 -> 18555 -> 18140 in the spine's east end; stopped by hand as not converging
