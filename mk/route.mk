@@ -20,11 +20,13 @@ route-lane: build/tlsrx_lane/pnr/final.odb
 # ECO
 # The ECO starts from the routed lane, which make still builds from the
 # frozen scripts, and writes its own final database, netlist and GDS. It
-# runs in three rounds, each from the last one's final database and its
+# runs in four rounds, each from the last one's final database and its
 # extraction: the first round's reroute took setup from +10.3 ps on its
 # estimate to -22.1 ps, and its router stopped with 72 violations. The
 # third also splits the clock leaves that slew too much (ECO_CLOCK_LEAVES,
-# flow/scripts/clock_leaves.tcl).
+# flow/scripts/clock_leaves.tcl), and the fourth mends the hold that the
+# split leaves' new arrivals left (on the row-cut lane -13.7 ps at FF at
+# one register, which sizing and 12 hold buffers took to +8.3 ps).
 LANE_ECO = build/tlsrx_lane/eco
 LANE_ECO_ENV = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(LANE_ECO)
 
@@ -46,7 +48,10 @@ $(LANE_ECO)/eco.odb: $(LANE_ECO)/eco.key | build/tlsrx_lane/pnr/final.odb
 	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt,_2)
 	@$(call lane_eco_final,_2)
 	@echo "tlsrx_lane: eco, third round"
-	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt ECO_CLOCK_LEAVES=1,)
+	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt ECO_CLOCK_LEAVES=1,_3)
+	@$(call lane_eco_final,_3)
+	@echo "tlsrx_lane: eco, fourth round"
+	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt,)
 
 $(LANE_ECO)/final.odb: $(LANE_ECO)/eco.odb
 	@rm -f $@

@@ -490,3 +490,24 @@ along those detours and give the trunks a way (a layer range for the
 net, or a reroute with the band's demand lowered), not more buffers.
 The reader of the timer's slew report is tested on a bad report
 (``tclsh tests/flow/slow_pins_test.tcl``: it stops with FLW-0172).
+
+Fifth round: sizing and hold only
+---------------------------------
+
+From the third round's database again, with the scripts of aa60905 and
+neither slow-net buffers nor branch moves (``eco_lane_round5``): setup
+repair resized one cell, hold repair inserted 12 buffers, 13 cells
+changed and 28 nets were rerouted; the router went 15 -> 289 -> 145 ->
+112 -> ... -> 15, the start's kinds. The flow's extraction reads setup
++9.8 ps and hold +19.2 ps at SS and +8.0 ps at FF.
+
+Sign-off's parts on it (``signoff_lane_r5``, ``signoff run --only
+routing,lvs,slack,clocks,electrical -D layout=eco_round5 -j 6``): slack
+passes at every corner and mode (setup +9.8 ps, hold +8.3 ps); routing
+and LVS pass (the two pending rows now fail as empty and go with the
+row-cut lane's whole run); clock slew passes. Open: port register skew
+86.4 ps at SS at one of 1,197 port registers (``g_bank[5]``'s ``q[53]``)
+and 17 slew pins at SS (worst ``u_table/_5102_/A`` 0.953 ns), both at
+nets that the router took round. This is the lane's best layout; its
+views were written one corner a session (``views_round5``). The make
+rule now runs this fourth round after the third.

@@ -140,3 +140,5 @@ eco_lane_round4,tlsrx_lane,ECO round 4,-133.7,-15408.2,18.6,,15,,fourth ECO roun
 signoff_lane_r4,tlsrx_lane,sign-off parts,-133.7,,5.9,,,,signoff run --only electrical,slack -D layout=eco_round4 on eco_lane_round4: setup -133.7 ps SS (298 endpoints); hold +5.9 ps FF; 53 slow pins at SS (17 on round 3) worst u_table/slew_eco_1/A 0.922 ns; the step is now off (ECO_SLEW_NETS)
 eco_top_sixth,tlsrx_top,ECO,10.2,,8.0,,18330,,flow/scripts/eco.tcl with the scripts of 4c47af9 on route_top_sixth_b: 39 slow-net buffers; setup repair 183 resized (149 Vt swaps) to +10.2 ps on its estimate; 42 hold buffers for 559 endpoints; 642 cells changed and 1295 nets rerouted; router 207 -> 31409 -> 20000 -> 19523 -> 18540 -> 18330 (spine east end); two DRT-1231 retries; stopped by hand as not converging
 eco_top_sixth_b,tlsrx_top,ECO,10.2,,8.0,,18140,,flow/scripts/eco.tcl with the scripts of aa60905 (Vt swaps keep place and wires; slow-net buffers off) on route_top_sixth_b: 9 repair buffers; 178 resized (145 Vt swaps) to +10.2 ps on its estimate; 43 hold buffers; 465 cells changed or moved and 928 nets rerouted; two DRT-1231 retries; router 207 -> 27585 -> 18555 -> 18140 in the spine's east end; stopped by hand as not converging
+eco_lane_round5,tlsrx_lane,ECO round 5,9.8,0,8.0,,15,,ECO round from eco_lane_round3 with the scripts of aa60905 (sizing and hold repair only; slow-net buffers and branch moves off): 1 resized 12 hold buffers 13 cells changed 28 nets rerouted; router 15 -> 289 -> 145 -> 112 -> 15 (the start's kinds); flow extraction setup +9.8 hold +19.2 SS +8.0 FF
+signoff_lane_r5,tlsrx_lane,sign-off parts,9.8,0,8.3,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round5 -j 6 on eco_lane_round5: slack passes at every corner and mode; routing LVS and clock slew pass (the routing and LVS pending rows fail as empty); port register skew 86.4 ps SS at g_bank[5] q[53] (1 of 1197); 17 slew pins at SS (worst u_table/_5102_/A 0.953 ns)
