@@ -74,7 +74,7 @@ packages that the checks use.
 | `make cells` | Approved cell views from the installed kit, under `build/cells` |
 | `make synth-lane`, `make synth-top` | ORFS synthesis of each level |
 | `make place-lane`, `make place-top` | The project's own stages from floorplan to detailed placement |
-| `make route-lane`, `make eco-lane`, `make views-lane` | The lane's tree, routing, GDS, its timing ECO in rounds (three in the make rule) and its views for the top |
+| `make route-lane`, `make eco-lane`, `make views-lane` | The lane's tree, routing, GDS, its timing ECO in rounds (four in the make rule) and its views for the top |
 | `make route-top`, `make eco-top` | The top's trees, scan chains, routing and GDS, and its timing ECO in a folder of its own |
 | `make views` | Hand-off of both levels under `build/<level>/handoff`: GDS, LEF, Liberty (lane), netlist, SPEF and SDC, with pin, clock and cell reports |
 | `make checks` | The project's own checks on final layouts: cells by Vt, reset, scan shift, scan isolation, IR (`make check-ir`), clock slew, flat timing, clock skew |
@@ -150,9 +150,12 @@ Open (each with its figure in `signoff/pending`):
   make rules (ECO_SLEW_NETS). Moving the late port register's branch
   buffer one stage up broke the ECO's gate (`eco_lane_round4_lift`). The
   router's detours in the crowded band are the open cause
-  (`runs/lane_closure_probes.rst`). The third round stays the lane's
-  best layout; no whole run has judged it, and the top still carries the
-  older lane.
+  (`runs/lane_closure_probes.rst`). A round with sizing and hold repair
+  only from the third (`eco_lane_round5`) is the lane's best layout:
+  sign-off's parts (`signoff_lane_r5`) pass slack at every corner and
+  mode (setup +9.8 ps, hold +8.3 ps), routing, LVS and clock slew; open
+  are port register skew 86.4 ps at one register and the 17 slew pins.
+  No whole run has judged it, and the top still carries the older lane.
 - The top. Its sixth pass (`route_top_sixth_b`, scripts of d8c8031) is
   the first whose routing comes near closure: sign-off's parts on it
   (`signoff_top_sixth`) count 205 checker violations and 58 shorts
