@@ -174,7 +174,11 @@ Open (each with its figure in `signoff/pending`):
   columns, the spine held to 70% in global placement, the skew trim's
   shared delay stages (3019b91), and electrical repair after global
   route to margins without the 120 um wire limit (d8c8031). The top's
-  ECO on this layout (scripts of 4c47af9) was running at this landing.
+  ECO on this layout met setup (+10.2 ps) and hold on its estimate, but
+  its router, from the layout's 207 violations, left 18,330 and, with
+  Vt swaps keeping their wires (aa60905), 18,140 after a few iterations
+  in the spine's east end, where it reroutes about 900 nets; both tries
+  were stopped (`eco_top_sixth`, `eco_top_sixth_b`).
 - No whole sign-off run of the top.
 - The ECO stage's gate (flow/scripts/eco.tcl) takes a route that has
   fewer router violations than its start, or as many or more when none
