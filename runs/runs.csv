@@ -142,3 +142,4 @@ eco_top_sixth,tlsrx_top,ECO,10.2,,8.0,,18330,,flow/scripts/eco.tcl with the scri
 eco_top_sixth_b,tlsrx_top,ECO,10.2,,8.0,,18140,,flow/scripts/eco.tcl with the scripts of aa60905 (Vt swaps keep place and wires; slow-net buffers off) on route_top_sixth_b: 9 repair buffers; 178 resized (145 Vt swaps) to +10.2 ps on its estimate; 43 hold buffers; 465 cells changed or moved and 928 nets rerouted; two DRT-1231 retries; router 207 -> 27585 -> 18555 -> 18140 in the spine's east end; stopped by hand as not converging
 eco_lane_round5,tlsrx_lane,ECO round 5,9.8,0,8.0,,15,,ECO round from eco_lane_round3 with the scripts of aa60905 (sizing and hold repair only; slow-net buffers and branch moves off): 1 resized 12 hold buffers 13 cells changed 28 nets rerouted; router 15 -> 289 -> 145 -> 112 -> 15 (the start's kinds); flow extraction setup +9.8 hold +19.2 SS +8.0 FF
 signoff_lane_r5,tlsrx_lane,sign-off parts,9.8,0,8.3,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round5 -j 6 on eco_lane_round5: slack passes at every corner and mode; routing LVS and clock slew pass (the routing and LVS pending rows fail as empty); port register skew 86.4 ps SS at g_bank[5] q[53] (1 of 1197); 17 slew pins at SS (worst u_table/_5102_/A 0.953 ns)
+signoff_lane_round5,tlsrx_lane,whole sign-off,9.8,0,8.3,,0,34438,signoff run signoff/tlsrx_lane.toml -D layout=eco_round5 -j 8 --record on eco_lane_round5 (scripts of aa60905; the round run by hand): SIGNOFF OPEN with 26 checks passed; open clocks (port register skew 86.4 ps SS at g_bank[5] q[53]) and electrical (17 slew pins at SS worst 0.953 ns); routing LVS DRC IR (0.32%) power (62.64 mW) gatesim 24/24 equiv rtl mutants pass; the routing and LVS pending rows removed before it (a run before their removal failed on them as empty)

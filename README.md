@@ -19,19 +19,22 @@ them.
 
 **The design is not signed off.** Both levels reach GDS, and every miss is
 listed in `signoff/pending`. The lane's last whole sign-off run
-(`signoff_lane_estimate`, SIGNOFF FAIL) meets setup and hold and passes DRC;
-its routing, LVS, clocks and electrical items are open at one spot, the
-mouth of SRAM pair 1's channel, and its slack item fails only because the
-pending row that it replaced was still listed. The top's third GDS
-(`route_top_grid`) has been judged by sign-off in parts; a whole run of the
-top has not been made.
+(`signoff_lane_round5`, SIGNOFF OPEN: 26 checks pass) meets setup and
+hold at every corner and mode and passes routing, LVS, DRC, IR, power,
+gate-level runs, equivalence and the RTL comparison; open are port
+register skew at one of its 1,197 port registers and 17 pins over the
+slew limit, both on nets that the router took far round. The top's sixth
+GDS (`route_top_sixth_b`) has been judged by sign-off in parts, with an
+older lane; a whole run of the top has not been made.
 
 ## Targets and results
 
 Each row names its run in `runs/runs.csv`, where the commit of each run's
 scripts is given. The lane's layout figures come from its whole sign-off
-run `signoff_lane_estimate` (`signoff run signoff/tlsrx_lane.toml --record`
-on the first ECO round of `make views-lane` with the scripts of 4832b34).
+run `signoff_lane_round5` (`signoff run signoff/tlsrx_lane.toml -D
+layout=eco_round5 --record`, SIGNOFF OPEN, on the fifth ECO round of the
+row-cut flow, run by hand with the scripts of aa60905; a clean `make`
+has not yet rebuilt it).
 The top's come from `make route-top` with the scripts of d8c8031
 (`route_top_sixth_b`, the sixth pass) and sign-off's checks run in parts
 on that layout with the lane views it was built on (`signoff_top_sixth`,
@@ -40,17 +43,17 @@ on that layout with the lane views it was built on (`signoff_top_sixth`,
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, `signoff_lane_estimate` |
+| AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, `signoff_lane_round5` |
 | Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; lane 99.3% lines and 98.3% branches, 30 of 30 and 19 of 20 mutants; top 99.7% lines and 98.9% branches, 29 of 30 and 19 of 20 mutants | `mutants_aad_fill` |
-| Gate-level runs | pass from every starting state | lane 24 of 24 | `signoff_lane_estimate` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack | lane +0.7 ps; top -123.1 ps (68 endpoints in the completion queue), output setup -69.1 ps (third pass -64.5 and -34.5 ps) | `signoff_lane_estimate`, `signoff_top_sixth` |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +4.8 ps at FF; top -47.4 ps at SS and -49.6 ps at FF (94 endpoints, the completion queue's record scan inputs), the same in shift mode (third pass -6.2 and -19.4 ps) | `signoff_lane_estimate`, `signoff_top_sixth` |
-| Routing, DRC, LVS | no overflow, no DRC, no short | lane: 134 checker violations and 19 LVS shorts at pair 1's mouth, DRC passes; top: no overflow, 207 router violations, sign-off's checker 205 and 58 shorts, 37 LVS shorts (third pass 4,253, 420 and 143), DRC markers in 11 rules (the spine's east end and the grid's M7 to M8 vias) | `signoff_lane_estimate`, `route_top_sixth_b`, `signoff_top_sixth`, `signoff_top_sixth_drc` |
-| Clock slew and port register skew | 60 ps; 47.2 ps | lane 74.6 ps at 14 pins and 54.4 ps; top 96.1 ps at 235 pins (the completion queue's record registers) and 44.2 ps at SS, which passes (third pass 88.8 ps and 67.2 ps) | `signoff_lane_estimate`, `signoff_top_sixth` |
-| Slew at every pin | 320 ps | lane 26 pins over at SS (worst 359 ps); top 110 pins over at SS (worst 443 ps; third pass 303) | `signoff_lane_estimate`, `signoff_top_sixth` |
-| Static IR drop | lane 0.6%, top 1.4%, 2% together | lane 0.38% (sign-off); top 1.23% on VDD and 1.37% on VSS with each lane's current along its straps (own check, 1.74% together); sign-off's own item passes at 0.47% and 0.97% | `signoff_lane_estimate`, `check_ir_top_third`, `signoff_top_third` |
-| Equivalence, structure, crossings, grid, macros | pass | lane passes; top: equivalence to the synthesized netlist, structure, crossings, placement and grid pass; the RTL comparison fails with registers it could not pair (listed as a fault of the command) | `signoff_lane_estimate`, `signoff_top_third` |
-| Power in the workload run | estimate | lane 62.04 mW, 47.85 of it the SRAMs (their Liberty only, so an estimate); the whole top 521.89 mW at TT on its second GDS | `signoff_lane_estimate`, `signoff_top_second` |
+| Gate-level runs | pass from every starting state | lane 24 of 24 | `signoff_lane_round5` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack | lane +9.8 ps; top -123.1 ps (68 endpoints in the completion queue), output setup -69.1 ps (third pass -64.5 and -34.5 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +8.3 ps at FF; top -47.4 ps at SS and -49.6 ps at FF (94 endpoints, the completion queue's record scan inputs), the same in shift mode (third pass -6.2 and -19.4 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
+| Routing, DRC, LVS | no overflow, no DRC, no short | lane: routing, DRC and LVS pass; top: no overflow, 207 router violations, sign-off's checker 205 and 58 shorts, 37 LVS shorts (third pass 4,253, 420 and 143), DRC markers in 11 rules (the spine's east end and the grid's M7 to M8 vias) | `signoff_lane_round5`, `route_top_sixth_b`, `signoff_top_sixth`, `signoff_top_sixth_drc` |
+| Clock slew and port register skew | 60 ps; 47.2 ps | lane 56.7 ps, which passes, and 86.4 ps at one of 1,197 port registers; top 96.1 ps at 235 pins (the completion queue's record registers) and 44.2 ps at SS, which passes (third pass 88.8 ps and 67.2 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
+| Slew at every pin | 320 ps | lane 17 pins over at SS (worst 953 ps, a net routed far round); top 110 pins over at SS (worst 443 ps; third pass 303) | `signoff_lane_round5`, `signoff_top_sixth` |
+| Static IR drop | lane 0.6%, top 1.4%, 2% together | lane 0.32% (sign-off); top 1.23% on VDD and 1.37% on VSS with each lane's current along its straps (own check, 1.74% together); sign-off's own item passes at 0.47% and 0.97% | `signoff_lane_round5`, `check_ir_top_third`, `signoff_top_third` |
+| Equivalence, structure, crossings, grid, macros | pass | lane passes; top: equivalence to the synthesized netlist, structure, crossings, placement and grid pass; the RTL comparison fails with registers it could not pair (listed as a fault of the command) | `signoff_lane_round5`, `signoff_top_third` |
+| Power in the workload run | estimate | lane 62.64 mW, 47.84 of it the SRAMs (their Liberty only, so an estimate); the whole top 521.89 mW at TT on its second GDS | `signoff_lane_round5`, `signoff_top_second` |
 | Excluded cells; SLVT share | 0; at most 28% at each level | lane 0 and 0.01% (51,418 logic cells), top 0 and 0.16% (63,461) | `make check-cells` on `signoff_lane_estimate` and `route_top_grid` |
 | Scan chains | at most 250 flops | lane 36 chains of at most 220; top 71 `clk` chains of at most 204 and one `ctrl_clk` chain of 55; all 360 chains of the routed third GDS with eight lanes shifted (77,035 flops, longest 222) | `make check-scan` on `route_top_grid` |
 | Outline | lane at most 34,700 um2, top at most 350,000 um2 | 34,438 um2 (259.2 x 132.864 um) and 348,053 um2 (1,079.568 x 322.4 um) | `signoff_lane_estimate`, `route_top_grid` |
@@ -115,9 +118,10 @@ Closed:
 - The whole RTL at full size, frozen. The top-level testbench passes its
   twelve runs at both levels; coverage and the mutant bars are met, and the
   three survivors are argued in `runs/mutants_survivors.rst`.
-- The lane's timing: its ECO now repairs on the placement estimate, and its
-  whole run meets setup and hold at every corner and mode; DRC, IR, power,
-  gate-level runs, equivalence and the RTL comparison pass.
+- The lane's timing, routing and LVS: on the row-cut flow's fifth ECO
+  round its whole run (`signoff_lane_round5`) meets setup and hold at
+  every corner and mode, and routing, LVS, DRC, IR, power, gate-level
+  runs, equivalence and the RTL comparison pass.
 - The top's clock tree balanced to the lanes' registers rather than to
   their latest flop, and its clock nets on M6 and M7: hold buffers after
   global route fell from 1,966 to 133, and shift-mode hold at SS from
@@ -133,10 +137,10 @@ Closed:
   (`make views`, `runs/handoff_views.rst`), so far on the second GDS.
 
 Open (each with its figure in `signoff/pending`):
-- The lane's routing and LVS at pair 1's mouth, its clock slew and port
-  register skew, and 26 slew pins (whole run `signoff_lane_estimate`).
-  On the row-cut flow (f5971b1) sign-off's parts pass routing and LVS
-  after the ECO's rounds. The ECO's setup repair now only sizes (7e4b12b;
+- The lane's port register skew (86.4 ps at one register) and 17 slew
+  pins (whole run `signoff_lane_round5`). On the older lane of the last
+  whole run before it (`signoff_lane_estimate`) routing and LVS failed at
+  pair 1's mouth; the row-cut flow (f5971b1) passes both. The ECO's setup repair now only sizes (7e4b12b;
   with pin swaps it had trusted the placement estimate on reconnected
   nets), and its third round splits slow clock leaves. On that round
   (`eco_lane_round3`, `signoff_lane_rowcut_r3b`) sign-off's parts pass
@@ -155,7 +159,8 @@ Open (each with its figure in `signoff/pending`):
   sign-off's parts (`signoff_lane_r5`) pass slack at every corner and
   mode (setup +9.8 ps, hold +8.3 ps), routing, LVS and clock slew; open
   are port register skew 86.4 ps at one register and the 17 slew pins.
-  No whole run has judged it, and the top still carries the older lane.
+  Its whole run (`signoff_lane_round5`) says SIGNOFF OPEN with only
+  these two open; the top still carries the older lane.
 - The top. Its sixth pass (`route_top_sixth_b`, scripts of d8c8031) is
   the first whose routing comes near closure: sign-off's parts on it
   (`signoff_top_sixth`) count 205 checker violations and 58 shorts
