@@ -1,7 +1,7 @@
 # The project's own checks on what the sign-off command does not measure
 
 .PHONY: checks check-cells check-cells-synth check-reset check-reset-netlist check-scan check-scan-isolation check-ir \
-  check-clock-slew check-flat-timing check-clock-tree check-cases
+  check-clock-slew check-flat-timing check-clock-tree check-cases check-pdn-vias
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -177,6 +177,16 @@ check-clock-tree:
 	  $(call clock_tree,tlsrx_top,$(corner),$(TOP_FINAL_ODB),$(TOP_SPEF_$(corner)),$(CELL_LIBS_$(corner)) $(LANE_LIB_$(corner)),\
 	    tlsrx_lane,$(CHECKS_OUT)/clock_tree/tlsrx_lane_$(corner).insertion); ) \
 	exit $$failed
+
+# Power grid via arrays of the top that crowd each other (V7 cuts of
+# different vias under 45 nm), on the grid stage's database. On the grid of
+# the sixth pass, before flow/scripts/top_pdn.tcl removed the spine stacks on
+# the lane drops' arrays, it failed with 168 pairs at y = 138.2 um.
+TOP_PDN_ODB ?= build/tlsrx_top/pnr/4_pdn.odb
+check-pdn-vias:
+	PDN_VIA_ODB=$(TOP_PDN_ODB) $(OPENROAD) -no_init -exit $(CHECKS)/pdn_via_spacing.tcl > $(CHECKS_OUT)/pdn_vias.log 2>&1; \
+	status=$$?; grep '^PDN_VIA' $(CHECKS_OUT)/pdn_vias.log || { echo "PDN_VIA FAIL: no verdict"; exit 1; }; \
+	! grep -q '^PDN_VIA FAIL' $(CHECKS_OUT)/pdn_vias.log && [ $$status -eq 0 ]
 
 # Bad cases
 # Each check must fail on its own bad case, for the reason given, and pass
