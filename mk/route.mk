@@ -26,7 +26,11 @@ route-lane: build/tlsrx_lane/pnr/final.odb
 # third also splits the clock leaves that slew too much (ECO_CLOCK_LEAVES,
 # flow/scripts/clock_leaves.tcl), and the fourth mends the hold that the
 # split leaves' new arrivals left (on the row-cut lane -13.7 ps at FF at
-# one register, which sizing and 12 hold buffers took to +8.3 ps).
+# one register, which sizing and 12 hold buffers took to +8.3 ps). The
+# fifth moves the far buffers of slow clock branches whose registers arrive
+# late to the centre of their registers (ECO_CLOCK_BRANCHES=place): on the
+# row-cut lane g_bank[5]'s branch buffer, which had set port register skew
+# at 86.4 ps, and port register skew then read 41.9 ps at SS.
 LANE_ECO = build/tlsrx_lane/eco
 LANE_ECO_ENV = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(LANE_ECO)
 
@@ -51,7 +55,10 @@ $(LANE_ECO)/eco.odb: $(LANE_ECO)/eco.key | build/tlsrx_lane/pnr/final.odb
 	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt ECO_CLOCK_LEAVES=1,_3)
 	@$(call lane_eco_final,_3)
 	@echo "tlsrx_lane: eco, fourth round"
-	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt,)
+	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt,_4)
+	@$(call lane_eco_final,_4)
+	@echo "tlsrx_lane: eco, fifth round"
+	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt ECO_CLOCK_BRANCHES=place,)
 
 $(LANE_ECO)/final.odb: $(LANE_ECO)/eco.odb
 	@rm -f $@

@@ -511,3 +511,47 @@ and 17 slew pins at SS (worst ``u_table/_5102_/A`` 0.953 ns), both at
 nets that the router took round. This is the lane's best layout; its
 views were written one corner a session (``views_round5``). The make
 rule now runs this fourth round after the third.
+
+Sixth round: slow branch buffers at their registers
+---------------------------------------------------
+
+From the fifth round's database with ECO_CLOCK_BRANCHES=place (the
+scripts of this landing; ``eco_lane_round6``): the step that had moved
+slow branch buffers one stage up in the fourth round's first try now
+moves each such buffer (input slew over 120 ps at SS and registers more
+than 40 ps after the mean) to the centre of the pins that it drives, and
+takes the root clock rule off its two nets. The tool's lines::
+
+  [INFO FLW-0182] Clock branch: clock_leaf_eco_1711221 (input slew 120.5 ps) moved from 162162 25650 to the centre of its 1 loads (161827 25385).
+  [INFO FLW-0182] Clock branch: clkbuf_4_12__f_u_staging\/g_bank\[5\].u_data.gated_clk (input slew 154.8 ps) moved from 117018 45630 to the centre of its 7 loads (96525 64761).
+  [INFO FLW-0161] 3 cells new, resized or moved, 6 nets rerouted.
+  [INFO FLW-0166] Router violations: 15 at the start (build/tlsrx_lane/eco_round5/reports/route_drc_eco.rpt), 15 after the ECO, 0 of them of a kind beyond the start's.
+
+The router went 15 -> 259 -> 114 -> 109 -> 21 -> 16 -> ... -> 15, the
+start's kinds. The final stage read setup +10.3 ps and hold +19.1 ps at
+SS, +6.6 ps hold at FF.
+
+Sign-off's parts (``signoff_lane_r6``, ``signoff run --only
+routing,lvs,slack,clocks,electrical -D layout=eco_round6 -j 6``): clocks
+pass, port register skew 41.9 ps at SS (86.4 before; limit 47.2) and
+clock slew 48.8 ps at TT, so the pending row of the clocks item failed
+as empty; slack passes at every corner and mode (setup +10.3 ps, hold
++6.8 ps at FF); routing and LVS pass. Electrical is unchanged: 17 slow
+pins at SS, worst ``u_table/_5102_/A`` 0.953 ns.
+
+The routes of the slow nets
+---------------------------
+
+The slow nets' global-route guides, read from the fifth round's
+database, span the same detours as their wires (``net11021``: 157
+guides from x 70.7 to 135.7 um and y 0 to 132.9 um, for pins within x
+91 to 135 um and y 25 to 77 um), so the detours are the global
+router's. Two probes in a session of their own, on that database,
+marked six of those nets for the incremental global route (once by
+disconnecting and reconnecting a load, once by moving the driver one
+site and back, the second time also with the nets set to the clock type
+to hold them to M4 to M6): the guides came out the same, guide for
+guide. Whether the router rerouted them and found the same path, or
+left them as they were, the probes do not show (the incremental global
+route prints nothing); either way it gave no shorter route, so the next
+round works on the drive on those routes.

@@ -344,3 +344,52 @@ keep-outs), and was stopped. The ECO's router gets eight iterations,
 where the pass's own detailed route needed twelve and 3.7 hours to come
 down from 71,157 in that area; the next attempt is to change fewer nets
 there (trace the 380 moved cells first) rather than to route longer.
+
+The top's ECO on the sixth pass, third try
+------------------------------------------
+
+flow/scripts/eco.tcl with the scripts of this landing (``eco_top_third``,
+by hand): the lane's timing views of its fifth ECO round
+(LANE_VIEWS=build/tlsrx_lane/views_round5; the abstract is the same
+file), a cell locked only when its master or Vt twin and its place are
+both unchanged, and a count of what legalization may move. Start: setup
+-123.1 ps at SS (TNS -2,982.1 ps), hold -47.4 ps at SS and -49.6 ps at
+FF. repair_design 9 buffers; setup repair resized 167 (135 Vt swaps, 32
+up) for 133 endpoints; hold repair 33 buffers for 202 endpoints. The
+tool's lines::
+
+  [INFO FLW-0184] Cells that legalization may move: 236 new, 27 resized, 0 other.
+  [INFO FLW-0161] 263 cells new, resized or moved, 524 nets rerouted.
+
+So no unchanged cell is moved now, but 236 cells are new where the
+repair reports 42 buffers; the other 194 names were not in the start
+database, and which step made them is not yet traced. The router
+stopped twice on pins without access (DRT-1231: a completion queue
+result register's D, a write manager flop's SE), freed those nets, and
+then went from the start's 207 violations to 25,011 after its first
+iteration, 16,855 and 16,488 after the next two, again in the spine's
+east end (x 700 to 875 um, y 138 to 184 um; shorts 7,159, end-of-line
+keep-outs 5,556). It was stopped there. This is the third ECO try on
+the sixth pass with the same result: any rerouting in the spine's east
+end takes the router back to the state of its first iterations there.
+The spine's cells in that stretch fill only 29 to 41% of its area
+(against 9 to 12% from x 250 to 700 um); what crowds it is wiring: the
+completion queue (9,294 cells between x 700 and 900 um), the third and
+fourth drain columns and the buses that meet there. The cause is in the
+floorplan, not the ECO.
+
+The grid's V7 via arrays
+------------------------
+
+The 124 V7.S.1-2-3, 32 V7.W.1 and 6 M7.AUX.3 markers of the sixth pass
+lie where a spine M5 strap ends at the lanes' halo under the same M8
+strap as a lane drop's M7 strap: pdngen puts the M5 strap's stack to M8
+(two V7 cuts in the last 140 nm) on or beside the M7 strap's 21 by 7 V7
+array (at x 782.3 um the stack's cuts lie inside the array; at 58.7 and
+868.7 um its M7 pad stands out of the strap's edge). flow/scripts/
+top_pdn.tcl now removes such stacks after pdngen (32 on the top). The
+project's check ``make check-pdn-vias`` (scripts/checks/pdn_via_spacing
+.tcl) finds V7 cuts of different vias closer than 45 nm: on the sixth
+pass's grid stage it fails with 168 pairs, on the grid stage of the new
+script it passes (8,525 vias, 698,060 cuts). Sign-off's DRC will see it
+on the next top route; the sixth pass keeps its markers.

@@ -143,3 +143,6 @@ eco_top_sixth_b,tlsrx_top,ECO,10.2,,8.0,,18140,,flow/scripts/eco.tcl with the sc
 eco_lane_round5,tlsrx_lane,ECO round 5,9.8,0,8.0,,15,,ECO round from eco_lane_round3 with the scripts of aa60905 (sizing and hold repair only; slow-net buffers and branch moves off): 1 resized 12 hold buffers 13 cells changed 28 nets rerouted; router 15 -> 289 -> 145 -> 112 -> 15 (the start's kinds); flow extraction setup +9.8 hold +19.2 SS +8.0 FF
 signoff_lane_r5,tlsrx_lane,sign-off parts,9.8,0,8.3,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round5 -j 6 on eco_lane_round5: slack passes at every corner and mode; routing LVS and clock slew pass (the routing and LVS pending rows fail as empty); port register skew 86.4 ps SS at g_bank[5] q[53] (1 of 1197); 17 slew pins at SS (worst u_table/_5102_/A 0.953 ns)
 signoff_lane_round5,tlsrx_lane,whole sign-off,9.8,0,8.3,,0,34438,signoff run signoff/tlsrx_lane.toml -D layout=eco_round5 -j 8 --record on eco_lane_round5 (scripts of aa60905; the round run by hand): SIGNOFF OPEN with 26 checks passed; open clocks (port register skew 86.4 ps SS at g_bank[5] q[53]) and electrical (17 slew pins at SS worst 0.953 ns); routing LVS DRC IR (0.32%) power (62.64 mW) gatesim 24/24 equiv rtl mutants pass; the routing and LVS pending rows removed before it (a run before their removal failed on them as empty)
+eco_top_third,tlsrx_top,ECO,,,,,16488,,flow/scripts/eco.tcl by hand on route_top_sixth_b with the lane views of eco_lane_round5 and cells locked unless their master or place changed: 9 repair buffers 167 resized (135 Vt swaps) 33 hold buffers; 236 new (194 not traced) 27 resized 0 other unlocked; 524 nets rerouted; two DRT-1231 retries; router 207 -> 25011 -> 16855 -> 16488 in the spine's east end; stopped
+eco_lane_round6,tlsrx_lane,ECO round 6,10.3,0,6.6,,15,,ECO round from eco_lane_round5 with ECO_CLOCK_BRANCHES=place: two slow branch buffers moved to the centre of their loads (g_bank[5]'s clkbuf_4_12 by 20 um and 19 um) without the root clock rule; 1 hold buffer; 3 cells changed 6 nets rerouted; router 15 -> 259 -> 114 -> 109 -> 21 -> 16 -> 15 (the start's kinds); flow extraction setup +10.3 hold +19.1 SS +6.6 FF
+signoff_lane_r6,tlsrx_lane,sign-off parts,10.3,0,6.8,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round6 -j 6 on eco_lane_round6: clocks pass (port register skew 41.9 ps SS against 47.2; clock slew 48.8 ps TT) and the pending clocks row fails as empty; slack routing LVS pass (setup +10.3 hold +6.8 FF); 17 slew pins at SS (worst u_table/_5102_/A 0.953 ns)

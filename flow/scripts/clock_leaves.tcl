@@ -220,11 +220,11 @@ proc latest_register_behind {inst} {
   return $latest
 }
 
-proc lift_slow_branches {} {
-  global clock_branch_slew_limit eco_reroute_nets
-  global clock_branch_late
+# Slow branch loads: {iterm net upstream slew} for each tree buffer whose
+# input slews too much and whose registers arrive late.
+proc slow_branch_moves {} {
+  global clock_branch_slew_limit clock_branch_late
   set block [ord::get_db_block]
-  set lifted 0
   set moves {}
   set sum 0.0
   set count 0
@@ -282,7 +282,13 @@ proc lift_slow_branches {} {
       lappend moves [list $iterm $net [$parent_input getNet] $slew]
     }
   }
-  foreach move $moves {
+  return $moves
+}
+
+proc lift_slow_branches {} {
+  global eco_reroute_nets
+  set lifted 0
+  foreach move [slow_branch_moves] {
     lassign $move iterm net upstream slew
     $iterm disconnect
     $iterm connect $upstream
@@ -297,4 +303,50 @@ proc lift_slow_branches {} {
   }
   utl::info FLW 178 "$lifted tree buffers moved one stage up."
   return $lifted
+}
+
+# Slow branches placed at their registers
+# The same buffers as above stay on their net, but move to the centre of
+# the pins that they drive, so that the branch net runs straight to their
+# registers and their own net is short: clknet_2_3_0's far buffer stood 20
+# um right of and 15 um below the seven registers that it clocks. Both nets
+# lose the root clock rule's double spacing, which on the lifted branches
+# of the fourth round broke M6 spacing against SRAM and lane obstructions,
+# and are routed anew (the ECO reroutes the nets of every moved cell).
+proc place_slow_branches {} {
+  set placed 0
+  foreach move [slow_branch_moves] {
+    lassign $move iterm net upstream slew
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    set x 0
+    set y 0
+    set n 0
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] - lx ly
+        incr x $lx
+        incr y $ly
+        incr n
+      }
+    }
+    if {$n == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    set old [$inst getLocation]
+    set nx [expr {$x / $n - [$master getWidth] / 2}]
+    set ny [expr {$y / $n - [$master getHeight] / 2}]
+    $inst setLocation $nx $ny
+    foreach changed [list $net [$output getNet]] {
+      if {[$changed getNonDefaultRule] ne "NULL"} {
+        $changed setNonDefaultRule NULL
+      }
+    }
+    incr placed
+    utl::info FLW 182 [format "Clock branch: %s (input slew %.1f ps) moved from %s to the centre of its %d loads (%d %d)." \
+      [$inst getName] $slew $old $n $nx $ny]
+  }
+  utl::info FLW 183 "$placed tree buffers moved to their loads."
+  return $placed
 }

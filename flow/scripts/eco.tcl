@@ -117,9 +117,18 @@ repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
   -skip_pin_swap -skip_gate_cloning -verbose
 
+# Drivers of slow nets sized up: flow/scripts/slew_nets.tcl, when
+# ECO_SLOW_DRIVERS is 1. The slow pins are read after setup repair, on the
+# extraction of every net that it left as it was.
+if {[info exists ::env(ECO_SLOW_DRIVERS)] && $::env(ECO_SLOW_DRIVERS)} {
+  size_slow_drivers
+}
+
 # Slow clock branches and leaves: flow/scripts/clock_leaves.tcl. With
 # ECO_CLOCK_BRANCHES at 1 a tree buffer at the slow end of a branch net
-# moves one stage up; with ECO_CLOCK_LEAVES at 1 slow leaves are split.
+# moves one stage up, and with ECO_CLOCK_BRANCHES at place it moves to the
+# centre of its loads instead; with ECO_CLOCK_LEAVES at 1 slow leaves are
+# split.
 # Both follow setup repair, which then still reads their nets' extraction,
 # and go ahead of hold repair, which times the new arrivals. Moving
 # branches is off in the make rules: on the lane's fourth round the two
@@ -127,7 +136,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 # rule's double spacing and left 10 M6 spacing violations against SRAM
 # and lane obstructions beyond the start's kinds, and the gate refused the
 # round (FLW-0167).
-if {[info exists ::env(ECO_CLOCK_BRANCHES)] && $::env(ECO_CLOCK_BRANCHES)} {
+if {[info exists ::env(ECO_CLOCK_BRANCHES)] && $::env(ECO_CLOCK_BRANCHES) eq "place"} {
+  source flow/scripts/clock_leaves.tcl
+  place_slow_branches
+} elseif {[info exists ::env(ECO_CLOCK_BRANCHES)] && $::env(ECO_CLOCK_BRANCHES) ne "0"} {
   source flow/scripts/clock_leaves.tcl
   lift_slow_branches
 }
@@ -195,17 +207,41 @@ proc vt_swap_only {before after} {
 
 # Legalize new and resized cells only
 # Every other cell, a Vt swap included, is locked around detailed placement, so that nothing
-# else moves, and set back afterwards.
+# else moves, and set back afterwards; a cell that a step above moved stays free.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [vt_swap_only [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]
-      || [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [lindex [dict get $before $name] 1] eq [$inst getLocation]
+      && ([vt_swap_only [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]
+          || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# What legalization may move, by kind, so that the log shows it: new cells,
+# cells resized to another outline, and any other cell left unlocked.
+set free_kinds [dict create new 0 resized 0 other 0]
+set free_other {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    dict incr free_kinds new
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict incr free_kinds resized
+  } else {
+    dict incr free_kinds other
+    if {[llength $free_other] < 20} {
+      lappend free_other "$name [lindex [dict get $before $name] 0] [lindex [dict get $before $name] 2]"
+    }
+  }
+}
+utl::info FLW 184 "Cells that legalization may move: [dict get $free_kinds new] new, [dict get $free_kinds resized] resized, [dict get $free_kinds other] other."
+foreach entry $free_other {
+  utl::info FLW 185 "Unlocked unchanged cell: $entry"
 }
 # New and resized cells keep one site clear on each side, so that a cell
 # pressed against an unchanged neighbour leaves every pin of both with an
@@ -277,7 +313,12 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # stopped so on a scan flop's SE pin next to a hold buffer. The pin's net
 # then loses its wires too, keeping its guides, and the router runs again,
 # up to four times. The pin's name is read from the stage's log (ECO_LOG).
-set_thread_count 8
+# Eight threads, or ECO_THREADS when another run shares the machine.
+set eco_threads 8
+if {[info exists ::env(ECO_THREADS)]} {
+  set eco_threads $::env(ECO_THREADS)
+}
+set_thread_count $eco_threads
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $report_dir/route_drc_eco.rpt -droute_end_iter 8 \
       -drc_report_iter_step 1 -verbose 1} message]} {

@@ -160,3 +160,97 @@ proc mend_slow_nets {} {
   }
   utl::info FLW 176 "[llength $slow] slow pins on [dict size $by_net] signal nets: $beside buffers beside weak drivers, $buffered buffers at far loads."
 }
+
+# Stronger drivers on slow nets
+# Most of the lane's slow nets after its sixth round are driven by cells
+# too weak for the wire that the router gave them: an INVx1 on 26 fF into
+# g_bank[2]'s clock gate enable (399 ps at SS), BUFx2 and BUFx3 repeaters
+# on 35 to 42 fF in the logic band (330 to 366 ps), an AO21x1 into a
+# channel register (328 ps). Each such driver takes the same function in
+# the same Vt at slew_driver_factor times its drive, at least x4, where
+# the library has it, by swapping its master in the database, which keeps
+# the timer and the router in step (the timer's replace_cell had left the
+# placement estimate inconsistent, EST-0104). It runs after setup repair,
+# so that hold repair times the faster paths. A net whose slow pins are
+# far from a strong driver (a BUFx16f into a scan enable 60 um away) is
+# not mended by this.
+set slew_driver_factor 2
+
+proc stronger_master {master} {
+  global slew_driver_factor dont_use_cells
+  if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master - function size fast vt]} {
+    return ""
+  }
+  set want [expr {max(4, $slew_driver_factor * $size)}]
+  set best ""
+  set best_size 0
+  foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${function}x(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $name - other -]} {
+      continue
+    }
+    set banned 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    if {$banned || $other <= $size} {
+      continue
+    }
+    # The smallest at or above the wanted size, else the largest there is
+    if {$best eq "" || ($other >= $want && ($best_size < $want || $other < $best_size))
+        || ($other < $want && $best_size < $want && $other > $best_size)} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+proc size_slow_drivers {} {
+  global eco_reroute_nets
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set sized 0
+  set done {}
+  foreach entry [slow_pins] {
+    lassign $entry name slew
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$db_pin getNet]
+    if {[$net getSigType] eq "CLOCK" || $net in $done} {
+      continue
+    }
+    lappend done $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set old [[$inst getMaster] getName]
+    set new [stronger_master $old]
+    if {$new eq ""} {
+      utl::info FLW 186 [format "Slow net %s (%.0f ps at %s): driver %s %s has no stronger cell; left as it is." \
+        [$net getName] $slew $name [$inst getName] $old]
+      continue
+    }
+    $inst swapMaster [$db findMaster $new]
+    incr sized
+    utl::info FLW 187 [format "Slow net %s (%.0f ps at %s): driver %s from %s to %s." \
+      [$net getName] $slew $name [$inst getName] $old $new]
+  }
+  utl::info FLW 188 "$sized drivers of slow nets sized up."
+  return $sized
+}

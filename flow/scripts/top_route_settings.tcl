@@ -19,6 +19,11 @@ if {[info commands tlsrx_builtin_repair_design] ne ""} {
 # slow Liberty view exists, which then gives it as the clk pin's clock tree
 # path.
 set lane_views build/tlsrx_lane/views
+# LANE_VIEWS names another folder of the lane's views, for a run by hand
+# on a lane layout that the make rules do not yet build.
+if {[info exists ::env(LANE_VIEWS)]} {
+  set lane_views $::env(LANE_VIEWS)
+}
 set lane_clock_insertion 350.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
