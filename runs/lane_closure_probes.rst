@@ -555,3 +555,22 @@ guide. Whether the router rerouted them and found the same path, or
 left them as they were, the probes do not show (the incremental global
 route prints nothing); either way it gave no shorter route, so the next
 round works on the drive on those routes.
+
+Seventh round: stronger drivers on slow nets
+--------------------------------------------
+
+From the sixth round with ECO_SLOW_DRIVERS=1 (``eco_lane_round7``): the
+step sized 31 drivers of nets slower than 305 ps (INVx1 to INVx4, BUFx2
+to BUFx4, BUFx16f to BUFx24, AO21x1 to AO21x2; five register-driven nets
+had no stronger cell). 41 cells changed and 90 nets were rerouted; the
+router went 15 -> 2,866 -> 348 -> 248 -> 35 -> 24 -> 23 -> 23 -> 15, the
+start's kinds. Its router ran on 12 threads: a second copy started by
+mistake on 8 threads was killed by the memory limit. The final stage's
+extraction reads setup -50.5 ps at SS (TNS -1,188.7 ps) and 18 slow pins,
+worst ``u_table/_5102_/A`` at 0.943 ns (0.953 before) and a new group on
+``u_ingress``'s nets (up to 386 ps). The round is rejected: the sixth
+round stays the lane's best layout, and the step is off in the make rules.
+Sign-off was not run on it. The lane's electrical item keeps its three
+attempts (buffers at far loads, incremental reroute, stronger drivers);
+its cause, the global router's detours between the logic band and the
+SRAM channels, goes to the lane's floorplan.

@@ -146,3 +146,4 @@ signoff_lane_round5,tlsrx_lane,whole sign-off,9.8,0,8.3,,0,34438,signoff run sig
 eco_top_third,tlsrx_top,ECO,,,,,16488,,flow/scripts/eco.tcl by hand on route_top_sixth_b with the lane views of eco_lane_round5 and cells locked unless their master or place changed: 9 repair buffers 167 resized (135 Vt swaps) 33 hold buffers; 236 new (194 not traced) 27 resized 0 other unlocked; 524 nets rerouted; two DRT-1231 retries; router 207 -> 25011 -> 16855 -> 16488 in the spine's east end; stopped
 eco_lane_round6,tlsrx_lane,ECO round 6,10.3,0,6.6,,15,,ECO round from eco_lane_round5 with ECO_CLOCK_BRANCHES=place: two slow branch buffers moved to the centre of their loads (g_bank[5]'s clkbuf_4_12 by 20 um and 19 um) without the root clock rule; 1 hold buffer; 3 cells changed 6 nets rerouted; router 15 -> 259 -> 114 -> 109 -> 21 -> 16 -> 15 (the start's kinds); flow extraction setup +10.3 hold +19.1 SS +6.6 FF
 signoff_lane_r6,tlsrx_lane,sign-off parts,10.3,0,6.8,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round6 -j 6 on eco_lane_round6: clocks pass (port register skew 41.9 ps SS against 47.2; clock slew 48.8 ps TT) and the pending clocks row fails as empty; slack routing LVS pass (setup +10.3 hold +6.8 FF); 17 slew pins at SS (worst u_table/_5102_/A 0.953 ns)
+eco_lane_round7,tlsrx_lane,ECO round 7,-50.5,-1188.7,8.3,,15,,ECO round from eco_lane_round6 with ECO_SLOW_DRIVERS=1 (router on 12 threads: a second copy on 8 was killed by the memory limit): 31 drivers of slow nets sized up; 41 cells changed 90 nets rerouted; router 15 -> 2866 -> 348 -> 248 -> 35 -> 24 -> 23 -> 23 -> 15 -> 15; flow extraction setup -50.5 ps SS hold +19.4 SS +8.3 FF; 18 slew pins worst u_table/_5102_/A 0.943 ns; rejected

@@ -173,7 +173,11 @@ proc mend_slow_nets {} {
 # placement estimate inconsistent, EST-0104). It runs after setup repair,
 # so that hold repair times the faster paths. A net whose slow pins are
 # far from a strong driver (a BUFx16f into a scan enable 60 um away) is
-# not mended by this.
+# not mended by this. On the lane's seventh round (eco_lane_round7, from
+# the sixth) it sized 31 drivers, 41 cells changed and 90 nets were
+# rerouted; the router ended at the start's 15, but the flow's extraction
+# read setup -50.5 ps at SS and 18 slow pins, worst still 0.943 ns on
+# net11021, now among u_ingress's nets. So it is off in the make rules.
 set slew_driver_factor 2
 
 proc stronger_master {master} {

@@ -49,7 +49,7 @@ on that layout with the lane views it was built on (`signoff_top_sixth`,
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack | lane +9.8 ps; top -123.1 ps (68 endpoints in the completion queue), output setup -69.1 ps (third pass -64.5 and -34.5 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +8.3 ps at FF; top -47.4 ps at SS and -49.6 ps at FF (94 endpoints, the completion queue's record scan inputs), the same in shift mode (third pass -6.2 and -19.4 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
 | Routing, DRC, LVS | no overflow, no DRC, no short | lane: routing, DRC and LVS pass; top: no overflow, 207 router violations, sign-off's checker 205 and 58 shorts, 37 LVS shorts (third pass 4,253, 420 and 143), DRC markers in 11 rules (the spine's east end and the grid's M7 to M8 vias) | `signoff_lane_round5`, `route_top_sixth_b`, `signoff_top_sixth`, `signoff_top_sixth_drc` |
-| Clock slew and port register skew | 60 ps; 47.2 ps | lane 56.7 ps, which passes, and 86.4 ps at one of 1,197 port registers; top 96.1 ps at 235 pins (the completion queue's record registers) and 44.2 ps at SS, which passes (third pass 88.8 ps and 67.2 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
+| Clock slew and port register skew | 60 ps; 47.2 ps | lane 48.8 ps and 41.9 ps at SS, both pass, on the sixth ECO round (`signoff_lane_r6`; 86.4 ps on the fifth); top 96.1 ps at 235 pins (the completion queue's record registers) and 44.2 ps at SS, which passes (third pass 88.8 ps and 67.2 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
 | Slew at every pin | 320 ps | lane 17 pins over at SS (worst 953 ps, a net routed far round); top 110 pins over at SS (worst 443 ps; third pass 303) | `signoff_lane_round5`, `signoff_top_sixth` |
 | Static IR drop | lane 0.6%, top 1.4%, 2% together | lane 0.32% (sign-off); top 1.23% on VDD and 1.37% on VSS with each lane's current along its straps (own check, 1.74% together); sign-off's own item passes at 0.47% and 0.97% | `signoff_lane_round5`, `check_ir_top_third`, `signoff_top_third` |
 | Equivalence, structure, crossings, grid, macros | pass | lane passes; top: equivalence to the synthesized netlist, structure, crossings, placement and grid pass; the RTL comparison fails with registers it could not pair (listed as a fault of the command) | `signoff_lane_round5`, `signoff_top_third` |
@@ -137,8 +137,19 @@ Closed:
   (`make views`, `runs/handoff_views.rst`), so far on the second GDS.
 
 Open (each with its figure in `signoff/pending`):
-- The lane's port register skew (86.4 ps at one register) and 17 slew
-  pins (whole run `signoff_lane_round5`). On the older lane of the last
+- The lane's 17 slew pins (worst 0.953 ns). Its sixth ECO round
+  (`eco_lane_round6`) moved the late port registers' branch buffer to
+  the centre of its registers: sign-off's parts on it (`signoff_lane_r6`)
+  pass clocks (port register skew 41.9 ps at SS), slack (setup +10.3 ps,
+  hold +6.8 ps), routing and LVS, so the clocks row is gone from
+  `signoff/pending`; its whole run was started at the end of this
+  landing. A seventh round that sized up 31 slow nets' drivers
+  (`eco_lane_round7`) cost setup (-50.5 ps) and left 18 slow pins; it is
+  rejected, the third attempt at the slew pins, whose cause, the global
+  router's detours between the logic band and the SRAM channels, is in
+  the lane's floorplan. Before that: the fifth round's whole run
+  (`signoff_lane_round5`) had port register skew 86.4 ps and the 17 slew
+  pins open. On the older lane of the last
   whole run before it (`signoff_lane_estimate`) routing and LVS failed at
   pair 1's mouth; the row-cut flow (f5971b1) passes both. The ECO's setup repair now only sizes (7e4b12b;
   with pin swaps it had trusted the placement estimate on reconnected
@@ -174,7 +185,11 @@ Open (each with its figure in `signoff/pending`):
   registers behind their gates), and 110 slew pins. Its DRC
   (`signoff_top_sixth_drc`) has markers in 11 judged rules: the same
   east-end spot, and the grid's M7 to M8 via arrays (V7 spacing 124,
-  V7 width 32), whose cut pitch is not yet widened. The way there is
+  V7 width 32): a spine M5 strap's stack to M8 lands on a lane drop's
+  V7 array there; the grid stage now removes such stacks (32), and the
+  new check `make check-pdn-vias` fails on the sixth pass's grid (168
+  close V7 cut pairs) and passes on the new one, which the next top
+  route carries. The way there is
   in `runs/route_top_fourth_pass.rst`: event registers held at their
   columns, the spine held to 70% in global placement, the skew trim's
   shared delay stages (3019b91), and electrical repair after global
@@ -183,7 +198,13 @@ Open (each with its figure in `signoff/pending`):
   its router, from the layout's 207 violations, left 18,330 and, with
   Vt swaps keeping their wires (aa60905), 18,140 after a few iterations
   in the spine's east end, where it reroutes about 900 nets; both tries
-  were stopped (`eco_top_sixth`, `eco_top_sixth_b`).
+  were stopped (`eco_top_sixth`, `eco_top_sixth_b`). A third try with the
+  lane's fifth-round views and only new or resized cells free
+  (`eco_top_third`: 263 cells, 524 nets) went 207 -> 25,011 -> 16,488
+  and was stopped too. The spine's east end holds cells on only 29 to
+  41% of its area; it is crowded by wiring (the completion queue's 9,294
+  cells and the drain columns' buses), so the fix is in the top's
+  floorplan, not the ECO (`runs/route_top_fourth_pass.rst`).
 - No whole sign-off run of the top.
 - The ECO stage's gate (flow/scripts/eco.tcl) takes a route that has
   fewer router violations than its start, or as many or more when none
