@@ -147,3 +147,4 @@ eco_top_third,tlsrx_top,ECO,,,,,16488,,flow/scripts/eco.tcl by hand on route_top
 eco_lane_round6,tlsrx_lane,ECO round 6,10.3,0,6.6,,15,,ECO round from eco_lane_round5 with ECO_CLOCK_BRANCHES=place: two slow branch buffers moved to the centre of their loads (g_bank[5]'s clkbuf_4_12 by 20 um and 19 um) without the root clock rule; 1 hold buffer; 3 cells changed 6 nets rerouted; router 15 -> 259 -> 114 -> 109 -> 21 -> 16 -> 15 (the start's kinds); flow extraction setup +10.3 hold +19.1 SS +6.6 FF
 signoff_lane_r6,tlsrx_lane,sign-off parts,10.3,0,6.8,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round6 -j 6 on eco_lane_round6: clocks pass (port register skew 41.9 ps SS against 47.2; clock slew 48.8 ps TT) and the pending clocks row fails as empty; slack routing LVS pass (setup +10.3 hold +6.8 FF); 17 slew pins at SS (worst u_table/_5102_/A 0.953 ns)
 eco_lane_round7,tlsrx_lane,ECO round 7,-50.5,-1188.7,8.3,,15,,ECO round from eco_lane_round6 with ECO_SLOW_DRIVERS=1 (router on 12 threads: a second copy on 8 was killed by the memory limit): 31 drivers of slow nets sized up; 41 cells changed 90 nets rerouted; router 15 -> 2866 -> 348 -> 248 -> 35 -> 24 -> 23 -> 23 -> 15 -> 15; flow extraction setup -50.5 ps SS hold +19.4 SS +8.3 FF; 18 slew pins worst u_table/_5102_/A 0.943 ns; rejected
+signoff_lane_round6,tlsrx_lane,whole sign-off,10.3,0,6.8,,0,34438,signoff run signoff/tlsrx_lane.toml -D layout=eco_round6 -j 12 --record on eco_lane_round6 (the round run by hand with the scripts of 6bf4ecd): SIGNOFF OPEN with 27 checks passed; open electrical only (17 slew pins at SS worst u_table/_5102_/A 0.953 ns); clocks pass (port register skew 41.9 ps SS clock slew 48.8 ps); routing LVS DRC IR (0.30%) power (62.64 mW) gatesim 24/24 equiv rtl mutants pass

@@ -142,8 +142,10 @@ Open (each with its figure in `signoff/pending`):
   the centre of its registers: sign-off's parts on it (`signoff_lane_r6`)
   pass clocks (port register skew 41.9 ps at SS), slack (setup +10.3 ps,
   hold +6.8 ps), routing and LVS, so the clocks row is gone from
-  `signoff/pending`; its whole run was started at the end of this
-  landing. A seventh round that sized up 31 slow nets' drivers
+  `signoff/pending`. Its whole run (`signoff_lane_round6`, `signoff run
+  signoff/tlsrx_lane.toml -D layout=eco_round6 --record`) says SIGNOFF
+  OPEN with 27 checks passed and only electrical open (IR 0.30%, power
+  62.64 mW). A seventh round that sized up 31 slow nets' drivers
   (`eco_lane_round7`) cost setup (-50.5 ps) and left 18 slow pins; it is
   rejected, the third attempt at the slew pins, whose cause, the global
   router's detours between the logic band and the SRAM channels, is in
