@@ -20,7 +20,7 @@ route-lane: build/tlsrx_lane/pnr/final.odb
 # ECO
 # The ECO starts from the routed lane, which make still builds from the
 # frozen scripts, and writes its own final database, netlist and GDS. It
-# runs in four rounds, each from the last one's final database and its
+# runs in five rounds, each from the last one's final database and its
 # extraction: the first round's reroute took setup from +10.3 ps on its
 # estimate to -22.1 ps, and its router stopped with 72 violations. The
 # third also splits the clock leaves that slew too much (ECO_CLOCK_LEAVES,
@@ -37,33 +37,34 @@ LANE_ECO_ENV = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(LANE_ECO)
 $(LANE_ECO)/eco.key: build/tlsrx_lane/pnr/final.key pnr-keys
 	$(call pnr_key,build/tlsrx_lane/pnr/final.key $(PNR_INPUTS_tlsrx_lane) flow/scripts/eco.tcl flow/scripts/clock_leaves.tcl flow/scripts/slew_nets.tcl mk/route.mk $(ROUTE_INPUTS))
 
-lane_eco_round = $(LANE_ECO_ENV) $(1) ECO_LOG=$(LANE_ECO)/logs/eco$(2).log $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
-	  > $(LANE_ECO)/logs/eco$(2).log 2>&1 || { tail -20 $(LANE_ECO)/logs/eco$(2).log; exit 1; }
-lane_eco_final = $(LANE_ECO_ENV) FINAL_SOURCE=eco $(OPENROAD) -threads 4 -no_init -exit flow/scripts/final.tcl \
-	  > $(LANE_ECO)/logs/final$(1).log 2>&1 || { tail -20 $(LANE_ECO)/logs/final$(1).log; exit 1; }
+# Each round is a target of its own in a folder of its own, so that a make
+# stopped between rounds goes on from the last round that finished. The
+# fifth round and its final database stand in the ECO's own folder, which
+# the views, the checks and sign-off read.
+lane_eco_round = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(1) $(2) ECO_LOG=$(1)/logs/eco.log $(OPENROAD) -threads 4 -no_init -exit flow/scripts/eco.tcl \
+	  > $(1)/logs/eco.log 2>&1 || { tail -20 $(1)/logs/eco.log; exit 1; }
+lane_eco_final = $(PNR_ENV_tlsrx_lane) PNR_DIR=$(1) FINAL_SOURCE=eco $(OPENROAD) -threads 4 -no_init -exit flow/scripts/final.tcl \
+	  > $(1)/logs/final.log 2>&1 || { tail -20 $(1)/logs/final.log; exit 1; }
+lane_eco_start = ECO_START=$(1)/final.odb ECO_START_DRC=$(1)/reports/route_drc_eco.rpt
 
-$(LANE_ECO)/eco.odb: $(LANE_ECO)/eco.key | build/tlsrx_lane/pnr/final.odb
-	@mkdir -p $(LANE_ECO)/logs
-	@rm -f $@
-	@echo "tlsrx_lane: eco, first round"
-	@$(call lane_eco_round,,_1)
-	@$(call lane_eco_final,_1)
-	@echo "tlsrx_lane: eco, second round"
-	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt,_2)
-	@$(call lane_eco_final,_2)
-	@echo "tlsrx_lane: eco, third round"
-	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt ECO_CLOCK_LEAVES=1,_3)
-	@$(call lane_eco_final,_3)
-	@echo "tlsrx_lane: eco, fourth round"
-	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt,_4)
-	@$(call lane_eco_final,_4)
-	@echo "tlsrx_lane: eco, fifth round"
-	@$(call lane_eco_round,ECO_START=$(LANE_ECO)/final.odb ECO_START_DRC=$(LANE_ECO)/reports/route_drc_eco.rpt ECO_CLOCK_BRANCHES=place,)
+# lane_eco_stage: round, folder, previous round's folder (none for the
+# first), the round's own settings
+define lane_eco_stage
+$(2)/final.odb: $(LANE_ECO)/eco.key $(if $(3),$(3)/final.odb) | build/tlsrx_lane/pnr/final.odb
+	@mkdir -p $(2)/logs
+	@rm -f $$@ $(2)/eco.odb
+	@echo "tlsrx_lane: eco, round $(1)"
+	@start=$$$$(date +%s); \
+	$$(call lane_eco_round,$(2),$(if $(3),$$(call lane_eco_start,$(3))) $(4)); \
+	$$(call lane_eco_final,$(2)); \
+	echo "tlsrx_lane: eco, round $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
 
-$(LANE_ECO)/final.odb: $(LANE_ECO)/eco.odb
-	@rm -f $@
-	@echo "tlsrx_lane: eco final"
-	@$(call lane_eco_final,)
+$(eval $(call lane_eco_stage,1,$(LANE_ECO)/round1,,))
+$(eval $(call lane_eco_stage,2,$(LANE_ECO)/round2,$(LANE_ECO)/round1,))
+$(eval $(call lane_eco_stage,3,$(LANE_ECO)/round3,$(LANE_ECO)/round2,ECO_CLOCK_LEAVES=1))
+$(eval $(call lane_eco_stage,4,$(LANE_ECO)/round4,$(LANE_ECO)/round3,))
+$(eval $(call lane_eco_stage,5,$(LANE_ECO),$(LANE_ECO)/round4,ECO_CLOCK_BRANCHES=place))
 
 eco-lane: $(LANE_ECO)/final.odb
 
