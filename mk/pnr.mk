@@ -63,7 +63,7 @@ $(eval $(call pnr_stage,tlsrx_lane,9_report,placed_report,8_dplace,$(LANE_SDC),r
 $(eval $(call pnr_stage,tlsrx_top,1_floorplan,top_floorplan,,$(TOP_NETLIST)))
 $(eval $(call pnr_stage,tlsrx_top,2_pins,top_pins,1_floorplan))
 $(eval $(call pnr_stage,tlsrx_top,3_macros,top_macros,2_pins))
-$(eval $(call pnr_stage,tlsrx_top,4_pdn,top_pdn,3_macros))
+$(eval $(call pnr_stage,tlsrx_top,4_pdn,top_pdn,3_macros,flow/scripts/pdn_stacks.tcl))
 $(eval $(call pnr_stage,tlsrx_top,5_scan,scan_swap,4_pdn))
 $(eval $(call pnr_stage,tlsrx_top,6_gplace,global_place,5_scan,$(TOP_SDC)))
 $(eval $(call pnr_stage,tlsrx_top,7_resize,resize,6_gplace,$(TOP_SDC)))

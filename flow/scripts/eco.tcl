@@ -77,6 +77,13 @@ set start_violations [llength $start_kinds]
 
 set block [ord::get_db_block]
 
+# Grid edits on a routed database built before them (ECO_PDN_STACKS): the
+# top's spine stacks on lane drop via arrays, flow/scripts/pdn_stacks.tcl.
+if {[info exists ::env(ECO_PDN_STACKS)] && $::env(ECO_PDN_STACKS)} {
+  source flow/scripts/pdn_stacks.tcl
+  utl::info FLW 189 "[remove_stacks_on_drop_arrays] spine M5 stacks on lane drop via arrays removed."
+}
+
 # Cells as they stand
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -113,9 +120,20 @@ if {[info exists ::env(ECO_SLEW_NETS)] && $::env(ECO_SLEW_NETS)} {
 # swaps, and the round's own extraction -81.9 ps. Sizing alone keeps each
 # net's extraction: from that round's database it resized 111 cells, and
 # with the extraction read again afterwards setup read +10.6 ps.
-repair_design -verbose
+# ECO_DESIGN_REPAIR at 0 leaves out the electrical repair, and
+# ECO_SETUP_MOVES at vt limits setup repair to changes of threshold voltage,
+# which keep every cell's place and wires: for a round on a database whose
+# router left violations in a crowded area, where any cell that moves
+# takes its neighbours' wires with it.
+if {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_DESIGN_REPAIR)} {
+  repair_design -verbose
+}
+set setup_moves {}
+if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) eq "vt"} {
+  set setup_moves [list -sequence vt_swap]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
-  -skip_pin_swap -skip_gate_cloning -verbose
+  -skip_pin_swap -skip_gate_cloning -verbose {*}$setup_moves
 
 # Drivers of slow nets sized up: flow/scripts/slew_nets.tcl, when
 # ECO_SLOW_DRIVERS is 1. The slow pins are read after setup repair, on the
@@ -223,6 +241,7 @@ foreach inst [$block getInsts] {
 # cells resized to another outline, and any other cell left unlocked.
 set free_kinds [dict create new 0 resized 0 other 0]
 set free_other {}
+set new_by_kind [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
     continue
@@ -230,6 +249,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     dict incr free_kinds new
+    regsub {[0-9]+$} $name {} prefix
+    dict incr new_by_kind "[[$inst getMaster] getName] $prefix"
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     dict incr free_kinds resized
   } else {
@@ -242,6 +263,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 184 "Cells that legalization may move: [dict get $free_kinds new] new, [dict get $free_kinds resized] resized, [dict get $free_kinds other] other."
 foreach entry $free_other {
   utl::info FLW 185 "Unlocked unchanged cell: $entry"
+}
+dict for {kind count} $new_by_kind {
+  utl::info FLW 190 "New cells: $count of $kind (master, name)."
 }
 # New and resized cells keep one site clear on each side, so that a cell
 # pressed against an unchanged neighbour leaves every pin of both with an
@@ -314,13 +338,20 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # then loses its wires too, keeping its guides, and the router runs again,
 # up to four times. The pin's name is read from the stage's log (ECO_LOG).
 # Eight threads, or ECO_THREADS when another run shares the machine.
+# ECO_ROUTE_ITERATIONS sets another last iteration: the top's full route
+# went from 20,029 violations after its third iteration to 207 after its
+# thirteenth, so a round there needs more than nine.
 set eco_threads 8
 if {[info exists ::env(ECO_THREADS)]} {
   set eco_threads $::env(ECO_THREADS)
 }
+set eco_last_iteration 8
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+  set eco_last_iteration $::env(ECO_ROUTE_ITERATIONS)
+}
 set_thread_count $eco_threads
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report_dir/route_drc_eco.rpt -droute_end_iter 8 \
+  if {![catch {detailed_route -output_drc $report_dir/route_drc_eco.rpt -droute_end_iter $eco_last_iteration \
       -drc_report_iter_step 1 -verbose 1} message]} {
     break
   }
