@@ -97,3 +97,33 @@ the ``+test=`` runs of the top-level testbench.
      - moderate
      - As for R10, port budgets count from the mean clock arrival at the port registers, so insertion is not charged to them. The output registers are a plain register stage at the east end, on one branch of the tree, within 30 ps of their mean arrival. The top's clock tree is not built yet.
      - Port budgets and port-register skew in the top's timing sign-off at every corner (not run yet).
+   * - S5
+     - With the lanes' scan ports moved beside their lanes, the link from a ``scan_in`` stage flop to its lane pin is a few microns long, so a lane whose registers are clocked later than the stage flop can take the new bit in the same cycle (hold at FF, in both modes). The ``scan_out`` side can fail the same way the other way round. The long spine wire had hidden this.
+     - moderate
+     - The top's tree is balanced to the lanes' register arrival from their timing views, and hold repair with both modes' constraints loaded puts buffers in the spine next to the stage flops.
+     - Hold at SS and FF in both modes in the top's timing sign-off, the flat timing check, and the scan shift simulation through every chain.
+   * - S6
+     - The block now has scan pins on all four edges: 144 on M7 along each of the north and south edges (three more on the north edge with the clocks), so the chip's scan routing has to reach eight groups of 72 pins.
+     - moderate
+     - The integration notes give the pins by edge, layer and each lane's x range. No chip-level agreement exists beyond the requirements, which fix only the functional edges.
+     - The top's floorplan check (make floorplan-top, pin sides by lane), and the top's LEF abstract.
+   * - S7
+     - A pin at its lane pin's x can fall under one of the lane drops' M7 straps (0.544 um every 10.176 um), and its link would then meet the strap's end.
+     - minor
+     - Pin placement takes the M7 tracks under the straps and their spacing out before it places the lanes' scan pins.
+     - Sign-off's routing and DRC checks.
+   * - S8
+     - The edge margins have no rows and no cell stands over a lane, so each link from the die edge to the spine is about 137 um of bare M7, driven by a port buffer in the spine.
+     - minor
+     - Every port keeps its buffer next to its stage flop in the spine. 137 um of M7 is within the electrical limits for the kit's BUFx4 at SS.
+     - Sign-off's slew, capacitance and antenna checks.
+   * - S9
+     - The plan did not say which clock the lane chains' stage flops take. A ``clk`` flop in a ``ctrl_clk`` chain would mix clocks.
+     - minor
+     - None needed: a lane has only ``clk``, so its chains and their stage flops are ``clk`` chains, and their ports take the ``clk`` budgets.
+     - The scan chain check and the clock-domain crossing check of the top.
+   * - S10
+     - With ``scan_en`` low the ``scan_out`` stage flops still sample the lanes' chain ends every cycle and now drive M7 across a lane, which the lane's own sign-off does not see.
+     - minor
+     - Accepted: the stage flops are the plan's since R12, only their wire moved. The top's extraction and power include the wire; no coupling analysis is made at either level.
+     - The top's power and timing sign-off with its extraction over the lanes.

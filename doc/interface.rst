@@ -381,15 +381,16 @@ Scan
 ----
 
 ``scan_en`` selects shift, in which ``clk`` and ``ctrl_clk`` both run at
-10 ns in phase. ``scan_in[N-1:0]`` enter on the west edge and
-``scan_out[N-1:0]`` leave on the east edge. Chains hold at most 250 flops and
-never mix ``clk`` and ``ctrl_clk`` flops. With ``scan_en`` low the scan
-outputs carry no function.
+10 ns in phase. Chains hold at most 250 flops and never mix ``clk`` and
+``ctrl_clk`` flops. With ``scan_en`` low the scan outputs carry no function.
 
 ``N`` is 360. Bits 287:0 carry the lanes' chains, lane *i* on bits
 ``36i+35:36i``, each with one top register next to its ``scan_in`` pin and
 one next to its ``scan_out`` pin, so a lane chain of at most 225 flops is at
-most 227 at the pins. Bits 359:288 carry the top's own 72 chains.
+most 227 at the pins. A lane's chain pins are on the die edge beside that
+lane, north for lanes 0 to 3 and south for lanes 4 to 7. Bits 359:288 carry
+the top's own 72 chains, with ``scan_in`` on the west edge and ``scan_out``
+on the east edge.
 
 Lane partition
 --------------

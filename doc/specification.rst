@@ -263,7 +263,15 @@ completion queue: the drain line bus, the queue's own nets and the lanes'
 scan links to the east edge. A 45 um spine still kept 50 overflow after 30
 rounds of global routing; a 48 um spine routes without overflow in 11.
 ``rx_*`` and ``axil_*`` pins are on the west edge and ``wr_*`` and ``cpl_*``
-on the east edge, both centred on the spine. ``clk``, ``ctrl_clk`` and
+on the east edge, both centred on the spine. The top's own scan chains enter
+on the west edge and leave on the east edge. Each lane's 36 chains have
+their top pins on the die edge beside that lane (north for lanes 0 to 3,
+south for lanes 4 to 7), on M7 at the x of the lane pin they serve, with
+their stage flops in the spine next to the lane's pins. With all scan pins
+on the west and east edges, 230 to 290 lane scan links ran along the spine
+and crossed every cut, and the detailed router left its violations where
+they met the completion queue at the east end. Over the lanes, M7 is
+vertical and nearly free. ``clk``, ``ctrl_clk`` and
 ``rst_n`` enter on the north edge at the channel between lanes 1 and 2 and
 run down it to the middle of the spine, so both ends of the 1,000 um spine
 see the same insertion delay.

@@ -320,3 +320,97 @@ if {[info commands tlsrx_builtin_global_placement] eq ""} {
     utl::info FLW 242 "[llength $names] placer buffers removed from the lanes' scan_out links."
   }
 }
+
+# Scan port paths
+# Each lane chain has a register next to its scan_in pin and one next to its
+# scan_out pin. The lanes have no timing view during global placement, so
+# the placer sees only the short port side of those registers and leaves
+# them anywhere along the spine. Every cell between a scan pin and its
+# register (port buffer, inverter, register) moves to the spine row nearest
+# the pin, at the pin's x for the lanes' pins on the north and south edges
+# and at the spine's end for the top chains' pins on the west and east
+# edges, and detailed placement legalizes them. Moving the register alone
+# left its inverter and buffer behind.
+proc scan_port_path {term} {
+  set cells {}
+  set net [$term getNet]
+  set seen 0
+  while {$net ne "NULL" && $seen < 6} {
+    incr seen
+    set next {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $cells $inst] >= 0} {
+        continue
+      }
+      if {[$term getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+        lappend next $inst
+      }
+      if {[$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        lappend next $inst
+      }
+    }
+    if {[llength $next] != 1} {
+      break
+    }
+    set inst [lindex $next 0]
+    lappend cells $inst
+    if {[regexp {^scan_(in|out)_stage} [$inst getName]]} {
+      return $cells
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      set wanted [expr {[$term getIoType] eq "INPUT" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+      if {$wanted && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
+}
+
+proc place_scan_port_paths {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set spine_low {}
+  set spine_high {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] > 0.9 * [$core dx]} {
+      if {$spine_low eq {} || [$box yMin] < $spine_low} {
+        set spine_low [$box yMin]
+      }
+      if {$spine_high eq {} || [$box yMax] > $spine_high} {
+        set spine_high [$box yMax]
+      }
+    }
+  }
+
+  set moved 0
+  if {$spine_low ne {}} {
+    foreach term [$block getBTerms] {
+      if {![regexp {^scan_(in|out)\[} [$term getName]]} {
+        continue
+      }
+      set cells [scan_port_path $term]
+      if {$cells eq {}} {
+        continue
+      }
+      set pin_box [[lindex [$term getBPins] 0] getBBox]
+      set y [expr {min(max([$pin_box yMin], $spine_low), $spine_high - round(0.27 * $dbu))}]
+      if {[$pin_box yMin] > [$core yMax] || [$pin_box yMax] < [$core yMin]} {
+        set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - round(4.0 * $dbu))}]
+      } elseif {[$pin_box xMin] < [$core xMin] + [$core dx] / 2} {
+        set x [expr {[$core xMin] + round(2.0 * $dbu)}]
+      } else {
+        set x [expr {[$core xMax] - round(4.0 * $dbu)}]
+      }
+      foreach inst $cells {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 60 "$moved cells of scan port paths moved to the spine next to their pins."
+}

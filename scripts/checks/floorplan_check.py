@@ -347,11 +347,19 @@ def check_top(check, block, settings):
     spine_low, spine_high = microns(block, spine_bottom), microns(block, spine_top)
     wrong = []
     groups = {}
+    lane_chains = sum(1 for mterm in lanes[0].getMaster().getMTerms() if mterm.getName().startswith("scan_in"))
     for term in signal_terms(block):
         name = term.getName()
         sides = port_edge(block, term)
         x, y = port_center(block, term)
-        if name.startswith(("rx_", "axil_", "ctrl_rst_n", "scan_in")):
+        bit = re.match(r"scan_(in|out)\[(\d+)\]$", name)
+        if bit and int(bit.group(2)) < 8 * lane_chains:
+            number = int(bit.group(2)) // lane_chains
+            box = lanes[number].getBBox()
+            expected = {"north"} if number < 4 else {"south"}
+            if not microns(block, box.xMin()) <= x <= microns(block, box.xMax()):
+                wrong.append(f"{name} at x = {x:.1f} um, not beside lane {number}")
+        elif name.startswith(("rx_", "axil_", "ctrl_rst_n", "scan_in")):
             expected = {"west"}
         elif name.startswith(("wr_", "cpl_", "scan_out")):
             expected = {"east"}
