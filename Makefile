@@ -39,10 +39,11 @@ $(addprefix bench-lock-,$(LEVELS)): bench-lock-%:
 # each other and beside everything else: one after another the checks took
 # 34 minutes; with the bench runs beside the lane's placement and the early
 # runs only, 25.5 minutes, of which the top's mutants took 15. Only the
-# bench runs go in parallel, so that no other make runs with jobs.
+# bench runs go in parallel, so that no other make runs with jobs; they take
+# six jobs each, so that with the other checks' four they fill 15 cores.
 test:
 	@mkdir -p build
-	$(MAKE) -j 2 bench-lock > build/bench_lock.log 2>&1 & bench=$$!; \
+	$(MAKE) -j 2 bench-lock THREADS=6 > build/bench_lock.log 2>&1 & bench=$$!; \
 	$(MAKE) reference unit check-cases gate-lane early; others=$$?; \
 	wait $$bench; locked=$$?; cat build/bench_lock.log; \
 	test $$others -eq 0 -a $$locked -eq 0

@@ -122,7 +122,9 @@ Every signal pin is on an edge, 0.192 um long, on a track of its layer with
 the tracks on either side left empty. The buses alternate between M4 and M6
 so that they fit the spine's height, and each edge's interfaces are centred
 on the spine. The positions below are pin centres from the block's lower
-left corner (run ``handoff_views``, ``tlsrx_top_pins.txt``).
+left corner (run ``handoff_views``, ``tlsrx_top_pins.txt``), except the scan
+rows, which come from the pin stage of run ``route_top_seventh``, where the
+lanes' chain pins moved beside their lanes.
 
 .. list-table:: Pins of ``tlsrx_top``
    :header-rows: 1
@@ -175,24 +177,41 @@ left corner (run ``handoff_views``, ``tlsrx_top_pins.txt``).
      - west
      - M4
      - y 2.412
-   * - ``scan_in[359:0]``
-     - 360
+   * - ``scan_in[359:288]``, top chains
+     - 72
      -
      - west
      - M4
-     - y 3.228 to 319.980, above and below the buses
-   * - ``scan_out[359:0]``
+     - y 7.932 to 318.348, above and below the buses
+   * - ``scan_out[359:288]``, top chains
      -
-     - 360
+     - 72
      - east
-     - M4
-     - y 2.364 to 320.028, above and below the buses
+     - M4, M6
+     - y 136.140 to 192.208, next to the buses
+   * - ``scan_in`` and ``scan_out[36i+35:36i]``, lanes 0 to 3
+     - 144
+     - 144
+     - north
+     - M7
+     - beside lane *i*: x 6.544 to 262.992 (lane 0), 276.560 to 533.008, 546.576 to 803.024 and 816.592 to 1,072.976 (lane 3)
+   * - ``scan_in`` and ``scan_out[36i+35:36i]``, lanes 4 to 7
+     - 144
+     - 144
+     - south
+     - M7
+     - beside lane *i*, at the same x as lane *i* - 4
    * - ``VDD``, ``VSS``
      -
      -
      - whole area
      - M9
      - 84 straps each, 1.6 um wide
+
+The north edge thus carries 291 pins (the lanes' 288 scan pins and the
+three clock and reset pins) and the south edge 288, all of the lanes' scan
+pins on M7 at about 3.6 um. A chip-level scan route must reach each lane's
+72 pins from outside the block, since M8 and M9 over it carry power.
 
 ``clk``, ``ctrl_clk`` and ``rst_n`` enter at the channel between lanes 1
 and 2 and run down it to the middle of the spine, so that both ends of the
