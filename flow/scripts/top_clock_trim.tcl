@@ -156,15 +156,18 @@ proc trim_skew {clock {prefix trim} {refresh {estimate_parasitics -placement}}} 
     }
     array unset memo
     set chosen [dict create]
+    set mixed [dict create]
     dict for {name node} $early {
-      if {[fully_early $node $register_pins $early memo]} {
-        while {1} {
-          set parent [tree_parent $node]
-          if {$parent eq "NULL" || ![fully_early $parent $register_pins $early memo]} {
-            break
-          }
-          set node $parent
+      if {![fully_early $node $register_pins $early memo]} {
+        dict set mixed $name $node
+        continue
+      }
+      while {1} {
+        set parent [tree_parent $node]
+        if {$parent eq "NULL" || ![fully_early $parent $register_pins $early memo]} {
+          break
         }
+        set node $parent
       }
       dict set chosen [$node getName] $node
     }
@@ -182,8 +185,40 @@ proc trim_skew {clock {prefix trim} {refresh {estimate_parasitics -placement}}} 
         -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${clock}_${prefix}_$inserted -net_name ${clock}_${prefix}_net_$inserted
     }
-    utl::info FLW 213 [format "%s skew trim round %d: %d of %d leaf drivers under %.1f ps, %d shared stages" \
-      $clock $round [dict size $early] [dict size $groups] [expr {$target - $trim_tolerance}] $stages]
+
+    # Early drivers of later subtrees
+    # A tree node that drives registers and other tree nodes is a leaf
+    # driver too. When its registers are early but a subtree below it is
+    # not, the stage goes between it and its registers only: ahead of the
+    # node it had delayed the later subtree as well (seventh pass: nine
+    # leaves of clock_tap_3, the latest before the trim at 823.9 ps, came
+    # out at 876.1 ps behind two such stages).
+    set split_stages 0
+    dict for {name inst} $mixed {
+      set pins {}
+      set x 0
+      set y 0
+      foreach iterm [[[tree_node_output $inst] getNet] getITerms] {
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal] && [dict exists $register_pins $pin_name]} {
+          lappend pins [get_pins $pin_name]
+          lassign [$iterm getAvgXY] - pin_x pin_y
+          incr x $pin_x
+          incr y $pin_y
+        }
+      }
+      if {$pins eq {}} {
+        continue
+      }
+      incr inserted
+      incr stages
+      incr split_stages
+      insert_buffer -buffer_cell $clock_delay_buffer -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+        -load_pins $pins -location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]] \
+        -buffer_name ${clock}_${prefix}_$inserted -net_name ${clock}_${prefix}_net_$inserted
+    }
+    utl::info FLW 213 [format "%s skew trim round %d: %d of %d leaf drivers under %.1f ps, %d shared stages, %d ahead of the registers of a node with later subtrees" \
+      $clock $round [dict size $early] [dict size $groups] [expr {$target - $trim_tolerance}] [expr {$stages - $split_stages}] $split_stages]
     if {$stages == 0} {
       break
     }
