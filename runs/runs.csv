@@ -38,8 +38,8 @@ route_lane_channels,tlsrx_lane,detailed route,,,,,5553,,make route-lane at 3b6f7
 route_lane_channels,tlsrx_lane,final,-31.3,-62.6,-8.0,,5553,18525,make route-lane at 3b6f7b5; flow extraction; hold at FF
 signoff_lane_first,tlsrx_lane,sign-off,-31.3,-62.6,-8.0,,5478,,signoff run at 3b6f7b5; SIGNOFF FAIL; router checker 5478 markers; 1915 trace shorts; 48 LVS shorts; 202 DRC markers in 73 of 364 windows
 route_top_groute,tlsrx_top,global route,-146.9,-24670.9,-302.2,0,,,make route-top at 465054d; after setup repair; hold before its repair; lanes untimed
-signoff_lane_power,tlsrx_lane,sign-off power and IR,,,,,,,signoff run --only structure,power,ir at 65cf0f3 on the layout of 3b6f7b5; 62.05 mW; IR drop 0.27% (1.87 mV); structure passes with res_verdict[2] listed
-signoff_lane_gatesim,tlsrx_lane,sign-off gate-level runs,,,,,,,signoff run --only bench,gatesim,mutants with the completion queue's checks waiting for a first reset; 24 of 24 gate-level runs pass
+signoff_lane_power,tlsrx_lane,sign-off power and IR,,,,,,,"signoff run --only structure,power,ir at 65cf0f3 on the layout of 3b6f7b5; 62.05 mW; IR drop 0.27% (1.87 mV); structure passes with res_verdict[2] listed"
+signoff_lane_gatesim,tlsrx_lane,sign-off gate-level runs,,,,,,,"signoff run --only bench,gatesim,mutants with the completion queue's checks waiting for a first reset; 24 of 24 gate-level runs pass"
 probe_channel_registers,tlsrx_lane,global route probe,20.5,0,10.8,,,,channel registers locked at their pins in global placement; write buffer and ingress copy moved out; CTS figures; global route kept overflow after 30 rounds and dropped channel 1's read clock rule; stopped
 eco_lane_first,tlsrx_lane,ECO final,10.2,0,5.6,,4038,,make eco-lane at c1b2f92; flow extraction; 311 hold buffers; 336 cells changed; nine router iterations (8921 to 4038); 3867 in the channel of pair 1
 signoff_lane_eco,tlsrx_lane,sign-off,10.2,0,4.6,,4004,,signoff run --record on make eco-lane at c1b2f92; SIGNOFF FAIL; slack passes; 1472 trace shorts; 42 LVS shorts; 186 DRC markers in 73 of 364 windows; clock slew 389.1 ps; port skew 86.0 ps
@@ -73,7 +73,7 @@ probe_top_spine_48,tlsrx_top,global route,-782.8,-42377.7,-261.8,0,,,same run; 0
 probe_top_spine_50,tlsrx_top,clock tree,-663.0,-22106.5,-80.9,,,,floorplan to tree stage with spine_height 50 (50.02 um); die 1079.568 x 324.384 um; 9552 hold buffers; floorplan check fails the spine only
 probe_top_spine_50,tlsrx_top,global route,,,,0,,,same run; 0 after 10 rounds in 11 min; 1864 at round 2 and 245 at round 4 against 3830 and 1560; wirelength 2105353 um
 top_clock_trunk_new_netlist,tlsrx_top,clock tree,19.3,0,-8.2,,,,floorplan to tree stage at 178452e with the netlist of 89a6002 and the lane views of 3b6f7b5 on the 45 um spine; 5359 hold buffers; hold -25.7 ps at FF; registers 811.2 to 911.6 ps at SS
-signoff_top_function,tlsrx_top,sign-off function,,,,,,,signoff run --only lock,design,bench,coverage,mutants at e10eab1 with the reset pipeline of 89a6002; 16 of 16 bench items; lines 99.7%; branches 98.9%; mutants 29 of 30 and 19 of 20
+signoff_top_function,tlsrx_top,sign-off function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants at e10eab1 with the reset pipeline of 89a6002; 16 of 16 bench items; lines 99.7%; branches 98.9%; mutants 29 of 30 and 19 of 20"
 eco_lane_second_round_preview,tlsrx_lane,ECO detailed route,,,,,71,,second round of c4dc178 from the first round's final database in a folder of its own; 76 hold buffers; 77 cells changed; five iterations (341 192 185 71 71); stopped unfinished
 signoff_top_drc_congested,tlsrx_top,sign-off DRC,,,,,170476,,signoff run --only drc -j 8 on make route-top-congested with the lane views it was built on; 692 of 3456 windows in 5371 s; 20 rules; 157653 V6.S.1-2-3 and 2485 M6.W.2 at the grid's M5-to-M8 stacks; 704363 stock-rule markers not judged
 route_top_trunk_135,tlsrx_top,clock tree,16.3,0,11.4,,,,make route-top at 0a8f38c (48 um spine; 0.9 um grid halo); registers 759.8 to 796.2 ps; lane flops at 775.3 ps; 3457 hold buffers; hold +5.4 ps at FF
@@ -91,11 +91,11 @@ flat_timing_top_second,tlsrx_top,flat timing,-116.4,-3041.7,-25.4,,,,make check-
 eco_top_retry,tlsrx_top,ECO detailed route,,,,,12694,,eco.tcl run directly on the second GDS with ECO_LOG; DRT-1231 retry freed one net each time (three times); third attempt 24500 15239 14812 12694 then DRT-1231 again; stopped by hand as not converging
 route_top_strips,tlsrx_top,detailed route,,,,0,,,make route-top with the strips' design-rule width (b458ccd) from the global route on; global route and repair as route_top_trunk_45; stopped by hand in detailed route after 3 min for route_top_m6 which carries that change too
 probe_top_clock_m6,tlsrx_top,global route,-104.9,-6149.2,-11.6,0,,,tree stage of b458ccd routed globally with clock nets on M6-M7 in a worktree; no overflow; registers 771.4 to 866.7 ps (mean 820.5); lane pins 449.4 to 474.3 ps; hold -34.0 ps at FF; the same database on M4-M7 read registers 830.8 to 953.9 ps and hold -45.0 ps (SS) and -59.9 ps (FF)
-probe_top_ir_lane_shapes,tlsrx_top,IR,,,,,,,sign-off's drop analysis run again on a database rebuilt from the second GDS's DEF; with the lane abstract as built 16.12% VDD (as sign-off); with each lane supply strap cut into one shape per M5 crossing 0.77% VDD and 1.29% VSS; the shapes stay one pin, which the solver ties to one node, so this understates the drop (see check_ir_top_second)
+probe_top_ir_lane_shapes,tlsrx_top,IR,,,,,,,"sign-off's drop analysis run again on a database rebuilt from the second GDS's DEF; with the lane abstract as built 16.12% VDD (as sign-off); with each lane supply strap cut into one shape per M5 crossing 0.77% VDD and 1.29% VSS; the shapes stay one pin, which the solver ties to one node, so this understates the drop (see check_ir_top_second)"
 route_top_m6,tlsrx_top,global route,-83.1,-6119.5,2.9,0,,,make route-top with the scripts of 5c35305 from the tree on; tree stage setup +10.1 hold +12.2 (SS) +3.7 (FF); registers 775.0 to 816.5 ps and lane flops about 814 ps at the tree stage; after global route registers 727.4 to 801.8 ps and lane pins 499.0 to 532.0 ps; hold -8.1 ps at FF before repair; stopped by hand 6 min into detailed route for route_top_grid which carries the lane drop fix
 check_ir_top_second,tlsrx_top,own IR check,,,,,,,make check-ir on the second GDS's DEF with sign-off's instance power of signoff_top_second; VDD 2.049% at gen_lane[1] east end; VSS 1.904% at gen_lane[3]; 1.572% VSS at the top's cells at the spine's east end
 probe_top_ir_bumps_centred,tlsrx_top,own IR check,,,,,,,ir_top.tcl on the second GDS's DEF with the bump array centred on the die; VDD 2.17% (lane drop fault still in that layout); VSS 1.376% at gen_lane[3] and 1.247% at the top's own cells
-mutants_aad_fill,both,mutants,,,,,,,signoff run --only lock,design,bench,coverage,mutants at both levels before and after the AAD filler; lane 29 to 30 of 30, top 29 of 30; control 19 of 20 at both
+mutants_aad_fill,both,mutants,,,,,,,"signoff run --only lock,design,bench,coverage,mutants at both levels before and after the AAD filler; lane 29 to 30 of 30, top 29 of 30; control 19 of 20 at both"
 handoff_views,tlsrx_lane,hand-off,-22.1,-43.7,5.2,,,,make views on the lane of route_lane_read_selects (ECO first round); flow extraction at SS TT FF (one rule set); hold at FF; clk registers 250.8 to 354.4 ps at SS (mean 306.0); cell report 51473 logic cells 0 excluded SLVT 0.03%
 handoff_views,tlsrx_top,hand-off,-105.5,-1389.3,-4.5,,,,make views on the top of route_top_trunk_45 (second GDS); hold -44.6 ps at FF and -59.8 ps in shift mode at SS; clk registers 753.7 to 907.7 ps at SS (mean 831.8); lane clock pins 440.8 to 485.5 ps; cell report 66124 logic cells 0 excluded SLVT 0.16%; scan shift 360 chains 77035 flops longest 222
 probe_lane_tree_leaves,tlsrx_lane,global route,-126.6,-1879.9,-75.3,0,,,main run's detailed placement with leaves of 20 registers and leaf buffers for registers on branch nets; tree stage skew 55.4 ps at SS and 37.3 ps at FF on placement parasitics; at global route 90.9 ps at SS and worst port register +44.9 ps; wirelength 707639 um; figures before repair
@@ -107,16 +107,16 @@ route_top_grid,tlsrx_top,global route,-123.4,-5135.8,-6.9,0,,,same run; no overf
 route_top_grid,tlsrx_top,global route repair,10.2,0,15.2,0,,286109,same run; 66 slew buffers; 133 hold buffers (1966 on route_top_trunk_45); hold -6.7 ps at FF (TNS -26.7)
 route_top_grid,tlsrx_top,detailed route,,,,,3691,,same run; five iterations on eight threads in 1 h 31 min (51622 20372 16583 5599 3691); 2156 of them M6 spacing between top wires on the free tracks and the lanes' strips; 1438 in the spine east of x = 800 um
 route_top_grid,tlsrx_top,final,-64.5,-1583.5,-8.3,,3691,,same run; flow extraction; hold -19.4 ps at FF (TNS -300.9); flow drop analysis VDD 0.80%; GDS merged with the lane of eco_lane_estimate round 1
-eco_lane_estimate,tlsrx_lane,ECO,6.9,0,15.7,,164,,make views-lane with the ECO of 4832b34; round 1 from the routed lane: repair on the placement estimate (no EST-0027), 8 slew buffers, 30 hold buffers, 457 cells changed, 920 nets rerouted; router 666 to 164 violations; flow extraction setup +6.9 ps at SS and hold +4.8 ps at FF; round 2 stopped in setup repair on RSZ-0074 (a net without a complete global route)
-signoff_lane_estimate,tlsrx_lane,sign-off,0.7,,4.8,,134,34438,signoff run --record (whole) on the ECO round 1 of eco_lane_estimate; SIGNOFF FAIL: slack fails only on its stale pending row; routing (134 checker violations and 36 traced shorts at pair 1's mouth), LVS (19 shorts), clocks (slew 74.6 ps at 14 pins; port skew 54.4 ps) and electrical (26 pins at SS) open; DRC, IR 0.376%, power 62.04 mW, gate-level 24 of 24, equivalence and RTL comparison pass
-signoff_top_third,tlsrx_top,sign-off parts,-64.5,,-6.2,,4253,,signoff run --only in three folders on route_top_grid with the lane views of d6a40dd; setup -64.5 ps (55 endpoints) and output setup -34.5 ps at SS; hold -6.2 ps at SS and -19.4 ps at FF (35 endpoints); 303 slew pins at SS; checker 4253 violations and 420 shorts; 143 LVS shorts; power passes (25.56 mW of the top's own cells); IR passes (VDD 0.474%, VSS 0.967% at the top's own cells); clocks open (port register skew 67.2 ps at SS, clock slew 88.8 ps at 45 pins); RTL comparison fails (13459 of 13535 registers paired; listed as a fault of the command); goals has no bench figure in a run without the bench; structure equiv crossings placement size parasitics corners pass
+eco_lane_estimate,tlsrx_lane,ECO,6.9,0,15.7,,164,,"make views-lane with the ECO of 4832b34; round 1 from the routed lane: repair on the placement estimate (no EST-0027), 8 slew buffers, 30 hold buffers, 457 cells changed, 920 nets rerouted; router 666 to 164 violations; flow extraction setup +6.9 ps at SS and hold +4.8 ps at FF; round 2 stopped in setup repair on RSZ-0074 (a net without a complete global route)"
+signoff_lane_estimate,tlsrx_lane,sign-off,0.7,,4.8,,134,34438,"signoff run --record (whole) on the ECO round 1 of eco_lane_estimate; SIGNOFF FAIL: slack fails only on its stale pending row; routing (134 checker violations and 36 traced shorts at pair 1's mouth), LVS (19 shorts), clocks (slew 74.6 ps at 14 pins; port skew 54.4 ps) and electrical (26 pins at SS) open; DRC, IR 0.376%, power 62.04 mW, gate-level 24 of 24, equivalence and RTL comparison pass"
+signoff_top_third,tlsrx_top,sign-off parts,-64.5,,-6.2,,4253,,"signoff run --only in three folders on route_top_grid with the lane views of d6a40dd; setup -64.5 ps (55 endpoints) and output setup -34.5 ps at SS; hold -6.2 ps at SS and -19.4 ps at FF (35 endpoints); 303 slew pins at SS; checker 4253 violations and 420 shorts; 143 LVS shorts; power passes (25.56 mW of the top's own cells); IR passes (VDD 0.474%, VSS 0.967% at the top's own cells); clocks open (port register skew 67.2 ps at SS, clock slew 88.8 ps at 45 pins); RTL comparison fails (13459 of 13535 registers paired; listed as a fault of the command); goals has no bench figure in a run without the bench; structure equiv crossings placement size parasitics corners pass"
 flat_timing_top_third,tlsrx_top,flat timing,-64.5,-2655.4,14.8,,,,make check-flat-timing on route_top_grid with sign-off's extraction of signoff_top_third and the lane of signoff_lane_estimate; 121 endpoints; shift mode at SS passes (hold +23.1 ps)
 check_ir_top_third,tlsrx_top,own IR check,,,,,,,make check-ir on route_top_grid with sign-off's instance power of signoff_top_third; VDD 1.225% at gen_lane[3]; VSS 1.366% at gen_lane[7] and 1.261% at the top's own cells; with the lane 1.741% of 2%; IR_SPLIT PASS
 checks_third,both,own checks,,,,,,,make check-scan check-cells on route_top_grid and the lane of signoff_lane_estimate: scan shift passes (lane 36 chains longest 220; top 360 chains 77035 flops longest 222); cell report passes (lane 51418 logic cells SLVT 0.01%; top 63461 SLVT 0.16%; 0 excluded)
 clock_tree_top_third,both,own check,,,,,,,make check-clock-tree on route_top_grid and the lane of signoff_lane_estimate; lane skew 103.9 ps SS 77.5 ps FF; top 135.8 ps SS 94.9 ps FF; lanes' registers +44 to +68 ps after the top's mean at SS (lane mean 305.5 ps from its pin against the 263.8 ps the tree took)
 checks_third_more,both,own checks,,,,,,,make check-scan-isolation and check-reset-netlist on route_top_grid and the lane of signoff_lane_estimate: both pass
 route_lane_tree_leaves,tlsrx_lane,global route repair,,,,0,,,make views-lane with the scripts of aedfe78 (row cut and tree changes of f11b745); tree stage setup +26.6 hold +10.9 (SS) +6.8 (FF); global route no overflow; repair inserted 242 buffers in 117 nets and stopped on DPL-0036 (wire9725 over the SRAM row at 199.7 131.8 um); the changes were taken out
-signoff_top_drc_third,tlsrx_top,sign-off DRC,,,,,,,signoff run --only drc on route_top_grid with six jobs beside the lane's run; 713 windows; stopped by hand after about 58 windows in 35 min, since it could not end within the session; no marker count
+signoff_top_drc_third,tlsrx_top,sign-off DRC,,,,,,,"signoff run --only drc on route_top_grid with six jobs beside the lane's run; 713 windows; stopped by hand after about 58 windows in 35 min, since it could not end within the session; no marker count"
 signoff_top_rtl_retry,tlsrx_top,sign-off rtl,,,,,,,signoff 1.6d run --only rtl on route_top_grid (scripts of e93b477): fails again; 90 of 13459 paired registers and 2 outputs differ (34 on the first try); unpaired registers are those named from a memory in synthesis (u_counters count[0][32..255]); row stays tool:
 probe_top_route_trim,tlsrx_top,global route repair,-75.5,-320.5,-38.1,0,,,the skew trim of 54a2635 on the third pass's global route (route_top_grid) in a folder of its own; registers 727.2-820.8 -> 795.7-833.6 ps; setup before repair -123.4 -> -75.5 ps SS; hold -6.9 -> -38.1 ps SS and -29.0 -> -17.5 ps FF; first try stopped on a division by zero in Opendp::pointOffMacro inside insert_buffer (no detailed placement set up yet); stopped by hand in the electrical repair
 route_top_fourth,tlsrx_top,detailed route,7.7,0,1.7,0,170842,,make route-top with the scripts of 957c18a and the lane views of the first ECO round (mean register arrival 303.2 ps); tree stage setup before repair -45.8 ps (-115.0 on the third pass); global route stage: trims 1081 leaf + 12 lane + 3 ctrl_clk delay cells; registers 815.8-858.5 ps; 3460 electrical repair buffers; setup +7.7 ps hold +8.7 SS +1.7 FF; router iteration 0 left 170842 violations in 68 min (63423 on the third pass; M2 and M4 shorts and end-of-line keep-outs up 4-6 times; M6 spacing 2319 -> 623); stopped there
@@ -125,26 +125,29 @@ route_lane_row_cut,tlsrx_lane,detailed route,10.3,0,7.9,,309,,make views-lane in
 signoff_lane_rowcut_pnr,tlsrx_lane,sign-off parts,-77.5,,-4.3,,,,signoff run --only routing lvs slack clocks electrical -D layout=pnr on route_lane_row_cut before its ECO; setup -77.5 ps SS (440 endpoints; buffer_valid into u_ctrl block_index through INVx1 on 19 fF); hold -4.3 ps FF (44 endpoints at the SRAM write data); 30 LVS shorts (one VDD to VSS); 379 slew pins at SS (worst u_staging/u_buffer.u_gate.u_icg/SE 0.512 ns); checker 239 violations and 65 shorts at x 91 to 123 um y 7 to 65 um; clock slew 190.9 ps at TT at 31 pins (u_staging/u_buffer.u_register.q[9]); port register skew 87.1 ps at SS
 ci_parallel,both,CI,,,,,,,.ci/run in a clean worktree at aa934e6 with an empty HOME: passed in 28 min 17 s beside a lane ECO route and a top route probe on eight threads each; top mutants 771 s; at 9cb0bc8 (bench runs beside the placement only) 25 min 27 s beside lighter load
 eco_lane_row_cut,tlsrx_lane,ECO round 1,-115.1,-13025.6,7.4,,18,,first ECO round of route_lane_row_cut (make views-lane in a worktree with the scripts of f5971b1): router 309 -> 18 violations; setup -77.5 -> -115.1 ps on the flow extraction; hold +18.6 SS +7.4 FF; second round not finished
-route_top_fifth,tlsrx_top,global route repair,-0.3,-0.3,-3.6,0,,,make route-top with the scripts of 1a29b31 (spine held to 70% in global placement) and the lane views of the first ECO round; placement tree stage and global route repeat probe_top_spine_density; trim 1488 leaf + 8 lane + 3 ctrl_clk delay cells (registers 848.9-908.8 ps); 1583 electrical repair buffers; setup -0.3 ps hold +9.6 SS -3.6 FF after the stage; detailed route at 60% of iteration 0 with 87582 violations (third pass 36283; fourth 116533; probe without the stage's cells under 40751 at 70%), not ended
+route_top_fifth,tlsrx_top,global route repair,-0.3,-0.3,-3.6,0,,,"make route-top with the scripts of 1a29b31 (spine held to 70% in global placement) and the lane views of the first ECO round; placement tree stage and global route repeat probe_top_spine_density; trim 1488 leaf + 8 lane + 3 ctrl_clk delay cells (registers 848.9-908.8 ps); 1583 electrical repair buffers; setup -0.3 ps hold +9.6 SS -3.6 FF after the stage; detailed route at 60% of iteration 0 with 87582 violations (third pass 36283; fourth 116533; probe without the stage's cells under 40751 at 70%), not ended"
 views_lane_row_cut,tlsrx_lane,views,-94.3,-12713.5,7.1,,15,,second ECO round of route_lane_row_cut: router 18 -> 15 violations; setup -115.1 -> -94.3 ps on the flow extraction; views written one corner a run (mean register arrival 306.9 ps at SS); the abstract equals the one the top carries; make views-lane had stopped on the missing placement abstract (mk/route.mk now orders it)
 route_top_sixth,tlsrx_top,detailed route,10.4,0,-14.3,0,123037,,make route-top from the tree stage with the scripts of 3019b91 (shared trim stages); tree stage trim 253 delay buffers (1135 on the fifth pass); global route stage: trim 356 (1488) + 14 lane + 5 ctrl_clk stages; registers 887.5-966.1 ps; 1614 electrical repair buffers (120 um wire limit); 343 hold buffers; setup +10.4 ps hold +9.3 SS -14.3 FF; router first iteration 123037 violations in 47 min (81654 at 60%; fifth 87582 at 60%); stopped
-signoff_lane_rowcut_r2,tlsrx_lane,sign-off parts,-94.3,-12770,6.9,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_rowcut_round2 on the second ECO round of route_lane_row_cut: routing and LVS pass (the pending rows now fail as empty); setup -94.3 ps SS (463 endpoints; buffer_valid into u_ctrl block_index); clock slew 192.1 ps at TT at 31 pins in four leaf nets routed mostly on M2 and M3; port register skew 86.7 ps SS (one register of g_bank[5]); 32 slew pins at SS (worst u_table/_5102_/A 0.951 ns on a BUFx16f net of 64 fF)
-signoff_lane_rowcut_r3,tlsrx_lane,sign-off parts,-81.9,-9628,-26.4,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round3 on a third ECO round (scripts of d8c8031: buffering allowed and five slow clock leaves split into 23 clusters) from the second round of route_lane_row_cut: router 15 -> 15 violations (the same M6 rule spacing); routing LVS and clock slew pass; setup -81.9 ps SS (402 endpoints); hold -26.4 ps FF (13 endpoints into u_buffer); port register skew 110.3 ps SS (u_buffer q[25]); 29 slew pins at SS; the repair read +10.6 ps on its estimate
+signoff_lane_rowcut_r2,tlsrx_lane,sign-off parts,-94.3,-12770,6.9,,0,,"signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_rowcut_round2 on the second ECO round of route_lane_row_cut: routing and LVS pass (the pending rows now fail as empty); setup -94.3 ps SS (463 endpoints; buffer_valid into u_ctrl block_index); clock slew 192.1 ps at TT at 31 pins in four leaf nets routed mostly on M2 and M3; port register skew 86.7 ps SS (one register of g_bank[5]); 32 slew pins at SS (worst u_table/_5102_/A 0.951 ns on a BUFx16f net of 64 fF)"
+signoff_lane_rowcut_r3,tlsrx_lane,sign-off parts,-81.9,-9628,-26.4,,0,,"signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round3 on a third ECO round (scripts of d8c8031: buffering allowed and five slow clock leaves split into 23 clusters) from the second round of route_lane_row_cut: router 15 -> 15 violations (the same M6 rule spacing); routing LVS and clock slew pass; setup -81.9 ps SS (402 endpoints); hold -26.4 ps FF (13 endpoints into u_buffer); port register skew 110.3 ps SS (u_buffer q[25]); 29 slew pins at SS; the repair read +10.6 ps on its estimate"
 route_top_sixth_b,tlsrx_top,final,-123.1,-3048.5,-49.6,0,207,,make route-top from the global-route stage with the scripts of d8c8031 (repair after global route to slew and cap margins of 30 and 20% without the wire limit): 465 repair buffers (1614); 413 hold buffers with hold stuck at -48.5 ps on a completion queue scan input (RSZ-0064); setup +10.4 ps hold -45.9 SS -48.1 FF; router 71157 after the first iteration (34 min) 24378 20029 5512 2107 1722 1027 876 392 207 after iteration 12 (13291 s); final stage on the flow extraction: setup -123.1 ps SS hold -47.4 SS -49.6 FF; not yet judged by sign-off
 eco_lane_round3,tlsrx_lane,ECO round 3,1.2,0,-13.7,,15,,third ECO round with the scripts of 7e4b12b (sizing-only setup repair without pin swaps and clones; five slow clock leaves split into 23 clusters with their drivers taken out) from the second round of route_lane_row_cut: 165 cells resized; router 15 -> 4469 -> 15 violations (the start's M6 rule spacing); flow extraction setup -94.3 -> +1.2 ps; hold +16.8 SS -13.7 FF (1 endpoint)
-signoff_lane_rowcut_r3b,tlsrx_lane,sign-off parts,1.2,0,-13.7,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round3 on eco_lane_round3: routing LVS setup and clock slew pass; hold -13.7 ps FF -2.9 ps TT at u_buffer q[29] (1 endpoint, a sibling leaf behind the split leaves' new buffers); port register skew 87.0 ps SS (g_bank[5] q[53]); 17 slew pins at SS 8 at TT (worst u_table/_5102_/A 0.953 ns)
-signoff_top_sixth,tlsrx_top,sign-off parts,-123.1,,-49.6,,205,,signoff run --only routing,lvs,slack,clocks,electrical -j 5 on route_top_sixth_b with the lane views it was built on: checker 205 violations in 18 rules and 58 shorts (4253 and 420 on the third pass) nearly all at x 750-770 um y 157-165 um; LVS 37 shorts (143); port register skew passes (44.2 ps SS); clock slew 96.1 ps TT at 235 pins (record registers); setup -123.1 ps SS (68 endpoints) output setup -69.1 ps; hold -47.4 SS -49.6 FF (94 endpoints at record scan inputs); 110 slew pins at SS
+signoff_lane_rowcut_r3b,tlsrx_lane,sign-off parts,1.2,0,-13.7,,0,,"signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round3 on eco_lane_round3: routing LVS setup and clock slew pass; hold -13.7 ps FF -2.9 ps TT at u_buffer q[29] (1 endpoint, a sibling leaf behind the split leaves' new buffers); port register skew 87.0 ps SS (g_bank[5] q[53]); 17 slew pins at SS 8 at TT (worst u_table/_5102_/A 0.953 ns)"
+signoff_top_sixth,tlsrx_top,sign-off parts,-123.1,,-49.6,,205,,"signoff run --only routing,lvs,slack,clocks,electrical -j 5 on route_top_sixth_b with the lane views it was built on: checker 205 violations in 18 rules and 58 shorts (4253 and 420 on the third pass) nearly all at x 750-770 um y 157-165 um; LVS 37 shorts (143); port register skew passes (44.2 ps SS); clock slew 96.1 ps TT at 235 pins (record registers); setup -123.1 ps SS (68 endpoints) output setup -69.1 ps; hold -47.4 SS -49.6 FF (94 endpoints at record scan inputs); 110 slew pins at SS"
 signoff_top_sixth_drc,tlsrx_top,sign-off DRC,,,,,,,signoff run --only drc -j 6 on route_top_sixth_b (713 windows 8547 s): 11 judged rules with markers; east-end spot M4.AUX.3 20 M4.S.1 20 M4.S.2 24 and a few on M5 M6 V4; grid M7-M8 via arrays V7.S.1-2-3 124 V7.W.1 32 M7.AUX.3 6 at y 138 um; 553074 markers in 17 rules that stock blocks break too not judged
 eco_lane_round4_lift,tlsrx_lane,ECO round 4,,,,,25,,fourth ECO round from eco_lane_round3 with the scripts of 4c47af9 before the branch move went behind ECO_CLOCK_BRANCHES: 111 slow pins on 39 nets (27 buffers beside weak drivers 15 at far loads); two slow branch buffers moved one stage up (u_buffer's clock_leaf_eco and g_bank[5]'s clkbuf_4_12); router 15 -> 3520 -> 49 ... -> 25 violations with 10 of new kinds (M6 spacing of the two moved nets' root rule against SRAM and lane obstructions); refused by the gate (FLW-0167)
 eco_lane_round4,tlsrx_lane,ECO round 4,-133.7,-15408.2,18.6,,15,,fourth ECO round from eco_lane_round3 with slow-net buffers only (27 beside weak drivers 15 at far loads; scripts of 4c47af9 with branch moves off): router 15 -> 3648 -> 385 -> 15 (the start's kinds); 12 hold buffers; flow extraction setup -133.7 ps SS (the buffered trunks routed round again; aes_req_tag[11] 323 ps to its new buffer) hold +18.6 SS +5.9 FF
-signoff_lane_r4,tlsrx_lane,sign-off parts,-133.7,,5.9,,,,signoff run --only electrical,slack -D layout=eco_round4 on eco_lane_round4: setup -133.7 ps SS (298 endpoints); hold +5.9 ps FF; 53 slow pins at SS (17 on round 3) worst u_table/slew_eco_1/A 0.922 ns; the step is now off (ECO_SLEW_NETS)
+signoff_lane_r4,tlsrx_lane,sign-off parts,-133.7,,5.9,,,,"signoff run --only electrical,slack -D layout=eco_round4 on eco_lane_round4: setup -133.7 ps SS (298 endpoints); hold +5.9 ps FF; 53 slow pins at SS (17 on round 3) worst u_table/slew_eco_1/A 0.922 ns; the step is now off (ECO_SLEW_NETS)"
 eco_top_sixth,tlsrx_top,ECO,10.2,,8.0,,18330,,flow/scripts/eco.tcl with the scripts of 4c47af9 on route_top_sixth_b: 39 slow-net buffers; setup repair 183 resized (149 Vt swaps) to +10.2 ps on its estimate; 42 hold buffers for 559 endpoints; 642 cells changed and 1295 nets rerouted; router 207 -> 31409 -> 20000 -> 19523 -> 18540 -> 18330 (spine east end); two DRT-1231 retries; stopped by hand as not converging
 eco_top_sixth_b,tlsrx_top,ECO,10.2,,8.0,,18140,,flow/scripts/eco.tcl with the scripts of aa60905 (Vt swaps keep place and wires; slow-net buffers off) on route_top_sixth_b: 9 repair buffers; 178 resized (145 Vt swaps) to +10.2 ps on its estimate; 43 hold buffers; 465 cells changed or moved and 928 nets rerouted; two DRT-1231 retries; router 207 -> 27585 -> 18555 -> 18140 in the spine's east end; stopped by hand as not converging
 eco_lane_round5,tlsrx_lane,ECO round 5,9.8,0,8.0,,15,,ECO round from eco_lane_round3 with the scripts of aa60905 (sizing and hold repair only; slow-net buffers and branch moves off): 1 resized 12 hold buffers 13 cells changed 28 nets rerouted; router 15 -> 289 -> 145 -> 112 -> 15 (the start's kinds); flow extraction setup +9.8 hold +19.2 SS +8.0 FF
-signoff_lane_r5,tlsrx_lane,sign-off parts,9.8,0,8.3,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round5 -j 6 on eco_lane_round5: slack passes at every corner and mode; routing LVS and clock slew pass (the routing and LVS pending rows fail as empty); port register skew 86.4 ps SS at g_bank[5] q[53] (1 of 1197); 17 slew pins at SS (worst u_table/_5102_/A 0.953 ns)
+signoff_lane_r5,tlsrx_lane,sign-off parts,9.8,0,8.3,,0,,"signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round5 -j 6 on eco_lane_round5: slack passes at every corner and mode; routing LVS and clock slew pass (the routing and LVS pending rows fail as empty); port register skew 86.4 ps SS at g_bank[5] q[53] (1 of 1197); 17 slew pins at SS (worst u_table/_5102_/A 0.953 ns)"
 signoff_lane_round5,tlsrx_lane,whole sign-off,9.8,0,8.3,,0,34438,signoff run signoff/tlsrx_lane.toml -D layout=eco_round5 -j 8 --record on eco_lane_round5 (scripts of aa60905; the round run by hand): SIGNOFF OPEN with 26 checks passed; open clocks (port register skew 86.4 ps SS at g_bank[5] q[53]) and electrical (17 slew pins at SS worst 0.953 ns); routing LVS DRC IR (0.32%) power (62.64 mW) gatesim 24/24 equiv rtl mutants pass; the routing and LVS pending rows removed before it (a run before their removal failed on them as empty)
 eco_top_third,tlsrx_top,ECO,,,,,16488,,flow/scripts/eco.tcl by hand on route_top_sixth_b with the lane views of eco_lane_round5 and cells locked unless their master or place changed: 9 repair buffers 167 resized (135 Vt swaps) 33 hold buffers; 236 new (194 not traced) 27 resized 0 other unlocked; 524 nets rerouted; two DRT-1231 retries; router 207 -> 25011 -> 16855 -> 16488 in the spine's east end; stopped
 eco_lane_round6,tlsrx_lane,ECO round 6,10.3,0,6.6,,15,,ECO round from eco_lane_round5 with ECO_CLOCK_BRANCHES=place: two slow branch buffers moved to the centre of their loads (g_bank[5]'s clkbuf_4_12 by 20 um and 19 um) without the root clock rule; 1 hold buffer; 3 cells changed 6 nets rerouted; router 15 -> 259 -> 114 -> 109 -> 21 -> 16 -> 15 (the start's kinds); flow extraction setup +10.3 hold +19.1 SS +6.6 FF
-signoff_lane_r6,tlsrx_lane,sign-off parts,10.3,0,6.8,,0,,signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round6 -j 6 on eco_lane_round6: clocks pass (port register skew 41.9 ps SS against 47.2; clock slew 48.8 ps TT) and the pending clocks row fails as empty; slack routing LVS pass (setup +10.3 hold +6.8 FF); 17 slew pins at SS (worst u_table/_5102_/A 0.953 ns)
+signoff_lane_r6,tlsrx_lane,sign-off parts,10.3,0,6.8,,0,,"signoff run --only routing,lvs,slack,clocks,electrical -D layout=eco_round6 -j 6 on eco_lane_round6: clocks pass (port register skew 41.9 ps SS against 47.2; clock slew 48.8 ps TT) and the pending clocks row fails as empty; slack routing LVS pass (setup +10.3 hold +6.8 FF); 17 slew pins at SS (worst u_table/_5102_/A 0.953 ns)"
 eco_lane_round7,tlsrx_lane,ECO round 7,-50.5,-1188.7,8.3,,15,,ECO round from eco_lane_round6 with ECO_SLOW_DRIVERS=1 (router on 12 threads: a second copy on 8 was killed by the memory limit): 31 drivers of slow nets sized up; 41 cells changed 90 nets rerouted; router 15 -> 2866 -> 348 -> 248 -> 35 -> 24 -> 23 -> 23 -> 15 -> 15; flow extraction setup -50.5 ps SS hold +19.4 SS +8.3 FF; 18 slew pins worst u_table/_5102_/A 0.943 ns; rejected
 signoff_lane_round6,tlsrx_lane,whole sign-off,10.3,0,6.8,,0,34438,signoff run signoff/tlsrx_lane.toml -D layout=eco_round6 -j 12 --record on eco_lane_round6 (the round run by hand with the scripts of 6bf4ecd): SIGNOFF OPEN with 27 checks passed; open electrical only (17 slew pins at SS worst u_table/_5102_/A 0.953 ns); clocks pass (port register skew 41.9 ps SS clock slew 48.8 ps); routing LVS DRC IR (0.30%) power (62.64 mW) gatesim 24/24 equiv rtl mutants pass
+signoff_top_rtl_s20,tlsrx_top,sign-off part,,,,,,,signoff run signoff/tlsrx_top.toml --only rtl on the sixth pass's layout with signoff 1.6d: 90 registers (u_counters count[1][*] and others) and two outputs (wr_awuser[8] wr_wstrb[0]) called different as on the third pass; 48 RTL and 39 netlist registers without a partner; the netlist names the counters' eight 32-bit words as two of 128 bits
+eco_top_fourth,tlsrx_top,ECO (stopped),-46.0,,,,43174,,ECO try on route_top_sixth_b with ECO_SETUP_MOVES=vt ECO_DESIGN_REPAIR=0 ECO_PDN_STACKS=1 ECO_ROUTE_ITERATIONS=20 and the lane's sixth-round views: setup -123.1 -> -46.0 ps on the estimate (481 Vt swaps 11 size-ups); 208 hold buffers (RSZ-0032 reported 27); 32 grid stacks removed; 218 cells 435 nets rerouted; router 207 -> 43174 after its first iteration (two restarts on pins without access) -> 40006 at 30% of its second; stopped for the seventh pass
+route_top_seventh_a,tlsrx_top,detailed route (stopped),11.7,0,9.7,0,,,make route-top with the scripts of 1bc7206 (lanes' scan pins beside their lanes) and the lane's sixth-round views: placement +42.4 ps; tree stage +18.5/+9.2 ps with 2121 hold buffers in 9 min; global route 1679941 um of wire (sixth pass 2165992) no overflow; repair stage +11.7 ps setup +9.7 SS +5.4 FF hold in 11 min; skew trim fault left registers at 784.7 to 876.1 ps; router 5291 violations at 20% of its first iteration (sixth pass 14162); stopped to rebuild from the tree stage with the trim fixed (141362e)
