@@ -30,7 +30,7 @@ the ``+test=`` runs of the top-level testbench.
    * - R3
      - With ``cpl_ready`` held low nothing bounded the completion queue, and with ``wr_bvalid`` low the write tracker grew without bound.
      - serious
-     - A completion entry is taken at dispatch (64 entries) and returned on the completion handshake. The write manager stops granting lines while its 32-entry tracker cannot take every line in flight.
+     - A completion entry is taken from the record's first accepted beat (64 entries) and returned on the completion handshake. The write manager stops granting lines while its 32-entry tracker cannot take every line in flight.
      - Bench run ``backpressure``, holding each channel low past its depth.
    * - R4
      - Round-robin dispatch put short records behind a 16 KB record in one lane, and in-order release then needed 160 to 440 entries against 64.

@@ -27,6 +27,9 @@ Clocks and resets
      - Synchronous reset of the ``ctrl_clk`` domain, active low.
 
 Both clocks come from one source, so there is no asynchronous crossing.
+Edges below are rising edges. A signal that rises or changes at an edge takes
+its new value just after that edge, so the next edge is the first to sample
+it, and a read accepted at an edge returns the value held before that edge.
 Each reset is also the reset of the interface peers on its clock, as with
 AXI's ARESETn. The receive source, the write subordinate and the completion
 consumer share ``rst_n``, and the AXI4-Lite manager shares ``ctrl_rst_n``. A
@@ -42,7 +45,7 @@ peer in reset drives its valid signals low and has nothing outstanding.
    * - ``rst_n``
      - 16 ``clk`` cycles
      - ``rx_tready``, ``wr_awvalid``, ``wr_wvalid``, ``wr_bready`` and ``cpl_valid`` are low from the second rising ``clk`` edge at which ``rst_n`` is low, until ``rst_n`` is high again
-     - ``rx_tready`` rises within 32 ``clk`` cycles after the first edge at which ``rst_n`` is high. ``wr_bready`` is high from the cycle after ``rst_n`` is sampled high.
+     - ``rx_tready`` rises within 32 ``clk`` cycles after the first edge at which ``rst_n`` is high. ``wr_bready`` rises at the second ``clk`` edge at which ``rst_n`` is high.
    * - ``ctrl_rst_n``
      - 4 ``ctrl_clk`` cycles
      - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low from the second rising ``ctrl_clk`` edge at which ``ctrl_rst_n`` is low
@@ -58,8 +61,8 @@ A reset of one domain alone has these effects:
 * ``rst_n`` alone clears every record, line, credit, completion entry and
   counter. Records in flight are lost without a completion, and the peers
   that share the reset lose them too. ``CONTROL`` keeps its value, because it
-  is on ``ctrl_clk``, and AXI4-Lite accesses go on being served. While the
-  ``clk`` domain is in reset the counter registers read 0.
+  is on ``ctrl_clk``, and AXI4-Lite accesses go on being served. From the fifth
+  ``clk`` edge at which ``rst_n`` is low, the counters and ``STATUS`` read 0.
 * ``ctrl_rst_n`` alone returns ``CONTROL`` to its reset value and ends any
   AXI4-Lite access without a response. The ``clk`` domain goes on working
   with the reset value of ``CONTROL`` (enabled, injection on), so traffic
@@ -106,7 +109,7 @@ ignored.
    * - 207:204
      - Reserved, zero
    * - 223:208
-     - Payload length ``L`` in bytes, tag included
+     - Payload length ``L`` in bytes, tag included, 0 to 65,535
    * - 255:224
      - Flow identifier, returned in the completion
 
@@ -155,6 +158,8 @@ beats and posts their completion in order:
    * - Unsynced, ``L`` = 0
      - unsynced
      - 0
+
+The first row that matches applies.
 
 A synced record with ``L`` = 16 has no ciphertext. Its tag covers the AAD
 alone, and it completes as pass or tag error with nothing written.
@@ -220,9 +225,9 @@ Completions
 on ``clk``. There is one completion for each record, in the order in which the
 records arrived. A record's completion is posted only after its verdict is
 known and every one of its writes has its B response. The completion queue
-has 64 entries. An entry is taken when a record is dispatched and returned
-when its completion is accepted, so the receive stream is held off while 64
-records wait.
+has 64 entries. An entry is counted in use from the record's first accepted
+beat until it is freed after its completion is accepted, so the receive stream
+is held off while 64 records wait.
 
 .. list-table:: Completion word
    :header-rows: 1
@@ -236,13 +241,13 @@ records wait.
    * - 50:48
      - Verdict
    * - 51
-     - Streamed: the record took the streaming or unsynced path. This does not depend on ``CONTROL.inject``.
+     - Streamed: the record took the streaming or unsynced path, 0 for records completed by the dispatcher. This does not depend on ``CONTROL.inject``.
    * - 54:52
      - Lane that handled the record, 0 for records completed by the dispatcher
    * - 55
      - Reserved, zero
    * - 63:56
-     - Sequence number: the record's arrival count since reset, modulo 256
+     - Sequence number: the record's arrival count since reset, modulo 256, 0 for the first record after reset
 
 .. list-table:: Verdicts
    :header-rows: 1
@@ -272,12 +277,14 @@ Registers
 The registers sit behind a 32-bit AXI4-Lite subordinate on ``ctrl_clk``
 (``axil_awaddr[11:0]``, ``axil_araddr[11:0]``, ``axil_wstrb[3:0]``,
 ``axil_bresp[1:0]``, ``axil_rresp[1:0]``). It takes one write (AW and W
-together) and one read at a time. Every response is OKAY. Addresses not in
-the table read 0 and ignore writes, and address bits 1:0 are ignored.
+together) and one read at a time. Every response is OKAY. Addresses not in the
+table read 0 and ignore writes, and address bits 1:0 are ignored.
 ``axil_wstrb`` is honoured byte by byte on ``CONTROL`` and ignored by
-``COUNTER_CLEAR``. A write takes at least three ``ctrl_clk`` cycles from
-its acceptance to the next acceptance. A read and a write of the same register accepted in one cycle
-return the old value to the read.
+``COUNTER_CLEAR``. A write takes at least three ``ctrl_clk`` cycles from its
+acceptance to the next acceptance. A write to ``CONTROL`` or ``COUNTER_CLEAR``
+acts in the ``clk`` domain within four ``clk`` cycles of its acceptance, and a
+clear holds the counters at 0 for two ``clk`` cycles. A read and a write of
+the same register accepted in one cycle return the old value to the read.
 
 .. list-table::
    :header-rows: 1
@@ -296,17 +303,17 @@ return the old value to the read.
      - ``CONTROL``
      - RW
      - 0x00000003
-     - Bit 0 ``enable``: when 0, the dispatcher finishes the record it is taking and then holds ``rx_tready`` low. Bit 1 ``inject``: when 0, every write uses the no-allocate hint.
+     - Bit 0 ``enable``: when 0, the receive port finishes the record it is taking when the write acts and accepts no beat of the next one. Bit 1 ``inject``: when 0, every write uses the no-allocate hint. A record in flight when ``inject`` changes may have lines with either hint. Bits 31:2 read 0.
    * - 0x008
      - ``STATUS``
      - RO
      - 0
-     - Bits 7:0: lane *i* holds a record. Bits 14:8: completion entries in use.
+     - Bits 7:0: lane *i* holds a record. Bits 14:8: completion entries in use. Bits 31:15 read 0.
    * - 0x00C
      - ``COUNTER_CLEAR``
      - WO
      - 0
-     - Writing 1 to bit 0 clears every counter. A clear wins over an increment in the same cycle.
+     - Writing 1 to bit 0 clears every counter. A clear wins over an increment in the same cycle. Reads 0.
    * - 0x010
      - ``RECORDS``
      - RO
@@ -336,7 +343,7 @@ return the old value to the read.
      - ``STREAMED``
      - RO
      - 0
-     - Completions of streamed records
+     - Completions with bit 51 set, unsynced records that a lane handled included
    * - 0x028
      - ``FRAMING_ERRORS``
      - RO
@@ -346,7 +353,7 @@ return the old value to the read.
      - ``HOLDOFF_CYCLES``
      - RO
      - 0
-     - ``clk`` cycles with ``rx_tvalid`` high and ``rx_tready`` low
+     - ``clk`` cycles with ``rx_tvalid`` high and ``rx_tready`` low, counted from the fourth ``clk`` edge at which ``rst_n`` is high
 
 Counters are 32 bits wide, count on ``clk`` and wrap. A counter read returns
 its value at the ``ctrl_clk`` edge that accepts the read.
@@ -363,7 +370,7 @@ the sections above, and uses these only where a test needs a cycle count.
    * - Item
      - Figure
    * - ``rx_tready`` after reset
-     - High from the third ``clk`` cycle after ``rst_n`` is sampled high
+     - ``rx_tready`` rises at the fourth ``clk`` edge at which ``rst_n`` is high
    * - Receive queue
      - Four beats are accepted ahead of a lane that has no free line
    * - Dispatch
@@ -376,6 +383,8 @@ the sections above, and uses these only where a test needs a cycle count.
      - Posted one cycle after the head entry is ready, at most one every two cycles. An entry is free for a new record five cycles after its completion is accepted.
    * - Bytes written on a write error
      - The bytes that the record's writes carried
+   * - Counters
+     - A completion is counted five ``clk`` cycles after its handshake, a framing error or hold-off cycle one cycle after its sampling edge
 
 Scan
 ----
@@ -451,7 +460,7 @@ edge, ingress on the west half and drain on the east half.
      - Bytes written and number of writes made for the record
    * - ``cfg_inject``
      - in
-     - ``CONTROL.inject``, static in operation
+     - ``CONTROL.inject``, applied line by line
    * - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - in, in, out
      - Scan

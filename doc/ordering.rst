@@ -112,12 +112,12 @@ line whose completion entry already holds the record's line count. The
 lane itself never offers a line after its result. The RTL should assert
 that no B response arrives for a free entry or beyond ``res_lines``.
 
-Entries are taken in circular order at dispatch and returned on the
-``cpl`` handshake in the same order, so the entries in use always form one
-contiguous run from the head of the queue, and no sequence table is
-needed. An entry credit reaches the dispatcher four cycles after the
-handshake, through one register a column, and the dispatcher reuses the
-entry only then.
+Entries are counted in use from a record's first accepted beat, numbered in
+circular order at dispatch and returned on the ``cpl`` handshake in the same
+order, so the entries in use always form one contiguous run from the head of
+the queue, and no sequence table is needed. An entry credit reaches the
+dispatcher four cycles after the handshake, through one register a column,
+and the dispatcher reuses the entry only then.
 
 Write tracker and the column pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -110,8 +110,8 @@ GHASH unit
 GHASH multiplies in GF(2^128) one digit at a time: a carry-less multiply of
 the 128-bit operand by a ``GHASH_DIGIT``-bit digit of the other, with the
 reduction by x^128 + x^7 + x^2 + x + 1 kept separate, as in decision D-18 of
-the Fog-Crypto Core decision log. The digit is 32 bits, so a block takes four
-cycles and GHASH never limits the lane, which feeds it at most one block
+the Fog-Crypto Core decision log. The digit is 16 bits, so a block takes eight
+cycles, and GHASH keeps up with the lane, which feeds it at most one block
 every ten cycles. Widths of 16 to 64 bits keep the lane AES-bound, and the
 digit width moves the lane's size more than any other parameter. The unit
 stores H for each of the two record slots.
@@ -143,7 +143,8 @@ Staging holds ciphertext only, as whole words. The descriptor, the tag and a
 partial last word stay in the record table. A record of up to 16,385 bytes of
 ciphertext (a full TLS 1.2 record, or a full TLS 1.3 record with its
 content-type byte) therefore needs at most 256 lines, and two such records
-fit. Longer records, which only padded TLS 1.3 records can be, stream.
+fit. A longer record is staged where a lane has its lines free and streams
+otherwise. A record of more than 512 lines always streams.
 
 Each bank serves one access a cycle. AES read-modify-write comes first, then
 ingress writes, then drain reads. Ingress writes are buffered, so a beat is
@@ -209,7 +210,7 @@ Top
      - Merges the lanes' lines eastward with one register stage a column and round-robin grants, and makes one AW and one 64-byte W beat a line with a single write ID and a 32-entry tracker of outstanding writes
    * - Completion queue
      - Spine, east end
-     - 64 entries in arrival order, taken at dispatch and released as a completion once the verdict is in and every write of the record has its B response
+     - 64 entries in arrival order, taken from a record's first accepted beat and released as a completion once the verdict is in and every write of the record has its B response
    * - Registers
      - Spine, west end
      - AXI4-Lite subordinate on ``ctrl_clk``, control, counters and status
