@@ -376,7 +376,7 @@ register on that clock, with the clock running during reset.
      - ``clk``
      - 16 cycles
      - from the second edge with ``rst_n`` low
-     - ``rx_tready`` within 32 cycles, ``wr_bready`` at the second edge with ``rst_n`` high
+     - ``rx_tready`` within 32 cycles while ``CONTROL.enable`` is 1, ``wr_bready`` at the second edge with ``rst_n`` high
    * - ``ctrl_rst_n``
      - ``ctrl_clk``
      - 4 cycles

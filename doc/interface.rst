@@ -45,7 +45,7 @@ peer in reset drives its valid signals low and has nothing outstanding.
    * - ``rst_n``
      - 16 ``clk`` cycles
      - ``rx_tready``, ``wr_awvalid``, ``wr_wvalid``, ``wr_bready`` and ``cpl_valid`` are low from the second rising ``clk`` edge at which ``rst_n`` is low, until ``rst_n`` is high again
-     - ``rx_tready`` rises within 32 ``clk`` cycles after the first edge at which ``rst_n`` is high. ``wr_bready`` rises at the second ``clk`` edge at which ``rst_n`` is high.
+     - ``rx_tready`` rises within 32 ``clk`` cycles after the first edge at which ``rst_n`` is high, while ``CONTROL.enable`` is 1. ``wr_bready`` rises at the second ``clk`` edge at which ``rst_n`` is high.
    * - ``ctrl_rst_n``
      - 4 ``ctrl_clk`` cycles
      - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low from the second rising ``ctrl_clk`` edge at which ``ctrl_rst_n`` is low
@@ -370,7 +370,7 @@ the sections above, and uses these only where a test needs a cycle count.
    * - Item
      - Figure
    * - ``rx_tready`` after reset
-     - ``rx_tready`` rises at the fourth ``clk`` edge at which ``rst_n`` is high
+     - ``rx_tready`` rises at the fourth ``clk`` edge at which ``rst_n`` is high, while ``CONTROL.enable`` is 1
    * - Receive queue
      - Four beats are accepted ahead of a lane that has no free line
    * - Dispatch

@@ -45,15 +45,12 @@ module tlsrx_dispatch (
 
   localparam int QUEUED_BITS = 14;
 
-  // Control, taken into the clk domain
+  // Control, taken into the clk domain. The copies have no reset of their
+  // own: they follow CONTROL in reset too, so from the first edge after a
+  // reset of rst_n alone they hold the value that CONTROL kept.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      receive_enable <= 1'b1;
-      beat_inject <= 1'b1;
-    end else begin
-      receive_enable <= control_enable;
-      beat_inject <= control_inject;
-    end
+    receive_enable <= control_enable;
+    beat_inject <= control_inject;
   end
 
   // States

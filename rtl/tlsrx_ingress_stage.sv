@@ -76,12 +76,9 @@ module tlsrx_ingress_stage #(
     beat_verdict_out <= beat_verdict_in;
   end
 
+  // CONTROL.inject's copy follows the dispatcher's in reset too (no reset)
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      inject_out <= 1'b1;
-    end else begin
-      inject_out <= inject_in;
-    end
+    inject_out <= inject_in;
   end
 
   // Westward credits, one pulse for each returned line, slot or block

@@ -200,6 +200,26 @@ module tlsrx_top_tb;
     end
   end
 
+  // CONTROL as the engine should hold it
+  logic [31:0] control;
+
+  function automatic void set_inject(bit value, bit during_traffic);
+    if (during_traffic && value != inject) begin
+      foreach (arrived[i]) begin
+        arrived[i].inject_either = 1;
+      end
+      foreach (send_queue[i]) begin
+        send_queue[i].inject_either = 1;
+      end
+    end
+    inject = value;
+  endfunction
+
+  function automatic void control_reset();
+    control = 32'h3;
+    set_inject(1, 1);
+  endfunction
+
   // Reset rules at the ports
 
   logic [1:0] reset_history;
@@ -256,11 +276,14 @@ module tlsrx_top_tb;
       ready_deadline = cycle + 32;
       reset_release_cycle = cycle;
     end
+    // The 32 cycles count only while CONTROL.enable is 1
     if (ready_deadline != 0) begin
       if (rx_tready) begin
         ready_deadline = 0;
+      end else if (!control[0]) begin
+        ready_deadline++;
       end else if (cycle >= ready_deadline) begin
-        fail("rx_tready not high within 32 cycles of the end of reset");
+        fail("rx_tready not high within 32 cycles of the end of reset with CONTROL.enable 1");
         ready_deadline = 0;
       end
     end
@@ -288,26 +311,6 @@ module tlsrx_top_tb;
     end
     ctrl_reset_history = {ctrl_reset_history[0], ctrl_rst_n};
   end
-
-  // CONTROL as the engine should hold it
-  logic [31:0] control;
-
-  function automatic void set_inject(bit value, bit during_traffic);
-    if (during_traffic && value != inject) begin
-      foreach (arrived[i]) begin
-        arrived[i].inject_either = 1;
-      end
-      foreach (send_queue[i]) begin
-        send_queue[i].inject_either = 1;
-      end
-    end
-    inject = value;
-  endfunction
-
-  function automatic void control_reset();
-    control = 32'h3;
-    set_inject(1, 1);
-  endfunction
 
   // Watchdog
 
@@ -891,6 +894,7 @@ module tlsrx_top_tb;
     AxilRequest request;
     AxilRequest other;
     longint unsigned released;
+    longint unsigned enabled;
     aw_ready_percent = 85;
     w_ready_percent = 85;
     b_delay_max = 6;
@@ -918,7 +922,49 @@ module tlsrx_top_tb;
         check_counters();
       end
     end
-    set_control(32'h3);
+
+    // rst_n alone with CONTROL.enable 0, with a record offered from the first cycle after it
+    for (int phase = 0; phase < 2; phase++) begin
+      TlsRecord probe;
+      bit reported;
+      probe = make_record(16 + 100, 0);
+      probe.expect_streamed = 0;
+      reported = 0;
+      set_control(32'h2);
+      wait_idle();
+      released = reset_release_cycle;
+      reset_phase_request = phase;
+      reset_length_request = 16;
+      while (reset_length_request > 0) begin
+        @(posedge clk);
+      end
+      repeat (2) @(posedge clk);
+      send(probe, 1);
+      while (reset_release_cycle == released) begin
+        @(posedge clk);
+      end
+      repeat (400) begin
+        @(posedge clk);
+        if (!reported && (!rx_tvalid || rx_tready)) begin
+          fail($sformatf("rx_tvalid %b rx_tready %b with CONTROL.enable 0, %0d cycles after rst_n alone rose",
+                         rx_tvalid, rx_tready, cycle - reset_release_cycle));
+          reported = 1;
+        end
+      end
+      if (probe.arrived || arrival_count != 0) begin
+        fail($sformatf("record taken with CONTROL.enable 0, first beat %0d cycles after rst_n alone rose",
+                       probe.first_beat_cycle - reset_release_cycle));
+      end
+      expect_register(REG_CONTROL, 32'h2, "CONTROL after rst_n alone with enable 0");
+      enabled = cycle;
+      set_control(32'h3);
+      wait_idle();
+      if (verbose) begin
+        $display("held record taken %0d cycles after the write of CONTROL.enable 1, %0d hold-off cycles",
+                 longint'(probe.first_beat_cycle - enabled), model_holdoff);
+      end
+      check_counters();
+    end
 
     // rst_n while register accesses cross between the clocks
     for (int phase = 0; phase < 2; phase++) begin
