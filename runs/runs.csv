@@ -151,4 +151,4 @@ signoff_lane_round6,tlsrx_lane,whole sign-off,10.3,0,6.8,,0,34438,signoff run si
 signoff_top_rtl_s20,tlsrx_top,sign-off part,,,,,,,signoff run signoff/tlsrx_top.toml --only rtl on the sixth pass's layout with signoff 1.6d: 90 registers (u_counters count[1][*] and others) and two outputs (wr_awuser[8] wr_wstrb[0]) called different as on the third pass; 48 RTL and 39 netlist registers without a partner; the netlist names the counters' eight 32-bit words as two of 128 bits
 eco_top_fourth,tlsrx_top,ECO (stopped),-46.0,,,,43174,,ECO try on route_top_sixth_b with ECO_SETUP_MOVES=vt ECO_DESIGN_REPAIR=0 ECO_PDN_STACKS=1 ECO_ROUTE_ITERATIONS=20 and the lane's sixth-round views: setup -123.1 -> -46.0 ps on the estimate (481 Vt swaps 11 size-ups); 208 hold buffers (RSZ-0032 reported 27); 32 grid stacks removed; 218 cells 435 nets rerouted; router 207 -> 43174 after its first iteration (two restarts on pins without access) -> 40006 at 30% of its second; stopped for the seventh pass
 route_top_seventh_a,tlsrx_top,detailed route (stopped),11.7,0,9.7,0,,,make route-top with the scripts of 1bc7206 (lanes' scan pins beside their lanes) and the lane's sixth-round views: placement +42.4 ps; tree stage +18.5/+9.2 ps with 2121 hold buffers in 9 min; global route 1679941 um of wire (sixth pass 2165992) no overflow; repair stage +11.7 ps setup +9.7 SS +5.4 FF hold in 11 min; skew trim fault left registers at 784.7 to 876.1 ps; router 5291 violations at 20% of its first iteration (sixth pass 14162); stopped to rebuild from the tree stage with the trim fixed (141362e)
-bench_reset_enable,tlsrx_top,sign-off function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 6 on the RTL whose clk-domain copies of CONTROL have no reset, with the resets run's new step (rst_n alone for 16 cycles with CONTROL.enable 0 and a record offered from the first cycle after it, both clk phases): 16 of 16 bench items; lines 99.7% branches 98.9%; mutants 29 of 30 and 19 of 20 (survivors 2 and 96 as before); the same step on the RTL before the change fails the resets run with a beat accepted at the fourth edge after rst_n rose (Verilator build of the bench with the signoff build's flags, outside the repository)"
+bench_reset_enable,both,sign-off function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 6 on the RTL whose clk-domain copies of CONTROL have no reset, with the resets run's new step (rst_n alone for 16 cycles with CONTROL.enable 0 and a record offered from the first cycle after it, both clk phases): 16 of 16 bench items; lines 99.7% branches 98.9%; mutants 29 of 30 and 19 of 20 (survivors 2 and 96 as before); the lane level likewise 15 of 15 bench items, lines 99.3% branches 98.3%, mutants 30 of 30 and 19 of 20 (survivor 95 as before); the same step on the RTL before the change fails the resets run with a beat accepted at the fourth edge after rst_n rose (Verilator build of the bench with the signoff build's flags, outside the repository)"
