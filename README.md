@@ -17,15 +17,22 @@ drawn from M1 to M5 by `flow/scripts/gds_picture.py` (run `route_top_grid`):
 the lanes' logic bands and SRAM channels in the two rows, the spine between
 them.
 
-**The design is not signed off.** Both levels reach GDS, and every miss is
-listed in `signoff/pending`. The lane's last whole sign-off run
-(`signoff_lane_round5`, SIGNOFF OPEN: 26 checks pass) meets setup and
-hold at every corner and mode and passes routing, LVS, DRC, IR, power,
-gate-level runs, equivalence and the RTL comparison; open are port
-register skew at one of its 1,197 port registers and 17 pins over the
-slew limit, both on nets that the router took far round. The top's sixth
-GDS (`route_top_sixth_b`) has been judged by sign-off in parts, with an
-older lane; a whole run of the top has not been made.
+**The design is not signed off.** Both levels have reached GDS, and every
+miss is listed in `signoff/pending`. The lane's last whole sign-off run
+(`signoff_lane_round6`, SIGNOFF OPEN: 27 checks pass) meets setup and
+hold at every corner and mode and passes clocks, routing, LVS, DRC, IR,
+power, gate-level runs, equivalence and the RTL comparison; open are 17
+pins over the slew limit, on nets that the router took far round. The
+top's sixth GDS (`route_top_sixth_b`) has been judged by sign-off in
+parts, with an older lane; a whole run of the top has not been made.
+
+**The layouts predate the RTL of 9b32200.** There the `clk`-domain copies
+of `CONTROL` lost their reset, so that after a reset of `rst_n` alone with
+`CONTROL.enable` at 0 no beat is accepted until enable is written 1. The
+lane's synthesized netlist is unchanged by it (byte for byte), the top's
+differs in those registers. Every layout figure in this file comes from
+layouts of the earlier RTL; the new layouts are listed under Closed and
+open.
 
 ## Targets and results
 
@@ -44,7 +51,7 @@ on that layout with the lane views it was built on (`signoff_top_sixth`,
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | AES-128-GCM throughput, eight lanes | at least 108.0 Gb/s | 108.34 Gb/s | bench run `workload`, `signoff_lane_round5` |
-| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; lane 99.3% lines and 98.3% branches, 30 of 30 and 19 of 20 mutants; top 99.7% lines and 98.9% branches, 29 of 30 and 19 of 20 mutants | `mutants_aad_fill` |
+| Testbench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; lane 99.3% lines and 98.3% branches, 30 of 30 and 19 of 20 mutants; top 99.7% lines and 98.9% branches, 29 of 30 and 19 of 20 mutants | `bench_reset_enable` |
 | Gate-level runs | pass from every starting state | lane 24 of 24 | `signoff_lane_round5` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack | lane +9.8 ps; top -123.1 ps (68 endpoints in the completion queue), output setup -69.1 ps (third pass -64.5 and -34.5 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +8.3 ps at FF; top -47.4 ps at SS and -49.6 ps at FF (94 endpoints, the completion queue's record scan inputs), the same in shift mode (third pass -6.2 and -19.4 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
@@ -137,6 +144,14 @@ Closed:
   (`make views`, `runs/handoff_views.rst`), so far on the second GDS.
 
 Open (each with its figure in `signoff/pending`):
+- Layout and sign-off of the RTL of 9b32200. This machine started
+  without any layout, so both levels are being rebuilt with `make`. The
+  lane (`route_lane_rebuild`) is routed (321 router violations after the
+  detailed route, flow setup -81.0 ps before its ECO) and was in its
+  first ECO round at this landing; its later rounds, views and whole
+  sign-off run have not run. The top is placed on the new netlist
+  (`place_top_reset_enable`, slack +2.9 ps at SS); its tree stage waits
+  for the lane's views, and its routing, ECO and sign-off have not run.
 - The lane's 17 slew pins (worst 0.953 ns). Its sixth ECO round
   (`eco_lane_round6`) moved the late port registers' branch buffer to
   the centre of its registers: sign-off's parts on it (`signoff_lane_r6`)
