@@ -153,4 +153,4 @@ eco_top_fourth,tlsrx_top,ECO (stopped),-46.0,,,,43174,,ECO try on route_top_sixt
 route_top_seventh_a,tlsrx_top,detailed route (stopped),11.7,0,9.7,0,,,make route-top with the scripts of 1bc7206 (lanes' scan pins beside their lanes) and the lane's sixth-round views: placement +42.4 ps; tree stage +18.5/+9.2 ps with 2121 hold buffers in 9 min; global route 1679941 um of wire (sixth pass 2165992) no overflow; repair stage +11.7 ps setup +9.7 SS +5.4 FF hold in 11 min; skew trim fault left registers at 784.7 to 876.1 ps; router 5291 violations at 20% of its first iteration (sixth pass 14162); stopped to rebuild from the tree stage with the trim fixed (141362e)
 bench_reset_enable,both,sign-off function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 6 on the RTL whose clk-domain copies of CONTROL have no reset, with the resets run's new step (rst_n alone for 16 cycles with CONTROL.enable 0 and a record offered from the first cycle after it, both clk phases): 16 of 16 bench items; lines 99.7% branches 98.9%; mutants 29 of 30 and 19 of 20 (survivors 2 and 96 as before); the lane level likewise 15 of 15 bench items, lines 99.3% branches 98.3%, mutants 30 of 30 and 19 of 20 (survivor 95 as before); the same step on the RTL before the change fails the resets run with a beat accepted at the fourth edge after rst_n rose (Verilator build of the bench with the signoff build's flags, outside the repository)"
 place_top_reset_enable,tlsrx_top,detailed placement,2.9,0,12.9,0,,,"make place-top on the RTL of 9b32200 (CONTROL's clk-domain copies without reset; 47,849 synthesized cells) with the scripts of 1bc7206 and 141362e and the lane abstract of this machine's rebuild: placement slack +2.9 ps at SS (worst u_completion_queue head[5] into head_ready_held), hold +12.9 ps ideal, 57,150 cells, utilization 84.9%, congestion global route without overflow (the seventh pass read +42.4 ps on the earlier netlist); tree stage not started, since it needs the lane's views"
-route_lane_rebuild,tlsrx_lane,ECO round 1 (running),-81.0,-11253.9,-6.6,0,321,,"make eco-lane views-lane from the lane's synthesis on this machine (the build folder held no layout; the lane's netlist is unchanged byte for byte by 9b32200): tree 262 s; global route 1,641 s without overflow; repair stage setup +11.3 ps hold +12.0 SS +7.5 FF; detailed route 9,028 s on eight threads, 39,512 -> 11,309 -> 8,702 -> 321 violations after iteration 4; flow's final setup -81.0 ps TNS -11,253.9 ps at SS, hold +13.8 SS -6.6 FF (the row-cut flow's first run had 309 violations and -77.5 ps); ECO round 1 running at landing, rounds 2 to 5 and the views not reached"
+route_lane_rebuild,tlsrx_lane,ECO round 1 (running),-81.0,-11253.9,-6.6,0,321,,"make eco-lane views-lane from the lane's synthesis on this machine (the build folder held no layout; the lane's netlist is unchanged byte for byte by 9b32200): tree 262 s; global route 1,641 s without overflow; repair stage setup +11.3 ps hold +12.0 SS +7.5 FF; detailed route 9,028 s on eight threads, 39,512 -> 11,309 -> 8,702 -> 321 violations after iteration 4; flow's final setup -81.0 ps TNS -11,253.9 ps at SS, hold +13.8 SS -6.6 FF (the row-cut flow's first run had 309 violations and -77.5 ps); ECO round 1 (193 cells new or resized, 382 nets rerouted, no hold leftovers) had its router stop once on a pin without access and start again, 7,430 -> 2,555 violations at landing; rounds 2 to 5 and the views not reached"
