@@ -154,3 +154,6 @@ route_top_seventh_a,tlsrx_top,detailed route (stopped),11.7,0,9.7,0,,,make route
 bench_reset_enable,both,sign-off function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 6 on the RTL whose clk-domain copies of CONTROL have no reset, with the resets run's new step (rst_n alone for 16 cycles with CONTROL.enable 0 and a record offered from the first cycle after it, both clk phases): 16 of 16 bench items; lines 99.7% branches 98.9%; mutants 29 of 30 and 19 of 20 (survivors 2 and 96 as before); the lane level likewise 15 of 15 bench items, lines 99.3% branches 98.3%, mutants 30 of 30 and 19 of 20 (survivor 95 as before); the same step on the RTL before the change fails the resets run with a beat accepted at the fourth edge after rst_n rose (Verilator build of the bench with the signoff build's flags, outside the repository)"
 place_top_reset_enable,tlsrx_top,detailed placement,2.9,0,12.9,0,,,"make place-top on the RTL of 9b32200 (CONTROL's clk-domain copies without reset; 47,849 synthesized cells) with the scripts of 1bc7206 and 141362e and the lane abstract of this machine's rebuild: placement slack +2.9 ps at SS (worst u_completion_queue head[5] into head_ready_held), hold +12.9 ps ideal, 57,150 cells, utilization 84.9%, congestion global route without overflow (the seventh pass read +42.4 ps on the earlier netlist); tree stage not started, since it needs the lane's views"
 route_lane_rebuild,tlsrx_lane,ECO round 1 (running),-81.0,-11253.9,-6.6,0,321,,"make eco-lane views-lane from the lane's synthesis on this machine (the build folder held no layout; the lane's netlist is unchanged byte for byte by 9b32200): tree 262 s; global route 1,641 s without overflow; repair stage setup +11.3 ps hold +12.0 SS +7.5 FF; detailed route 9,028 s on eight threads, 39,512 -> 11,309 -> 8,702 -> 321 violations after iteration 4; flow's final setup -81.0 ps TNS -11,253.9 ps at SS, hold +13.8 SS -6.6 FF (the row-cut flow's first run had 309 violations and -77.5 ps); ECO round 1 (193 cells new or resized, 382 nets rerouted, no hold leftovers) had its router stop once on a pin without access and start again, 7,430 -> 2,555 violations at landing; rounds 2 to 5 and the views not reached"
+eco_lane_rebuild_round1,tlsrx_lane,ECO round 1 (failed),,,,,1316,,"make eco-lane on route_lane_rebuild (flow setup -81.0 ps, 321 router violations): 193 cells new or resized, 382 nets rerouted; the router stopped once on a pin without access (FLW-0164) and started again, 6,116 -> 1,275 before the stop, then 7,430 -> 2,555 -> 2,198 -> 1,522 -> 1,424 -> 1,390 -> 1,362 -> 1,329 -> 1,316 after iteration 8; the stage's gate refused the route (FLW-0167: 1,316 against the start's 321, 1,033 of new kinds: M2 spacing, shorts and end-of-line keep-outs, 266 of them on clock nets), so rounds 2 to 5 and the lane's views did not run; the violations lie in the logic band at x 80 to 180 um, y 0 to 60 um (345 in the 20 um bin at x 100 um, y 20 um)"
+views_lane_routed,tlsrx_lane,views,-81.0,-10660.0,-6.6,,321,,"flow/scripts/lane_views.tcl by hand, one corner a run, with PNR_DIR=build/tlsrx_lane/pnr VIEW_DIR=build/tlsrx_lane/views_pre, from the routed lane of route_lane_rebuild before any ECO (the ECO failed, eco_lane_rebuild_round1): mean register clock arrival 301.8 ps at SS (306.9 on the row-cut flow's second ECO round); setup -81.0 ps at SS, hold -6.6 ps at FF on the flow's extraction; the abstract is the placement stages' own and the lane's free M6 tracks hold no wire (FREE_TRACKS PASS)"
+route_top_reset_enable,tlsrx_top,final,-63.1,-1978.4,-33.2,0,0,,"make route-top LANE_VIEWS=build/tlsrx_lane/views_pre LANE_TIMING_VIEWS=(its six .lib and .clock files) on the placement of place_top_reset_enable (RTL of 9b32200) with the scripts of a26a2da and the views of views_lane_routed: tree stage 809 s, setup -192.5 -> +10.4 ps and hold -92.4 -> +11.5 ps SS, +5.0 ps FF; global route 864 s without overflow; repair stage 766 s, setup -85.3 ps before and +10.4 ps after, hold +10.8 ps SS +7.6 ps FF, 254 hold buffers; detailed route 12,648 s on eight threads, 49,653 -> 12,123 -> 8,482 -> 890 -> 162 -> 80 -> 22 -> 19 -> 10 -> 10 -> 4 -> 4 -> 0 violations (the sixth pass ended at 207); fill 50 s; final 1,162 s; the flow's extraction reads setup -63.1 ps TNS -1,978.4 ps at SS, hold -33.2 ps SS and -22.4 ps FF; the lanes are empty cells in its GDS, since the lane's ECO GDS does not exist (FLW-0261)"

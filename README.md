@@ -26,13 +26,16 @@ pins over the slew limit, on nets that the router took far round. The
 top's sixth GDS (`route_top_sixth_b`) has been judged by sign-off in
 parts, with an older lane; a whole run of the top has not been made.
 
-**The layouts predate the RTL of 9b32200.** There the `clk`-domain copies
-of `CONTROL` lost their reset, so that after a reset of `rst_n` alone with
-`CONTROL.enable` at 0 no beat is accepted until enable is written 1. The
-lane's synthesized netlist is unchanged by it (byte for byte), the top's
-differs in those registers. Every layout figure in this file comes from
-layouts of the earlier RTL; the new layouts are listed under Closed and
-open.
+**The signed-off figures predate the RTL of 9b32200.** There the
+`clk`-domain copies of `CONTROL` lost their reset, so that after a reset
+of `rst_n` alone with `CONTROL.enable` at 0 no beat is accepted until
+enable is written 1. The lane's synthesized netlist is unchanged by it
+(byte for byte), the top's differs in those registers. The top has been
+routed on the new RTL (`route_top_reset_enable`: no router violation
+left, flow setup -63.1 ps and hold -33.2 ps at SS), but with the views
+of a lane that has not had its ECO, since the lane's rebuilt ECO failed
+its first round; sign-off's figures in this file still come from layouts
+of the earlier RTL. Both are listed under Closed and open.
 
 ## Targets and results
 
@@ -145,13 +148,23 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - Layout and sign-off of the RTL of 9b32200. This machine started
-  without any layout, so both levels are being rebuilt with `make`. The
-  lane (`route_lane_rebuild`) is routed (321 router violations after the
-  detailed route, flow setup -81.0 ps before its ECO) and was in its
-  first ECO round at this landing; its later rounds, views and whole
-  sign-off run have not run. The top is placed on the new netlist
-  (`place_top_reset_enable`, slack +2.9 ps at SS); its tree stage waits
-  for the lane's views, and its routing, ECO and sign-off have not run.
+  without any layout, so both levels were rebuilt with `make`. The lane
+  (`route_lane_rebuild`) is routed with 321 router violations and flow
+  setup -81.0 ps (the row-cut flow's first run, from the same netlist,
+  had 309 and -77.5 ps). Its ECO's first round (`eco_lane_rebuild_round1`)
+  failed: its router left 1,316 violations, 1,033 of kinds that the start
+  lacked, in the logic band at x 80 to 180 um, y 0 to 60 um, and the
+  stage's gate refused the route, so `make eco-lane` stops there and the
+  lane has no views from make, no whole sign-off run and no ECO GDS on
+  this machine. The top was routed on the new netlist with views written
+  by hand from the lane before its ECO (`views_lane_routed`,
+  `route_top_reset_enable`, picture `doc/images/tlsrx_top_routed.png`):
+  the router went from 49,653 violations to 0 in twelve iterations (the
+  sixth pass ended at 207), and the flow's extraction reads setup -63.1
+  ps at SS, hold -33.2 ps at SS and -22.4 ps at FF. Its GDS has the
+  lanes as empty cells, since the lane's ECO GDS does not exist, so
+  sign-off's LVS stops on that cell (`signoff_top_reset_enable`); the
+  top's ECO, DRC and a whole run have not run on it.
 - The lane's 17 slew pins (worst 0.953 ns). Its sixth ECO round
   (`eco_lane_round6`) moved the late port registers' branch buffer to
   the centre of its registers: sign-off's parts on it (`signoff_lane_r6`)
