@@ -163,8 +163,14 @@ Open (each with its figure in `signoff/pending`):
   sixth pass ended at 207), and the flow's extraction reads setup -63.1
   ps at SS, hold -33.2 ps at SS and -22.4 ps at FF. Its GDS has the
   lanes as empty cells, since the lane's ECO GDS does not exist, so
-  sign-off's LVS stops on that cell (`signoff_top_reset_enable`); the
-  top's ECO, DRC and a whole run have not run on it.
+  sign-off's LVS stops on that cell. Sign-off's parts on it
+  (`signoff_top_reset_enable`, lanes timed by the same views) read setup
+  -63.1 ps at SS (96 endpoints in the completion queue), output setup
+  -27.1 ps, hold -15.5 ps at SS and -11.8 ps at FF at the top's scan_in
+  stage flops, and 2 slew pins (worst 0.338 ns), against -123.1, -69.1,
+  -49.6 ps and 110 pins on the sixth pass; its routing and clocks parts
+  had not ended at this landing. The top's ECO, DRC and a whole run have
+  not run on it.
 - The lane's 17 slew pins (worst 0.953 ns). Its sixth ECO round
   (`eco_lane_round6`) moved the late port registers' branch buffer to
   the centre of its registers: sign-off's parts on it (`signoff_lane_r6`)
