@@ -157,4 +157,4 @@ route_lane_rebuild,tlsrx_lane,ECO round 1 (running),-81.0,-11253.9,-6.6,0,321,,"
 eco_lane_rebuild_round1,tlsrx_lane,ECO round 1 (failed),,,,,1316,,"make eco-lane on route_lane_rebuild (flow setup -81.0 ps, 321 router violations): 193 cells new or resized, 382 nets rerouted; the router stopped once on a pin without access (FLW-0164) and started again, 6,116 -> 1,275 before the stop, then 7,430 -> 2,555 -> 2,198 -> 1,522 -> 1,424 -> 1,390 -> 1,362 -> 1,329 -> 1,316 after iteration 8; the stage's gate refused the route (FLW-0167: 1,316 against the start's 321, 1,033 of new kinds: M2 spacing, shorts and end-of-line keep-outs, 266 of them on clock nets), so rounds 2 to 5 and the lane's views did not run; the violations lie in the logic band at x 80 to 180 um, y 0 to 60 um (345 in the 20 um bin at x 100 um, y 20 um)"
 views_lane_routed,tlsrx_lane,views,-81.0,-10660.0,-6.6,,321,,"flow/scripts/lane_views.tcl by hand, one corner a run, with PNR_DIR=build/tlsrx_lane/pnr VIEW_DIR=build/tlsrx_lane/views_pre, from the routed lane of route_lane_rebuild before any ECO (the ECO failed, eco_lane_rebuild_round1): mean register clock arrival 301.8 ps at SS (306.9 on the row-cut flow's second ECO round); setup -81.0 ps at SS, hold -6.6 ps at FF on the flow's extraction; the abstract is the placement stages' own and the lane's free M6 tracks hold no wire (FREE_TRACKS PASS)"
 route_top_reset_enable,tlsrx_top,final,-63.1,-1978.4,-33.2,0,0,,"make route-top LANE_VIEWS=build/tlsrx_lane/views_pre LANE_TIMING_VIEWS=(its six .lib and .clock files) on the placement of place_top_reset_enable (RTL of 9b32200) with the scripts of a26a2da and the views of views_lane_routed: tree stage 809 s, setup -192.5 -> +10.4 ps and hold -92.4 -> +11.5 ps SS, +5.0 ps FF; global route 864 s without overflow; repair stage 766 s, setup -85.3 ps before and +10.4 ps after, hold +10.8 ps SS +7.6 ps FF, 254 hold buffers; detailed route 12,648 s on eight threads, 49,653 -> 12,123 -> 8,482 -> 890 -> 162 -> 80 -> 22 -> 19 -> 10 -> 10 -> 4 -> 4 -> 0 violations (the sixth pass ended at 207); fill 50 s; final 1,162 s; the flow's extraction reads setup -63.1 ps TNS -1,978.4 ps at SS, hold -33.2 ps SS and -22.4 ps FF; the lanes are empty cells in its GDS, since the lane's ECO GDS does not exist (FLW-0261)"
-signoff_top_reset_enable,tlsrx_top,sign-off parts,-63.1,-1933.0,-15.5,,,,"signoff run signoff/tlsrx_top.toml --only routing,lvs,slack,clocks,electrical -D lane_views=build/tlsrx_lane/views_pre -j 10 on route_top_reset_enable: setup -63.1 ps at SS (96 endpoints, u_completion_queue head[1] into cpl_data[18]); output setup -27.1 ps (1 endpoint); hold -15.5 ps SS -13.3 ps TT -11.8 ps FF at the top's scan_in stage flops (37/72/93 endpoints), shift mode alike; electrical 2 slew pins at SS (worst 0.338 ns; 110 on the sixth pass); LVS stops on gds/cells since the lanes are empty cells in the top's GDS; clocks 14 of 16 items pass, clock slew 93.8 ps at TT at 105 pins (worst u_regs axil_rdata[3]; 235 pins on the sixth pass); routing's checker was still running at this landing"
+signoff_top_reset_enable,tlsrx_top,sign-off parts,-63.1,-1933.0,-15.5,,,,"signoff run signoff/tlsrx_top.toml --only routing,lvs,slack,clocks,electrical -D lane_views=build/tlsrx_lane/views_pre -j 10 on route_top_reset_enable: setup -63.1 ps at SS (96 endpoints, u_completion_queue head[1] into cpl_data[18]); output setup -27.1 ps (1 endpoint); hold -15.5 ps SS -13.3 ps TT -11.8 ps FF at the top's scan_in stage flops (37/72/93 endpoints), shift mode alike; electrical 2 slew pins at SS (worst 0.338 ns; 110 on the sixth pass); LVS stops on gds/cells since the lanes are empty cells in the top's GDS; clocks 14 of 16 items pass, clock slew 93.8 ps at TT at 105 pins (worst u_regs axil_rdata[3]; 235 pins on the sixth pass); routing passes 6 of 7 items (its checker finds no violation; the seventh fails because the pending routing row no longer covers anything, and the row is removed), wire 1,769,700 um"

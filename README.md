@@ -170,7 +170,8 @@ Open (each with its figure in `signoff/pending`):
   stage flops, and 2 slew pins (worst 0.338 ns), against -123.1, -69.1,
   -49.6 ps and 110 pins on the sixth pass; clocks pass 14 of 16 items,
   open on clock slew at TT (93.8 ps at 105 pins against 60; 235 pins on
-  the sixth pass); its routing part had not ended at this landing. The top's ECO, DRC and a whole run have
+  the sixth pass); routing passes (sign-off's checker finds no
+  violation), so its pending row is gone. The top's ECO, DRC and a whole run have
   not run on it.
 - The lane's 17 slew pins (worst 0.953 ns). Its sixth ECO round
   (`eco_lane_round6`) moved the late port registers' branch buffer to
