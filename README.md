@@ -58,7 +58,7 @@ on that layout with the lane views it was built on (`signoff_top_sixth`,
 | Gate-level runs | pass from every starting state | lane 24 of 24 | `signoff_lane_round5` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | no negative slack | lane +9.8 ps; top -123.1 ps (68 endpoints in the completion queue), output setup -69.1 ps (third pass -64.5 and -34.5 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
 | Hold at SS and FF, 8 ps uncertainty | no negative slack | lane +8.3 ps at FF; top -47.4 ps at SS and -49.6 ps at FF (94 endpoints, the completion queue's record scan inputs), the same in shift mode (third pass -6.2 and -19.4 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
-| Routing, DRC, LVS | no overflow, no DRC, no short | lane: routing, DRC and LVS pass; top: no overflow, 207 router violations, sign-off's checker 205 and 58 shorts, 37 LVS shorts (third pass 4,253, 420 and 143), DRC markers in 11 rules (the spine's east end and the grid's M7 to M8 vias) | `signoff_lane_round5`, `route_top_sixth_b`, `signoff_top_sixth`, `signoff_top_sixth_drc` |
+| Routing, DRC, LVS | no overflow, no DRC, no short | lane: routing, DRC and LVS pass; top on the RTL of 9b32200: no router or checker violation (`route_top_reset_enable`, `signoff_top_reset_enable`), LVS not traced since its lanes are empty cells; top's sixth pass: no overflow, 207 router violations, sign-off's checker 205 and 58 shorts, 37 LVS shorts (third pass 4,253, 420 and 143), DRC markers in 11 rules (the spine's east end and the grid's M7 to M8 vias) | `signoff_lane_round5`, `route_top_sixth_b`, `signoff_top_sixth`, `signoff_top_sixth_drc` |
 | Clock slew and port register skew | 60 ps; 47.2 ps | lane 48.8 ps and 41.9 ps at SS, both pass, on the sixth ECO round (`signoff_lane_r6`; 86.4 ps on the fifth); top 96.1 ps at 235 pins (the completion queue's record registers) and 44.2 ps at SS, which passes (third pass 88.8 ps and 67.2 ps) | `signoff_lane_round5`, `signoff_top_sixth` |
 | Slew at every pin | 320 ps | lane 17 pins over at SS (worst 953 ps, a net routed far round); top 110 pins over at SS (worst 443 ps; third pass 303) | `signoff_lane_round5`, `signoff_top_sixth` |
 | Static IR drop | lane 0.6%, top 1.4%, 2% together | lane 0.32% (sign-off); top 1.23% on VDD and 1.37% on VSS with each lane's current along its straps (own check, 1.74% together); sign-off's own item passes at 0.47% and 0.97% | `signoff_lane_round5`, `check_ir_top_third`, `signoff_top_third` |
